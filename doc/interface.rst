@@ -1,0 +1,521 @@
+Receive queue interface
+=======================
+
+The receive queue ``rtxq`` has two clock domains. The core domain (``clk``,
+``rst_n``) carries the byte stream from the deinterleaver, the release port to
+the Ethernet bridge and the request port to the transmit framer. The APB domain
+(``pclk``, ``presetn``) holds the configuration and reads the event counters.
+Every rule that a testbench needs is stated here once. Cycle numbers count
+rising edges of ``clk`` unless ``pclk`` is named.
+
+The block parameter ``SLOTS`` is the number of slots in the status table and
+in the reorder buffer. It is 48 in this design. ``t`` is ``R / 2``.
+
+Ports
+-----
+
+All ports are sampled or driven on the rising edge of their clock. Inputs are
+registered at the pins and every output of the release, request and APB ports
+comes from a flip-flop, apart from ``apb_ready`` and ``apb_slverr``, whose
+timing is given under APB access below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 135 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on ``clk``
+   * - ``pclk``
+     - in
+     - 
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on ``pclk``
+   * - ``dil_valid``
+     - in
+     - clk
+     - A byte is on ``dil_data`` in this cycle. There is no ready: a byte
+       that the queue cannot take is lost.
+   * - ``dil_data[7:0]``
+     - in
+     - clk
+     - Codeword byte, highest-degree coefficient first
+   * - ``dil_cw_start``
+     - in
+     - clk
+     - With ``dil_valid``: first byte of a codeword
+   * - ``dil_dtu_start``
+     - in
+     - clk
+     - With ``dil_valid``: first byte of the first codeword of a DTU
+       (``dil_cw_start`` is also 1)
+   * - ``rel_valid``
+     - out
+     - clk
+     - A beat of a released DTU is on ``rel_data``
+   * - ``rel_ready``
+     - in
+     - clk
+     - The bridge takes the beat in a cycle in which ``rel_valid`` and
+       ``rel_ready`` are both 1
+   * - ``rel_data[31:0]``
+     - out
+     - clk
+     - Four payload bytes, the first in bits 7:0
+   * - ``rel_keep[3:0]``
+     - out
+     - clk
+     - Bit b set when byte b of the beat is payload. All ones except on a last
+       beat, which holds the bytes from bit 0 upwards.
+   * - ``rel_first``
+     - out
+     - clk
+     - First beat of a DTU
+   * - ``rel_last``
+     - out
+     - clk
+     - Last beat of a DTU
+   * - ``rel_sid[11:0]``
+     - out
+     - clk
+     - Sequence identifier of the DTU, the same on all of its beats
+   * - ``req_sym``
+     - in
+     - clk
+     - Upstream symbol strobe, one cycle
+   * - ``req_valid``
+     - out
+     - clk
+     - One-cycle pulse, two cycles after ``req_sym``
+   * - ``req_base[11:0]``
+     - out
+     - clk
+     - Head identifier, valid with ``req_valid``
+   * - ``req_map[SLOTS-1:0]``
+     - out
+     - clk
+     - With ``req_valid``: bit k set when the DTU with identifier
+       ``(req_base + k) mod 4096`` is held good in the table
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - pclk
+     - APB select, enable and write (AMBA APB3 PSEL, PENABLE, PWRITE)
+   * - ``apb_addr[11:0]``
+     - in
+     - pclk
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_wdata[31:0]``
+     - in
+     - pclk
+     - Write data
+   * - ``apb_rdata[31:0]``
+     - out
+     - pclk
+     - Read data, valid with ``apb_ready`` in a read access, 0 otherwise
+   * - ``apb_ready``
+     - out
+     - pclk
+     - Ends the access phase (PREADY)
+   * - ``apb_slverr``
+     - out
+     - pclk
+     - With ``apb_ready``: the access failed (PSLVERR)
+   * - ``scan_en``
+     - in
+     - 
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 
+     - 1 in scan test: the reset synchronizers pass ``rst_n`` and ``presetn``
+       straight through, 0 in functional mode
+   * - ``scan_in[7:0]``
+     - in
+     - 
+     - Scan chain inputs. Chains 0 to 6 are on ``clk``, chain 7 is on ``pclk``.
+   * - ``scan_out[7:0]``
+     - out
+     - 
+     - Scan chain outputs, 0 in functional mode
+
+Byte stream and framing
+-----------------------
+
+A codeword is N bytes long (32 to 255) and ends with R check bytes (2 to 16,
+even), so it carries K = N - R data bytes. The code is the Reed-Solomon code
+over GF(256) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 and the
+generator polynomial g(x) = (x - 1)(x - a)...(x - a^(R-1)), where a is the
+root of the field polynomial (0x02). Byte i of a codeword (i = 0 first) is the
+coefficient of x^(N-1-i), so the check bytes are the coefficients of
+x^(R-1) down to x^0. The decoder corrects up to t byte errors a codeword.
+
+A DTU is Q codewords (1 to 16) of data, Q x K bytes, which must lie between 16
+and 520. It holds, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 and 1
+     - Sequence identifier: bits 3:0 of byte 0 are identifier bits 11:8, byte 1
+       is bits 7:0. Bits 7:4 of byte 0 are ignored.
+   * - 2 and 3
+     - Time stamp, covered by the CRC and not used further
+   * - 4 to P + 3
+     - Payload of P = Q x K - 8 bytes (8 to 512)
+   * - P + 4 to P + 7
+     - CRC-32 of IEEE 802.3 over bytes 0 to P + 3 (polynomial 0x04C11DB7,
+       reflected, initial value 0xFFFFFFFF, complemented), least significant
+       byte first
+
+After the configuration has been taken (``STATUS.ACTIVE``), the queue discards
+bytes until the first byte with ``dil_dtu_start``. From that byte on,
+codeword and DTU boundaries follow from counting: every N bytes make a
+codeword and every Q codewords a DTU. The start flags are then only compared
+with the count. A byte whose ``dil_cw_start`` or ``dil_dtu_start`` differs
+from what the count expects adds one to ``FRAME_ERRORS``, and the count goes
+on unchanged. Bytes arriving while the queue is not active are discarded.
+
+Decoder timing
+~~~~~~~~~~~~~~
+
+Let T be the cycle in which the last byte of a codeword is on ``dil_``. Data
+byte j of that codeword (0 to K - 1) leaves the decoder in cycle
+T + D + j, with D = 2R + 8. The DTU's last decoded byte is therefore the last
+CRC byte, in cycle L = T + D + K - 1 of the DTU's last codeword.
+
+A codeword has failed when its error locator has a degree above t, or when the
+number of its roots over the N positions differs from that degree. A failed
+codeword is passed on uncorrected and makes its DTU bad.
+
+DTU verdict and the status table
+--------------------------------
+
+The status table has SLOTS entries. Each holds an identifier, a valid bit, a
+good bit, an arrival stamp and an expired bit. The head identifier ``HEAD`` is
+the next DTU to be released. The window is the SLOTS identifiers from the
+head, so the offset of an identifier s is ``(s - HEAD) mod 4096`` and s is in
+the window when its offset is below SLOTS. An identifier outside the window
+with an offset below 2048 is beyond the window, and one with an offset of 2048
+or more is behind the head.
+
+Search
+~~~~~~
+
+Each DTU's identifier is searched once, in the search cycle, which is the
+cycle after its second header byte left the decoder. The search sees the table and
+the head as they stood at the start of that cycle, and its result is written
+at the end of the cycle.
+
+When the queue is synchronized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search result
+     - Action
+     - Counter
+   * - A valid, good slot holds the identifier
+     - The DTU is dropped
+     - ``DUP_DROPS``
+   * - A valid slot that is not good holds the identifier
+     - The DTU overwrites that slot. The slot takes the current stamp and its
+       expired bit is cleared.
+     - ``OVERWRITES``
+   * - No valid slot holds it, and it is outside the window
+     - The DTU is dropped
+     - ``WINDOW_DROPS``
+   * - No valid slot holds it, inside the window
+     - The lowest-numbered free slot is allocated with the identifier and the
+       current stamp, not good and not expired
+     - 
+
+When the queue is unsynchronized, every DTU goes to slot 0 with the window
+check bypassed. Slot 0 takes the identifier and the current stamp.
+
+The search is made against every valid slot, wherever its identifier lies.
+
+Verdict
+~~~~~~~
+
+A DTU is good when its CRC matches and none of its codewords failed. The
+verdict is written at the end of cycle L + 1 and is visible to a search or
+request from cycle L + 2. Every verdict adds one to ``DTU_GOOD`` or
+``DTU_BAD``.
+
+A verdict for a DTU that holds a slot does the following, in this order of
+precedence:
+
+1. A retire or skip that frees the slot in the same cycle wins, and the
+   verdict is lost.
+2. When the slot's identifier is outside the window of the head as it stands
+   after that cycle's retire or skip, the slot is freed and ``LATE_VERDICTS``
+   counts it.
+3. A good verdict sets the good bit. A bad verdict changes nothing when the
+   queue is synchronized, so the slot waits for a retransmitted copy. When the
+   queue is unsynchronized, a good verdict in slot 0 sets ``HEAD`` to its
+   identifier and the queue is synchronized, and a bad one frees slot 0.
+
+A DTU that was dropped as beyond the window and whose verdict is good is
+recorded (identifier and the stamp of its search), unless a record is held
+already. The record is discarded as soon as its identifier lies inside the
+window.
+
+Release, retire and skip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head is releasable when a valid, good slot holds ``HEAD``. A releasable
+head is read out of the reorder buffer and sent on the release port. In the
+cycle of its last buffer read the slot is freed, ``HEAD`` advances by one and,
+when the next identifier is releasable too, its first read is issued in the
+following cycle. ``RELEASED`` counts each DTU when its last beat is taken.
+
+A slot expires when it is valid and ``(stamp - slot stamp) mod 65536`` is at
+least ``BOUND.DELAY``. The slots are checked one a cycle in turn, slot
+``c mod SLOTS`` in cycle c, so a slot expires at most SLOTS cycles after its
+bound has passed. The expired bit stays set until the slot is freed or
+overwritten. The record expires by the same rule and is checked in every
+cycle.
+
+The head is skipped in a cycle in which it is not releasable, no DTU is being
+read, and either a valid, good slot has expired or the queue is draining.
+A skip advances ``HEAD`` by one and frees a slot that holds the old head.
+``SKIPS`` counts each skip. Slots that are not good never cause a skip.
+
+When the record expires, the queue drains: it goes on releasing the good DTUs
+that it holds and skips every missing identifier between them. Once no valid,
+good slot is left, the table is cleared, the record is discarded, the queue is
+unsynchronized and ``RESYNCS`` counts one.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in one cycle
+     - Outcome
+   * - Allocation and a retire or skip of the same slot
+     - The slot stays allocated with the new identifier, which is behind the
+       head. Its verdict frees it as late.
+   * - Verdict and a retire or skip of the same slot
+     - The slot is freed and the verdict is lost
+   * - Verdict and a search
+     - Cannot meet: a search comes at least R + 2 cycles after the previous
+       DTU's verdict, and sees it
+   * - Search and a request (``req_sym``)
+     - The request sees the table after the search's write
+   * - Buffer write and read on one macro
+     - The write goes and the read repeats in the next cycle. The release port
+       does not stall for this.
+   * - Release start and skip
+     - Cannot meet: a skip needs a head that is not releasable
+
+Request port
+------------
+
+When ``req_sym`` is 1 in cycle S, ``req_valid`` is 1 in cycle S + 2, and
+``req_base`` and ``req_map`` describe the table and ``HEAD`` as they stand
+after cycle S. A verdict written in cycle L + 1 is therefore seen by a
+``req_sym`` in cycle L + 1 or later, so it reaches the port in cycle L + 3 at
+the latest, within the bound of 5 cycles. Outside ``req_valid``, ``req_base``
+and ``req_map`` keep their last values. While the queue is unsynchronized
+``req_base`` is ``HEAD`` as left by reset or by the last resynchronization
+(0 after reset).
+
+Release port
+------------
+
+A DTU is released as ``ceil(P / 4)`` beats. ``rel_valid`` may rise without
+waiting for ``rel_ready``, and once it is 1 the beat and its flags stay
+unchanged until the beat is taken. Consecutive DTUs may follow without a gap.
+``rel_first`` and ``rel_last`` are both 1 on a one-beat DTU, which cannot occur
+with P of 8 or more. The port sustains one beat a cycle, so it outruns the
+input by four to one.
+
+APB access and registers
+------------------------
+
+A register access completes in its first access cycle: ``apb_ready`` is 1
+while ``apb_sel`` and ``apb_enable`` are 1. A counter read inserts wait states
+until the core has returned its snapshot, which takes at most 8 ``pclk``
+cycles with both clocks at their stated frequencies. ``apb_slverr`` is 1 with
+``apb_ready`` for:
+
+- an address that is not in the table below,
+- a write to a read-only register or a counter,
+- a write to ``LINK``, ``BOUND`` or ``TICK`` while ``CTRL.ENABLE`` is 1,
+- a write to ``LINK`` with a value that breaks the limits below,
+- a counter read while the core is in reset. It ends in its first access
+  cycle, with ``apb_rdata`` 0.
+
+A failed write changes nothing. Reserved bits read 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 52
+
+   * - Address
+     - Register
+     - Bits
+     - Reset
+     - Function
+   * - 0x000
+     - ``CTRL``
+     - 0 ENABLE
+     - 0
+     - Read/write. 1 starts the queue with the configuration below.
+   * - 0x004
+     - ``STATUS``
+     - 0 ACTIVE, 1 CORE_RESET
+     - 0, 1
+     - Read-only. ACTIVE: the core has taken the configuration and accepts
+       bytes. CORE_RESET: the core is in reset.
+   * - 0x008
+     - ``LINK``
+     - 7:0 N, 12:8 R, 20:16 Q
+     - 255, 16, 2
+     - Read/write while disabled. Limits: 32 <= N <= 255, R even from 2 to
+       16, 1 <= Q <= 16, 16 <= Q x (N - R) <= 520.
+   * - 0x00C
+     - ``BOUND``
+     - 15:0 DELAY
+     - 0x0100
+     - Read/write while disabled. Delay bound in stamp ticks.
+   * - 0x010
+     - ``TICK``
+     - 15:0 DIV
+     - 0x0000
+     - Read/write while disabled. The stamp counter advances every DIV + 1
+       cycles of ``clk``.
+   * - 0x014
+     - ``ID``
+     - 7:0 SLOTS
+     - SLOTS
+     - Read-only
+   * - 0x100
+     - ``DTU_GOOD``
+     - 31:0
+     - 0
+     - Counter: good verdicts
+   * - 0x104
+     - ``DTU_BAD``
+     - 31:0
+     - 0
+     - Counter: bad verdicts
+   * - 0x108
+     - ``DUP_DROPS``
+     - 31:0
+     - 0
+     - Counter: duplicates of good DTUs dropped
+   * - 0x10C
+     - ``WINDOW_DROPS``
+     - 31:0
+     - 0
+     - Counter: DTUs dropped outside the window
+   * - 0x110
+     - ``OVERWRITES``
+     - 31:0
+     - 0
+     - Counter: copies written over a slot that is not good
+   * - 0x114
+     - ``LATE_VERDICTS``
+     - 31:0
+     - 0
+     - Counter: verdicts that freed a slot behind the head
+   * - 0x118
+     - ``SKIPS``
+     - 31:0
+     - 0
+     - Counter: head identifiers skipped
+   * - 0x11C
+     - ``RELEASED``
+     - 31:0
+     - 0
+     - Counter: DTUs whose last beat was taken
+   * - 0x120
+     - ``CW_CORRECTED``
+     - 31:0
+     - 0
+     - Counter: codewords with at least one byte corrected
+   * - 0x124
+     - ``CW_FAILED``
+     - 31:0
+     - 0
+     - Counter: codewords that failed
+   * - 0x128
+     - ``FRAME_ERRORS``
+     - 31:0
+     - 0
+     - Counter: start flags that disagree with the count
+   * - 0x12C
+     - ``RESYNCS``
+     - 31:0
+     - 0
+     - Counter: drains that ended unsynchronized
+
+Counters are in the core domain, count modulo 2^32 and are cleared only by
+``rst_n``. A read returns the counter as it stood at the start of the core
+cycle in which the request was taken, so an event in that cycle shows in the
+next read.
+
+Enable and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``CTRL.ENABLE`` is 1 the core holds a copy of ``LINK``, ``BOUND`` and
+``TICK``. The copy is taken through a request and acknowledge handshake
+whenever the core sees ENABLE at 1 while it holds no copy: when ENABLE rises,
+and when the core leaves reset with ENABLE already at 1. Taking the copy
+clears the table, makes the queue unsynchronized, and prepares the decoder,
+which takes at most 300 cycles. ``STATUS.ACTIVE`` then rises, and from then on
+the queue takes bytes as described under framing.
+
+When ENABLE falls, the core stops taking bytes at once, discards the codewords
+and the DTU in flight, and starts no new release and no skip. A DTU whose
+beats have begun is sent to its end. ``STATUS.ACTIVE`` then falls.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The whole core domain returns to its reset state: the table is empty,
+       ``HEAD`` is 0, the counters are 0 and the configuration copy is gone.
+       ``dil_`` bytes are discarded, ``rel_valid`` and ``req_valid`` are 0 and
+       ``req_sym`` is ignored. ``STATUS.CORE_RESET`` reads 1 and
+       ``STATUS.ACTIVE`` 0, and a counter read ends at once with
+       ``apb_slverr``. The APB registers keep their values. When ENABLE is
+       still 1, the core takes the configuration again after the reset ends.
+   * - ``presetn`` alone
+     - The APB registers return to their reset values, so ENABLE is 0 and the
+       core behaves as described for ENABLE falling. ``apb_ready`` is 0 and no
+       access completes. The counters keep their values.
+
+Each reset must be held low for at least 80 ns and for at least four cycles of
+each clock that is running. That covers the handshakes between the clocks,
+which need two cycles of each clock to see the reset and one more to clear.
+
+The synchronized reset ends two rising edges of its clock after the reset pin
+rises. An APB access that starts in the first cycle after ``presetn`` rises
+waits (``apb_ready`` 0) until then and completes normally. A ``req_sym`` in
+the first two cycles after ``rst_n`` rises is ignored, and so are ``dil_``
+bytes, since the queue is not active before the configuration is taken again.
