@@ -14,10 +14,11 @@ in the reorder buffer. It is 48 in this design. ``t`` is ``R / 2``.
 Ports
 -----
 
-All ports are sampled or driven on the rising edge of their clock. Inputs are
-registered at the pins and every output of the release, request and APB ports
-comes from a flip-flop, apart from ``apb_ready`` and ``apb_slverr``, whose
-timing is given under APB access below.
+All ports are sampled or driven on the rising edge of their clock. Inputs go
+to flip-flops at the pins, and every output of the release, request and APB
+ports comes straight from a flip-flop. The APB budgets (50% of the period on
+each side) leave no time for a path from an ``apb_`` input to an ``apb_``
+output, so ``apb_ready`` and ``apb_slverr`` are registered too.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +352,8 @@ input by four to one.
 APB access and registers
 ------------------------
 
-A register access completes in its first access cycle: ``apb_ready`` is 1
-while ``apb_sel`` and ``apb_enable`` are 1. A counter read inserts wait states
+A register access completes in its first access cycle: ``apb_ready`` is 1 in
+the cycle after the setup phase (``apb_sel`` 1, ``apb_enable`` 0). A counter read inserts wait states
 until the core has returned its snapshot, which takes at most 8 ``pclk``
 cycles with both clocks at their stated frequencies. ``apb_slverr`` is 1 with
 ``apb_ready`` for:
@@ -519,3 +520,16 @@ rises. An APB access that starts in the first cycle after ``presetn`` rises
 waits (``apb_ready`` 0) until then and completes normally. A ``req_sym`` in
 the first two cycles after ``rst_n`` rises is ignored, and so are ``dil_``
 bytes, since the queue is not active before the configuration is taken again.
+
+Revision rtxq_eco
+-----------------
+
+The second revision, ``rtxq_eco``, changes one rule of the head. A DTU is
+arriving from its search cycle until its verdict is visible (cycle L + 2).
+While an arriving DTU's identifier equals ``HEAD``, the head is not skipped,
+so it waits for that copy's verdict. The identifier is compared with ``HEAD``
+in every cycle, including the search cycle itself, so a skip in that cycle is
+held as well, and a copy whose header was searched before its identifier
+became the head is waited for too. Once the verdict is visible the head is
+released if the verdict was good, and may be skipped again by the usual rule
+if it was bad. Everything else is as in ``rtxq``.

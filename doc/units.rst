@@ -109,7 +109,8 @@ registers are in ``rs_syndrome``.
      - ``dtu_checker``
      - ``slot_table``
      - Search cycle of a DTU (the cycle after its second header byte on
-       ``dec_``) and its identifier, from a register
+       ``dec_``) and its identifier, from a register that holds it until the
+       next DTU's second header byte
    * - ``pay_valid``, ``pay_data[7:0]``, ``pay_last``
      - ``dtu_checker``
      - ``rob_write``

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan of the receive queue was reviewed against the requirements before
+design work, by working concrete cases through it and recomputing its budgets.
+Rows DR-1 to DR-10 come from the first review of the plan, and rows R2-1 to
+R2-4 from the review of the changed plan. Every fault found is fixed in the
+specification as stated in the Fix column. The last column names the bench
+run (``+test=NAME``) or the flow step that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A Chien search over the data positions only misses errors in check
+       bytes. At N = 255 and R = 16 it marks 6% of single-error codewords
+       failed, or passes codewords with more than t errors when the root count
+       is ignored. Searching the check positions last makes the verdict 16
+       cycles late.
+     - Serious
+     - The search covers the R check positions first and the data positions
+       after them. A codeword fails when the locator's degree exceeds t or
+       differs from the roots found over all N positions.
+     - Bench run decoder
+   * - DR-2
+     - An uncorrectable header codeword reads as an identifier inside the
+       window. Its slot never turns good, and its expiry skips DTUs that have
+       not been sent yet, so they fall behind the head when they arrive. An
+       overwrite that kept the old stamp expired the real DTU early.
+     - Serious
+     - Only valid, good slots can cause a skip. An overwriting copy takes the
+       current stamp.
+     - Bench run retransmit
+   * - DR-3
+     - After a core reset or the first enable, ``HEAD`` starts at its reset
+       value while the far end is elsewhere. Every DTU falls outside the
+       window and nothing is released until the identifiers wrap.
+     - Serious
+     - The queue starts unsynchronized. Each DTU goes to slot 0 without the
+       window check, the first good verdict sets ``HEAD``, and a bad one frees
+       slot 0.
+     - Bench run sync
+   * - DR-4
+     - A long bridge stall fills the window and drops later DTUs beyond it.
+       After the stall the table is empty, nothing expires and the head never
+       moves.
+     - Serious
+     - The first good DTU dropped beyond the window is recorded with its
+       stamp, and its expiry drives the head on (completed by R2-1).
+     - Bench run stall
+   * - DR-5
+     - A copy's good verdict lands in the cycle in which its slot is skipped.
+       If the verdict wins, the slot stays valid and good behind the head, and
+       its stale payload is released when the identifier comes round again.
+     - Serious
+     - A retire or skip that frees the slot wins over a verdict in the same
+       cycle. The behind-the-head test uses ``HEAD`` as updated in that cycle.
+     - Bench run retransmit
+   * - DR-6
+     - A copy's search hits the head's slot in the cycle in which the head is
+       skipped. The slot stays allocated behind the head, and while every
+       valid slot counted for expiry it caused an early skip of a later DTU.
+     - Serious
+     - Slots that are not good never cause a skip, and the copy's verdict
+       frees the slot as late. The ECO's wait compares the searched
+       identifier with ``HEAD`` in the search cycle itself.
+     - Bench run duplicates
+   * - DR-7
+     - With the macro clock 0.6 ns early, the data-in registers miss the
+       macros' hold time by 0.1 to 0.15 ns on 768 pins at the slow corner, and
+       the offset shrinks to about 0.3 ns at the fast corner.
+     - Serious
+     - The offset comes from the Liberty hold times (0.85 ns at slow, about
+       0.43 ns at fast) and is measured at both corners. Each channel keeps
+       room for one delay cell per data-in and address register.
+     - First full pass
+   * - DR-8
+     - At 52 slots, 52 x 512 bytes do not fit twelve 256x64 macros.
+     - Serious
+     - The buffer has SLOTS / 4 macros, SLOTS is a multiple of 4, and slot s
+       lies in macro s mod M. The macros are placed by query.
+     - Floorplan script
+   * - DR-9
+     - A spine between the two macro columns was 63 to 75% full with table
+       logic, and the die's width left only 154 um for the decoder and the
+       release strip.
+     - Serious
+     - No spine. The two columns stand together against the east strip, the
+       table and head logic sit west of them beside the decoder, and the
+       loops' reach of about 1.7 mm has its own budget.
+     - Placement run record
+   * - DR-10
+     - A rate counted at the valid-only input is 1000 bytes per 1000 cycles
+       for any design, so it cannot show the block falling behind.
+     - Minor
+     - The figure is taken at the release port, as input bytes of the
+       released DTUs per 1000 cycles.
+     - Bench run workload
+   * - R2-1
+     - After a long interruption the head never catches up. Expiry of the
+       record skipped the head only until the recorded identifier lay inside
+       the window, which repeats without end while the far end moves on.
+     - Serious
+     - When the record expires, the queue releases the good DTUs it holds and
+       skips the missing identifiers between them, then clears the table and
+       becomes unsynchronized. The record is
+       discarded when its identifier enters the window earlier.
+     - Bench run stall
+   * - R2-2
+     - The ECO skipped a head whose copy had begun to arrive before it
+       became the head.
+     - Serious
+     - In ``rtxq_eco`` the arriving identifier is held from its search until
+       its verdict is visible and compared with ``HEAD`` in every cycle.
+     - Bench run retransmit on ``rtxq_eco`` (the ECO is not built yet)
+   * - R2-3
+     - The slot clock gates were closed when a bound expired on a quiet
+       input, so the expired bit was never set and the head was not skipped.
+     - Serious
+     - The expired bits are clocked outside the slot gates, with the
+       round-robin check running every cycle, and all slot gates open in the
+       cycle that clears the table.
+     - Bench run quiet
+   * - R2-4
+     - A core reset alone left the core without its configuration while APB
+       still showed ENABLE at 1.
+     - Serious
+     - The core takes the configuration again whenever it sees ENABLE at 1
+       while holding no copy, and takes no bytes until then.
+     - Bench run resets

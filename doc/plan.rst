@@ -1,0 +1,652 @@
+Receive queue plan
+==================
+
+The receive queue ``rtxq`` sits in the downstream path of a G.fast
+customer-premises modem, between the deinterleaver and the Ethernet bridge. It
+corrects each Reed-Solomon codeword, checks each data transfer unit (DTU),
+holds the DTUs in a reorder buffer and releases the good ones in sequence
+order. Once per upstream symbol it tells the transmit framer which recent DTUs
+it holds, so that the far end can retransmit the rest. The block is one flat
+partition in IHP SG13G2 at 135 MHz, with about 31,000 placed standard cells
+and 15 SRAM macros at the planned 48 slots. A second revision, ``rtxq_eco``,
+is the same block after one functional ECO on its routed database.
+
+What is seen at the ports and registers is specified in *Receive queue
+interface*, and the units and the signals between them in *Units and their
+interfaces*. This plan gives the structure behind them and derives the main
+sizes and margins. Figures marked as estimates rest on the planned cell area or
+on a typical wire delay. The synthesized and placed figures replace them in the
+run records.
+
+Data flow
+---------
+
+Bytes move from west to east, and the units are placed in that order.
+
+1. The decoder (``rs_syndrome``, ``rs_cwbuf``, ``rs_keyeq`` and ``rs_chien``)
+   stands at the west edge beside the ``dil_`` pins, with its three codeword
+   buffers in a column at the edge.
+2. ``dtu_checker`` counts the corrected bytes into DTUs, strips the header and
+   the CRC, passes the payload to ``rob_write`` and gives each DTU its verdict.
+3. ``slot_table`` and ``head_ctrl`` sit against the west side of the buffer
+   block. The table holds SLOTS entries in flip-flops, and ``head_ctrl`` holds
+   ``HEAD`` and decides each cycle whether the head is released or skipped.
+4. ``rob_write`` packs the payload into 64-bit words. ``rob_bank`` holds the
+   M = SLOTS / 4 reorder-buffer macros in facing pairs, with their pin-edge
+   registers in the channels.
+5. ``rob_read`` reads the head DTU. The release strip at the east edge holds
+   the read-data mux, the prefetch FIFO and the skid buffer in front of the
+   ``rel_`` pins.
+
+``req_gen`` sits in the band south of the buffer block beside the ``req_``
+pins. ``apb_regs`` and ``stat_counters`` sit in the north band beside the
+``apb_`` pins.
+
+Decoder latency and the codeword buffers
+----------------------------------------
+
+Let T be the cycle in which a codeword's last byte is on ``dil_``. The
+key-equation solver takes 2t + 4 = R + 4 cycles, and the Chien search then
+spends R cycles on the check positions before it reaches the data. The input
+register and the evaluation and correction pipeline add four cycles. Data byte
+j therefore leaves the decoder in cycle T + D + j, with
+
+.. math::
+
+   D = (R + 4) + R + 4 = 2R + 8
+
+which is 40 cycles at R = 16. The Chien search is busy N cycles a codeword, so
+it keeps up with bytes that arrive one a cycle.
+
+Codeword n is written into buffer n mod 3 as it arrives and is read at its
+data positions. Its last read comes no later than the output of its last data
+byte, in cycle T + D + K - 1 = T + N + R + 7. Codeword n + 3 reuses the
+buffer. With codewords arriving back to back, its first byte arrives in cycle
+T + 2N + 1 at the earliest. The buffer is therefore free in time when
+
+.. math::
+
+   T + 2N + 1 > T + N + R + 7, \quad \text{that is} \quad N \ge R + 7
+
+With R at most 16 this needs N of at least 23. The lower limit of N = 32
+leaves N - R - 6 cycles, at least 10, between the last read of codeword n and
+the first write of codeword n + 3. Two buffers would need N + 1 > N + R + 7,
+which never holds.
+
+Verdict path to the request port
+--------------------------------
+
+The last decoded byte of a DTU is its last CRC byte, in cycle L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Event
+   * - L
+     - The last CRC byte leaves the decoder and enters the CRC register
+   * - L + 1
+     - ``vrd_valid`` and ``vrd_good`` from registers. ``slot_table`` writes the
+       good bit at the end of the cycle.
+   * - L + 2
+     - The verdict is visible to a search and to ``req_gen``
+   * - L + 3
+     - ``req_valid`` with the verdict in ``req_map``, for a ``req_sym`` in
+       cycle L + 1
+   * - L + 5
+     - Bound from the requirements
+
+A verdict therefore reaches the request port two cycles inside its bound.
+
+Pipeline and port timing
+------------------------
+
+The cycle rules of every port are stated in *Receive queue interface*. Inside
+the block, a DTU's identifier is searched in the cycle after its second header
+byte leaves the decoder, and its payload is written into its slot a word at a
+time, every eight bytes, as it leaves the decoder. Its verdict follows as shown
+above. The table gives the registers at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Ports
+     - Registers at the block edge
+     - Rules in *Receive queue interface*
+   * - ``dil_``
+     - Registered at the pins in ``rs_syndrome``. The byte stream then runs
+       through the decoder with the latency D derived above.
+     - *Byte stream and framing* and *Decoder timing*
+   * - ``rel_``
+     - ``rel_ready`` goes straight into the skid buffer's registers. Every
+       ``rel_`` output comes from a flip-flop beside its pin. The latency from
+       a releasable head to its first beat is set by ``rob_read`` and has no
+       rule at the port.
+     - *Release port*
+   * - ``req_``
+     - ``req_sym`` is registered at its pin. ``req_valid``, ``req_base`` and
+       ``req_map`` come from registers in ``req_gen``, two cycles after
+       ``req_sym``.
+     - *Request port*
+   * - ``apb_``
+     - ``apb_rdata``, ``apb_ready`` and ``apb_slverr`` come from flip-flops,
+       as the port budgets below require. For an access without wait states
+       they are loaded from the ``apb_`` inputs at the end of the setup phase.
+     - *APB access and registers*
+   * - ``rst_n``, ``presetn``
+     - Asserted asynchronously, released through ``reset_sync``
+     - *Resets*
+
+Status table and the two single-cycle loops
+-------------------------------------------
+
+The table has SLOTS entries of a 12-bit identifier, a valid bit, a good bit, a
+16-bit arrival stamp and an expired bit. Every valid slot holds a distinct
+identifier inside the window, so the table cannot overflow. The only exception
+is a slot that a same-cycle allocation and retire leaves behind the head, and
+its verdict frees it before the next search.
+
+Loop 1 starts at ``hdr_sid``. It runs through the SLOTS compares against the
+valid slots, the window check and the choice between the hit slot and the
+lowest free slot, and ends at the table's write enables and at the write-slot
+registers at the pin edge of the buffer macros. Loop 2 starts at ``HEAD``. It
+runs through the head compare and the retire or skip decision and ends at
+``HEAD``, at the valid bits and at the read-slot registers at the pin edge, so
+that the next DTU's first read goes out in the following cycle. No register is
+added in either loop. Anything that depends only on the table as it stood at
+the start of the cycle, such as the lowest free slot or each slot's offset
+from the head, can be computed beside the compare rather than after it. Each
+restructuring of a loop is entered in the restructuring record with the loop's
+worst slack before and after.
+
+Each slot's flip-flops sit behind a clock gate. The gate opens in every search
+cycle, on the slot's registered verdict, retire or skip select, and for all
+slots in the cycle that clears the table. The search result itself never
+enables a gate, so loop 1 carries no gating check. The expired bits are
+clocked outside the slot gates, because the round-robin expiry check (one slot
+a cycle) must run while the input is quiet.
+
+Loop budget
+~~~~~~~~~~~
+
+The budget is for the slow corner (1.08 V, 125 °C) with the 5% derate. The
+launch and capture registers are ``sg13g2_sdfrbpq_1`` scan flip-flops. From
+the kit's slow Liberty at 0.1 ns clock and data edges and a 10 fF load, the
+clock-to-Q delay is 0.372 ns and the setup time 0.342 ns. The reach is the
+distance from the table at mid height to the control pins of the farthest
+pair, about 1.6 mm Manhattan and 1.7 mm with detours. With the flow's signal
+wire figures (2.07 ohm and 0.173 fF per um) and ``sg13g2_buf_8`` repeaters
+every 570 um, 1.7 mm takes 0.82 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Item
+     - ns
+   * - Clock period
+     - 7.407
+   * - Setup uncertainty
+     - -0.220
+   * - Setup of the capture flip-flop
+     - -0.342
+   * - Derate of 5% early and late on about 1 ns of clock branches below the
+       common point (estimate)
+     - -0.100
+   * - Slack kept in loop 2 for the ECO, 10% of the period
+     - -0.741
+   * - Left for the launch path, derated
+     - 6.004
+   * - Left for the launch path before the 5% derate (divided by 1.05)
+     - 5.718
+   * - Clock-to-Q of the launch flip-flop
+     - -0.372
+   * - Reach of 1.7 mm to the farthest pin edge (estimate)
+     - -0.820
+   * - Loop logic
+     - 4.526
+
+Both loops are designed to the 4.5 ns of logic. Loop 1 has no slack target of
+its own, so its 0.741 ns is spare, and at zero slack it could take 5.23 ns.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - Codeword buffers
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 3
+     - One codeword a macro, two bytes a word (words 0 to 127), written and
+       read every other cycle
+   * - Reorder buffer
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - SLOTS / 4 (12 at 48)
+     - Slot s in macro s mod M at words (s div M) x 64 to (s div M) x 64 + 63,
+       eight payload bytes a word
+
+A 256x64 macro holds 256 x 8 = 2,048 bytes, which is four slots of 512 bytes.
+SLOTS is therefore a multiple of 4 from 32 to 52, and the buffer has
+M = SLOTS / 4 macros. SLOTS is planned at 48, and the first synthesis checks
+it against the 31,000 placed cells within the accepted range of 32 to 52. The
+BIST inputs are tied inactive, ``A_DLY`` is tied to 1 and ``A_BM`` is all
+ones.
+
+A reorder-buffer write and a read to the same macro cannot both go in one
+cycle, so the write goes and the read repeats in the next cycle. ``rob_write``
+issues at most one write every eight cycles, because a word holds eight bytes
+and the input brings one a cycle. One beat a cycle at the release port needs a
+read every second cycle. A repeated read therefore costs one cycle out of the
+four spare read cycles in every eight, and the prefetch FIFO keeps the port
+busy.
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+The macros need long hold times on their inputs, so their clock pins are
+clocked earlier than the registers that drive and capture them. The table
+gives the largest values from the kit's Liberty over ``A_CLK`` edges of 0.05 to
+0.15 ns, data edges of 0.03 to 0.16 ns and loads of 5 to 20 fF, in ns. The
+slow corner is 1.08 V and 125 °C, the fast one 1.32 V and -55 °C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - 256x64 pin
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``A_DIN``
+     - -0.70
+     - 1.07
+     - -0.14
+     - 0.42
+   * - ``A_ADDR``
+     - -0.49
+     - 0.96
+     - -0.09
+     - 0.44
+   * - ``A_MEN``
+     - 0.55
+     - 0.49
+     - 0.30
+     - 0.28
+   * - ``A_WEN``
+     - 0.54
+     - 0.48
+     - 0.29
+     - 0.28
+   * - ``A_REN``
+     - 0.22
+     - 0.52
+     - 0.17
+     - 0.29
+   * - ``A_CLK`` to ``A_DOUT``
+     - 5.07 to 5.25
+     -
+     - 1.87 to 1.94
+     -
+
+The 256x16 macro has the same figures except on ``A_DIN`` (hold 0.76 ns slow
+and 0.30 ns fast) and ``A_DOUT`` (4.92 to 5.09 ns slow, 1.81 to 1.88 ns fast).
+
+A data-in or address register drives the pins of both macros of a pair and
+about 80 um of wire, some 21 fF. Its clock-to-Q delay is then at least
+0.424 ns at slow and 0.193 ns at fast. With the macro clock earlier by O, the
+5% early derate on the register side and 0.05 ns of hold uncertainty, a pin is
+safe when
+
+.. math::
+
+   O \ge \frac{t_{hold} + 0.05}{0.95} - t_{CQ}
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Offset
+     - Slow
+     - Fast
+   * - Needed by ``A_DIN``
+     - 0.758
+     - 0.301
+   * - Needed by ``A_ADDR``
+     - 0.638
+     - 0.321
+   * - Needed by the control pins
+     - 0.18
+     - 0.16
+   * - Planned offset, built from buffers
+     - 0.85
+     - 0.43 (estimate)
+   * - Margin
+     - 0.09
+     - 0.11 (estimate)
+
+A buffer's delay at the fast corner is about 0.51 times its delay at the slow
+one (``sg13g2_buf_2`` at 20 fF: 0.175 ns and 0.089 ns), so the offset of
+0.85 ns at slow becomes about 0.43 ns at fast. The clock tree script builds
+the offset at the slow corner, and the first full pass measures it at both
+corners. Each channel keeps room for one delay cell per data-in and address
+register, for hold repair where the margin is used up.
+
+The offset also helps the read path. The macro launches 0.85 ns early, its
+data takes 5.25 ns x 1.05 = 5.51 ns, and the 2:1 pair mux and the wire to the
+capture flip-flop take about 0.26 ns (estimate). The data arrives at
+-0.85 + 5.51 + 0.26 = 4.92 ns and is required by 7.407 - 0.342 - 0.220 =
+6.845 ns, so the read path keeps about 1.92 ns of slack, against 1.07 ns
+without the offset. The setup of the macro inputs is not at risk, since they
+lose 0.85 ns of a period in which the path from the pin-edge register takes
+about 0.5 ns.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock tree's insertion delay does not come out of them. The last column
+subtracts the setup uncertainty and the setup time (inputs) or clock-to-Q
+delay (outputs) of ``sg13g2_sdfrbpq_1``, before the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 16 28
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside (ns)
+     - Left for buffers and wire (ns)
+   * - ``dil_`` inputs
+     - ``clk``
+     - 40%
+     - 4.444
+     - 3.882
+   * - ``rel_ready``
+     - ``clk``
+     - 65%
+     - 2.592
+     - 2.030
+   * - ``rel_`` outputs
+     - ``clk``
+     - 65%
+     - 2.592
+     - 2.000
+   * - ``req_sym``
+     - ``clk``
+     - 45%
+     - 4.074
+     - 3.512
+   * - ``req_`` outputs
+     - ``clk``
+     - 50%
+     - 3.704
+     - 3.112
+   * - ``apb_`` inputs
+     - ``pclk``
+     - 50%
+     - 10.000
+     - 9.058
+   * - ``apb_`` outputs
+     - ``pclk``
+     - 50%
+     - 10.000
+     - 9.028
+   * - ``rst_n``, ``scan_en``, ``test_mode``, mode ``func``
+     - ``clk``
+     - 65%
+     - 2.592
+     - 2.030
+   * - ``presetn``, mode ``func``
+     - ``pclk``
+     - 65%
+     - 7.000
+     - 6.058
+   * - Every port, mode ``shift``
+     - ``clk``, ``pclk``
+     - 65%
+     - 14.000
+     - 13.438 (``clk``), 13.058 (``pclk``)
+
+The release port leaves only 35% of the period inside the block, which is why
+every ``rel_`` signal meets a flip-flop beside its pin. Note that the APB
+budgets add up to the whole ``pclk`` period, so no path may run from an
+``apb_`` input to an ``apb_`` output inside one cycle. ``apb_ready`` and
+``apb_slverr`` are therefore driven from flip-flops too. For an access that
+completes in its first access cycle they are loaded straight from the pins at
+the end of the setup phase, without an input register in front, which gives
+the cycle behaviour that the interface states.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized for a starting utilisation of 53%, macros
+included. The cell area is the plan's estimate until the first synthesis
+replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 25
+
+   * - Item
+     - Area
+   * - 12 x ``256x64`` at 784.48 x 118.78 um
+     - 1.118 mm2
+   * - 3 x ``256x16`` at 236.8 x 118.78 um
+     - 0.084 mm2
+   * - Standard cells (estimate)
+     - 0.630 mm2
+   * - Total
+     - 1.833 mm2
+   * - Core at 53%, 1.833 / 0.53
+     - 3.458 mm2
+   * - 3:2 core, width sqrt(1.5 x 3.458), rounded up to 10 um
+     - 2,280 x 1,520 um
+   * - Utilisation of the rounded core
+     - 52.9%
+
+The die is 2,310 by 1,540 um, which keeps the 3:2 ratio, with the core inset
+by 15 um at the west and east edges and 10 um at the north and south edges.
+
+Buffer block
+~~~~~~~~~~~~
+
+The buffer block has two adjacent columns of three facing pairs. In each pair
+the lower macro is mirrored (MX, pins up) and the upper one is R0 (pins down),
+so the pin edges face each other across a channel. Both macros' pins for one
+bit lie at the same x, and the control pins, ``A_CLK`` included, sit at the
+middle of the pin edge (x = 376 to 399 um). One data-in register per bit
+drives both macros of a pair, and one capture flip-flop per bit takes the
+selected macro's output. Pairs are 40 um apart, halos are 10 um, and the
+columns are 40 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Channel between pin edges
+     - 60 um
+     - 80 um (planned)
+     - 100 um
+   * - Pair height, 2 x 118.78 + channel
+     - 297.6
+     - 317.6
+     - 337.6
+   * - Block height with outer halos, 3 pairs + 2 x 40 + 2 x 10
+     - 992.7
+     - 1,052.7
+     - 1,112.7
+   * - North and south bands, each
+     - 263.7
+     - 233.7
+     - 203.7
+
+The block is 10 + 784.48 + 40 + 784.48 + 10 = 1,629 um wide. The channels are
+kept free of placement blockage only where the pair's registers go. At
+SLOTS = 52 a thirteenth macro is placed in the south band.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Region
+     - Size
+     - Contents
+   * - West
+     - 581 x 1,520 um, 0.883 mm2
+     - Codeword buffers in a column at the west edge (0.107 mm2 with halos),
+       syndrome and Chien logic beside them, the key-equation solver, then
+       ``dtu_checker`` and ``rob_write`` at mid height. ``slot_table``,
+       ``head_ctrl`` and the read control sit against the buffer block at mid
+       height and may spread over its full height. 0.776 mm2 is left for
+       cells.
+   * - Buffer block
+     - 1,629 x 1,053 um
+     - 12 macros in six pairs, with the pin-edge registers in the channels
+   * - North band
+     - 1,629 x 234 um
+     - ``apb_regs``, ``stat_counters`` and the ``apb_`` pins
+   * - South band
+     - 1,629 x 234 um
+     - ``req_gen`` and the ``req_`` pins, with ``clk`` entering here
+   * - East strip
+     - 70 x 1,520 um
+     - Read-data mux, prefetch FIFO, skid buffer and the ``rel_`` pins
+
+Outside the macros and their halos 2.02 mm2 is left for 0.63 mm2 of cells, a
+density of 31% on average (estimate). The west region can therefore run well
+above the average while the bands stay light.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 7.407 ns
+     - Core, 135 MHz. Enters at the south edge.
+   * - ``pclk``
+     - 20 ns
+     - APB, 50 MHz, asynchronous to ``clk``. Enters at the north edge.
+   * - ``clk``, ``pclk`` in mode ``shift``
+     - 40 ns
+     - Scan shift at 25 MHz, one clock per domain
+
+The two domains meet only in ``cdc_handshake``, ``sync_2ff`` and the
+``reset_sync`` that brings the core reset into the APB domain. The
+configuration crosses into the core through a request and acknowledge
+handshake, and the counters come back through a snapshot handshake. Clock
+gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on
+``scan_en``. The clock tree keeps a fanout of at most 8, clock pins included.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through its own ``reset_sync``. What a
+reset of one domain alone does, and each reset's minimum length, are given in
+*Receive queue interface* (Resets). After a core reset alone, the core takes
+the configuration again as soon as it sees ``CTRL.ENABLE`` at 1 while it holds
+no copy, and it takes no bytes until then.
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1. Every flip-flop is a scan flip-flop. There are seven
+chains on ``clk`` and one on ``pclk``, no chain mixes the two domains, and the
+chains of one domain are within 10% of each other in length. ``test_mode``
+makes the reset synchronizers transparent so that the tester controls the
+resets. The macros are not in the chains.
+
+Power and routing
+-----------------
+
+Signals are routed on Metal1 to Metal5. The grid is made of Metal1 rails,
+horizontal Metal5 stripes and vertical TopMetal1 stripes, and the block's
+supply pins are on TopMetal1. TopMetal2 is left to the chip. The Metal5
+stripes cross the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``), and their pitch leaves Metal5 tracks for signals over the macros.
+``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``. The static drop must stay
+within 3% on each rail at the power of the workload run, with the TopMetal1
+pins as the sources.
+
+Late change
+-----------
+
+The ``rtxq_eco`` revision changes what happens when the head DTU's delay bound
+expires while a retransmitted copy with its identifier is arriving. The head
+then waits for that copy's verdict instead of being skipped. The arriving
+DTU's identifier is held from its search cycle until its verdict is visible,
+and it is compared with the current ``HEAD`` in every cycle, the search cycle
+included. The skip is blocked while the two match. A head that reaches the
+identifier after the search is therefore held too, and so is a skip that would
+fall in the search cycle itself.
+
+The ECO relies on ``dtu_checker`` holding ``hdr_sid`` in its register from the
+search until the next DTU's header, which comes at least R + 2 cycles after
+the verdict, so it needs no copy of the identifier. It adds one flag
+flip-flop in ``head_ctrl``, set in the search cycle (``hdr_valid``) and
+cleared when the verdict is written (``vrd_valid``), when the table is cleared
+and when ENABLE falls. The skip is blocked when ``hdr_valid`` or the flag is 1
+and ``hdr_sid`` equals ``HEAD``. The 12-bit compare runs beside the existing
+head compares, so loop 2 gains one gate, which the 0.741 ns of slack kept in
+loop 2 covers.
+
+The layout is prepared for the change from the first placement. A bank of
+about 40 spare cells is placed in and beside ``head_ctrl``: 8 scan flip-flops
+and a mix of NAND2, NOR2, AOI21, MUX2 and inverters with their inputs tied.
+The spare flip-flops sit on clock leaves and scan chains from the start. The
+clock leaves that serve ``head_ctrl`` keep at least two sinks free under the
+fanout limit of 8, and loop 2 keeps at least 10% of the period as slack at
+sign-off.
+
+The ECO is a Tcl stage on the routed database of ``rtxq``. It adds or moves at
+most 250 cells and leaves the macros, the clock tree and the power grid
+unchanged. Its RTL and testbench changes are patches in ``eco/``, which make
+applies to a copy, so that the frozen design still rebuilds. The ECO is proved
+equivalent to the patched RTL and signed off again with the same limits.
+
+Protocol models
+---------------
+
+The ordering and replay rules are the block's main job, so they are
+model-checked in Murphi (rumur) before the table and head RTL are written.
+``make model`` runs both models outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Model
+     - Contents
+   * - Messages
+     - A transmitter that sends and retransmits DTUs in sequence and gives up
+       on DTUs past their bound, a channel that corrupts, drops and delays
+       copies, a bridge that may stall, and the receiver's table with three
+       slots and identifiers modulo 8. A message that a state does not expect
+       is an error.
+   * - Pipeline
+     - The table logic cycle by cycle: the search, the verdict in the
+       following cycle, retire and skip with their same-cycle collisions, the
+       record, the drain and the return to the unsynchronized state, with only
+       the stalls and bypasses stated in the specification. The ECO's wait is
+       an option, so both revisions are checked.
+
+Both check that DTUs are released in order, that only good copies are
+released, that a slot holds one identifier and that the head never deadlocks.
+They leave out the decoder, the CRC (a verdict is chosen freely as good or
+bad), byte timing inside a DTU, the stamp counter (a slot may expire in any
+cycle after its allocation), the APB domain and the resets. Each
+counterexample becomes a bench test.
