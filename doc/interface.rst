@@ -14,8 +14,8 @@ in the reorder buffer. It is 48 in this design. ``t`` is ``R / 2``.
 Ports
 -----
 
-All ports are sampled or driven on the rising edge of their clock. Inputs go
-to flip-flops at the pins, and every output of the release, request and APB
+All ports are sampled or driven on the rising edge of their clock. Inputs of
+the core ports go to flip-flops at the pins, and every output of the release, request and APB
 ports comes straight from a flip-flop. The APB budgets (50% of the period on
 each side) leave no time for a path from an ``apb_`` input to an ``apb_``
 output, so ``apb_ready`` and ``apb_slverr`` are registered too.
@@ -354,16 +354,21 @@ APB access and registers
 
 A register access completes in its first access cycle: ``apb_ready`` is 1 in
 the cycle after the setup phase (``apb_sel`` 1, ``apb_enable`` 0). A counter read inserts wait states
-until the core has returned its snapshot, which takes at most 8 ``pclk``
-cycles with both clocks at their stated frequencies. ``apb_slverr`` is 1 with
+until the core has returned its snapshot. With both clocks at their stated
+frequencies it ends at most 8 ``pclk`` cycles after its setup phase, also when
+it follows another counter read at once. ``apb_slverr`` is 1 with
 ``apb_ready`` for:
 
 - an address that is not in the table below,
 - a write to a read-only register or a counter,
 - a write to ``LINK``, ``BOUND`` or ``TICK`` while ``CTRL.ENABLE`` is 1,
 - a write to ``LINK`` with a value that breaks the limits below,
-- a counter read while the core is in reset. It ends in its first access
-  cycle, with ``apb_rdata`` 0.
+- a counter read while the core is in reset, as the APB domain sees it. That
+  is from ``rst_n`` falling until two ``pclk`` edges after it rises, which can
+  outlast the core's own reset by a few cycles. Such a read ends in its first
+  access cycle with ``apb_rdata`` 0. A read that is waiting for its snapshot
+  when the core enters reset ends one cycle later in the same way, unless the
+  snapshot had already arrived.
 
 A failed write changes nothing. Reserved bits read 0 and are ignored on write.
 
