@@ -185,7 +185,8 @@ and 520. It holds, in order:
        byte first
 
 After the configuration has been taken (``STATUS.ACTIVE``), the queue discards
-bytes until the first byte with ``dil_dtu_start``. From that byte on,
+bytes until the first byte with ``dil_dtu_start``, which starts the count even
+if its ``dil_cw_start`` is 0 (that adds one frame error). From that byte on,
 codeword and DTU boundaries follow from counting: every N bytes make a
 codeword and every Q codewords a DTU. The start flags are then only compared
 with the count. A byte whose ``dil_cw_start`` or ``dil_dtu_start`` differs
@@ -201,8 +202,10 @@ T + D + j, with D = 2R + 8. The DTU's last decoded byte is therefore the last
 CRC byte, in cycle L = T + D + K - 1 of the DTU's last codeword.
 
 A codeword has failed when its error locator has a degree above t, or when the
-number of its roots over the N positions differs from that degree. A failed
-codeword is passed on uncorrected and makes its DTU bad.
+number of its roots over the N positions differs from that degree. The second
+test is only decided at the last data byte, so a failed codeword may leave the
+decoder partly changed. It always makes its DTU bad, so its bytes never reach
+the release port.
 
 DTU verdict and the status table
 --------------------------------
@@ -458,7 +461,8 @@ A failed write changes nothing. Reserved bits read 0 and are ignored on write.
      - ``CW_CORRECTED``
      - 31:0
      - 0
-     - Counter: codewords with at least one byte corrected
+     - Counter: codewords that did not fail and had at least one error,
+       in a data or a check byte
    * - 0x124
      - ``CW_FAILED``
      - 31:0
