@@ -1,0 +1,74 @@
+# Receive queue sign-off
+include = "signoff/rtxq.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rtxq/1_synth.v"
+odb = "build/rtxq/6_final.odb"
+gds = "build/rtxq/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in before the power grid and stitched by location after global placement, which rewires scan_in and the tied scan_out"
+
+# Level requests and acknowledges of the enable and counter handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.enable_request", "u_apb_regs.counter_request", "u_core_cfg.cfg_active", "u_stat_counters.counter_acknowledge"]
+reason = "request and acknowledge levels, each through a two-stage synchronizer into the other clock"
+
+# Configuration copy, held while the enable request is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.link_n", "u_apb_regs.link_r", "u_apb_regs.link_q", "u_apb_regs.bound_config", "u_apb_regs.tick_config"]
+reason = "held data, written only while disabled and taken once the synchronized enable request is seen"
+
+# Counter index, held until the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.counter_index"]
+reason = "held data, stable while the counter request is high and taken when the synchronized request is seen"
+
+# Counter snapshot, held while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_stat_counters.counter_snapshot"]
+reason = "held data, stable while the counter acknowledge is high and read once the synchronized acknowledge is seen"
+
+# Reset pins into their synchronizers, rst_n also into the core reset indicator on pclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_apb.stage1", "u_core_reset_apb.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage synchronizer on clk and on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage synchronizer on pclk"
+
+[power]
+workload = "test=workload"
