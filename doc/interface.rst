@@ -250,7 +250,10 @@ When the queue is synchronized:
      - 
 
 When the queue is unsynchronized, every DTU goes to slot 0 with the window
-check bypassed. Slot 0 takes the identifier and the current stamp.
+check bypassed. Slot 0 takes the identifier and the current stamp. The one
+exception follows a drain (below): until the queue is synchronized again, a
+DTU whose offset from ``HEAD`` is 2048 or more is dropped and counted in
+``WINDOW_DROPS``, so that an old copy cannot move the head backwards.
 
 The search is made against every valid slot, wherever its identifier lies.
 
@@ -258,18 +261,20 @@ Verdict
 ~~~~~~~
 
 A DTU is good when its CRC matches and none of its codewords failed. The
-verdict is written at the end of cycle L + 1 and is visible to a search or
-request from cycle L + 2. Every verdict adds one to ``DTU_GOOD`` or
-``DTU_BAD``.
+verdict is written at the end of cycle L + 1. A search in cycle L + 2 or
+later sees it, and so does a request whose ``req_sym`` is in cycle L + 1 or
+later, since a request describes the table after its strobe cycle. Every
+verdict adds one to ``DTU_GOOD`` or ``DTU_BAD``.
 
-A verdict for a DTU that holds a slot does the following, in this order of
-precedence:
+A DTU holds a slot from its search until its verdict, unless the slot is freed
+in between by a skip or by a table clear. A verdict for a DTU that holds a
+slot does the following, in this order of precedence:
 
 1. A retire or skip that frees the slot in the same cycle wins, and the
    verdict is lost.
-2. When the slot's identifier is outside the window of the head as it stands
-   after that cycle's retire or skip, the slot is freed and ``LATE_VERDICTS``
-   counts it.
+2. When the queue is synchronized and the slot's identifier is outside the
+   window of the head as it stands after that cycle's retire or skip, the slot
+   is freed and ``LATE_VERDICTS`` counts it.
 3. A good verdict sets the good bit. A bad verdict changes nothing when the
    queue is synchronized, so the slot waits for a retransmitted copy. When the
    queue is unsynchronized, a good verdict in slot 0 sets ``HEAD`` to its
@@ -277,8 +282,8 @@ precedence:
 
 A DTU that was dropped as beyond the window and whose verdict is good is
 recorded (identifier and the stamp of its search), unless a record is held
-already. The record is discarded as soon as its identifier lies inside the
-window.
+already or the queue is unsynchronized. The record is discarded as soon as its
+identifier lies inside the window.
 
 Release, retire and skip
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,10 +306,20 @@ read, and either a valid, good slot has expired or the queue is draining.
 A skip advances ``HEAD`` by one and frees a slot that holds the old head.
 ``SKIPS`` counts each skip. Slots that are not good never cause a skip.
 
-When the record expires, the queue drains: it goes on releasing the good DTUs
-that it holds and skips every missing identifier between them. Once no valid,
-good slot is left, the table is cleared, the record is discarded, the queue is
-unsynchronized and ``RESYNCS`` counts one.
+The queue is draining while the record is held and has expired. It then goes
+on releasing the good DTUs that it holds and skips every missing identifier
+between them. If a skip brings the recorded identifier into the window, the
+record is discarded and the drain stops with the queue still synchronized.
+Otherwise, in the first cycle in which the queue is draining, no DTU is being
+read and no valid, good slot is left, the drain ends: the table is cleared,
+the record is discarded, the queue is unsynchronized with ``HEAD`` unchanged,
+no skip is made in that cycle, and ``RESYNCS`` counts one.
+
+The queue keeps order only while the far end stays less than 2048 identifiers
+ahead of ``HEAD``. Beyond that, new identifiers read as behind the head. At one
+byte a cycle with the shortest DTUs (N = 32, Q = 1) that is a stall of the
+release port of about 65,000 cycles, and with DTUs of 255-byte codewords and
+Q = 2 about 1,040,000 cycles.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
@@ -329,6 +344,17 @@ Meeting requests
        does not stall for this.
    * - Release start and skip
      - Cannot meet: a skip needs a head that is not releasable
+   * - Search of the identifier that is skipped in the same cycle, into a free
+       slot or over a slot that is not good
+     - The slot is allocated or overwritten with that identifier, which is
+       then behind the head. Its verdict frees it as late.
+   * - Expiry check of a slot that is overwritten in the same cycle
+     - The overwrite wins and the slot is not expired
+   * - End of a drain and a search or verdict
+     - The table clear wins. The DTU holds no slot, and its verdict is only
+       counted.
+   * - Two ``req_sym`` strobes in consecutive cycles
+     - Each gets its own ``req_valid``, two cycles after it
 
 Request port
 ------------
