@@ -31,36 +31,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rtxq_tb",
-    "files": ["tb/rtxq_tb_pkg.sv", "tb/rtxq_tb.sv"],
+    "files": [
+      "tb/rtxq_tb_pkg.sv",
+      "tb/rtxq_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=duplicates",
       "+test=retransmit",
+      "+test=retransmit +seed=2",
       "+test=decoder",
       "+test=sync",
       "+test=stall",
       "+test=quiet",
       "+test=apb",
-      "+test=resets",
-      "+test=reset_sweep"
+      "+test=resets +seed=1",
+      "+test=reset_sweep",
+      "+test=replay"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rtxq_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_bytes_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["FIFOs and Ready/Valid Handshakes", "ID-Aware FIFO Design: ID Presence, Duplicates and Per-ID Counts (FIFO Series, Part 19)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FIFOs and Ready/Valid Handshakes",
+      "ID-Aware FIFO Design: ID Presence, Duplicates and Per-ID Counts (FIFO Series, Part 19)"
+    ]
+  }
 }

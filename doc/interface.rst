@@ -551,11 +551,11 @@ each clock that is running. That covers the handshakes between the clocks,
 which need two cycles of each clock to see the reset and one more to clear.
 
 The synchronized reset ends two rising edges of its clock after the reset pin
-rises. An APB access whose setup phase falls before then, such as one that
-starts in the first cycle after ``presetn`` rises, is decided in its first
-access cycle after the synchronized reset has ended instead of in its setup
-phase. It therefore completes normally with one wait state more than usual
-after the synchronized reset ends. A ``req_sym`` in
+rises. The APB registers leave reset at that second edge, so they cannot
+decide an access in a setup phase that ends there. An APB access whose setup
+phase falls in one of the first two ``pclk`` cycles after ``presetn`` rises is
+therefore decided in its first access cycle and completes normally with
+exactly one wait state. A ``req_sym`` in
 the first two cycles after ``rst_n`` rises is ignored, and so are ``dil_``
 bytes, since the queue is not active before the configuration is taken again.
 
