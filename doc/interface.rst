@@ -517,7 +517,8 @@ While ``CTRL.ENABLE`` is 1 the core holds a copy of ``LINK``, ``BOUND`` and
 ``TICK``. The copy is taken through a request and acknowledge handshake
 whenever the core sees ENABLE at 1 while it holds no copy: when ENABLE rises,
 and when the core leaves reset with ENABLE already at 1. Taking the copy
-clears the table, makes the queue unsynchronized, and prepares the decoder,
+clears the table and any record, makes the queue unsynchronized with ``HEAD``
+unchanged (it is 0 only after ``rst_n``), and prepares the decoder,
 which takes at most 300 cycles. ``STATUS.ACTIVE`` then rises, and from then on
 the queue takes bytes as described under framing.
 
