@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/rtxq.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench mutants early signoff help
+.PHONY: all ci bench mutants xcheck early signoff help
 
 all: place
 
@@ -23,8 +23,13 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
 
+# Four-state simulation: no control output unknown after reset
+xcheck:
+	tests/xcheck/run.sh
+
 help:
 	@echo "make ci       function checks and the flow through placement"
 	@echo "make bench    testbench on the RTL"
+	@echo "make xcheck   four-state simulation of the control outputs"
 	@echo "make place    synthesis, floorplan, power grid and placement"
 	@echo "make model    protocol models (needs rumur)"

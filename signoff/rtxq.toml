@@ -72,3 +72,10 @@ reason = "asynchronous assertion, release through a two-stage synchronizer on pc
 
 [power]
 workload = "test=workload"
+
+# Own check: the four-state simulation finds an unknown control output
+[[fault]]
+name = "xcheck_slverr_unknown"
+patch = "tests/faults/xcheck_slverr_unknown.patch"
+command = "tests/xcheck/run.sh"
+says = "xcheck: FAIL"
