@@ -9,7 +9,8 @@ Every rule that a testbench needs is stated here once. Cycle numbers count
 rising edges of ``clk`` unless ``pclk`` is named.
 
 The block parameter ``SLOTS`` is the number of slots in the status table and
-in the reorder buffer. It is 48 in this design. ``t`` is ``R / 2``.
+in the reorder buffer. It is 32 in this design (see the plan, section on the
+slot count), so the buffer has 8 macros. ``t`` is ``R / 2``.
 
 Ports
 -----

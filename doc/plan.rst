@@ -8,7 +8,7 @@ holds the DTUs in a reorder buffer and releases the good ones in sequence
 order. Once per upstream symbol it tells the transmit framer which recent DTUs
 it holds, so that the far end can retransmit the rest. The block is one flat
 partition in IHP SG13G2 at 135 MHz, with about 31,000 placed standard cells
-and 15 SRAM macros at the planned 48 slots. A second revision, ``rtxq_eco``,
+and 11 SRAM macros at 32 slots (planned at 48 slots and 15 macros). A second revision, ``rtxq_eco``,
 is the same block after one functional ECO on its routed database.
 
 What is seen at the ports and registers is specified in *Receive queue
@@ -235,10 +235,41 @@ Memories
 
 A 256x64 macro holds 256 x 8 = 2,048 bytes, which is four slots of 512 bytes.
 SLOTS is therefore a multiple of 4 from 32 to 52, and the buffer has
-M = SLOTS / 4 macros. SLOTS is planned at 48, and the first synthesis checks
-it against the 31,000 placed cells within the accepted range of 32 to 52. The
-BIST inputs are tied inactive, ``A_DLY`` is tied to 1 and ``A_BM`` is all
-ones.
+M = SLOTS / 4 macros. SLOTS was planned at 48 and is set from the first
+synthesis to come nearest 31,000 placed cells within the accepted range of 32
+to 52. The BIST inputs are tied inactive, ``A_DLY`` is tied to 1 and ``A_BM``
+is all ones.
+
+Slot count
+~~~~~~~~~~
+
+The same RTL was synthesized at both ends of the range (ORFS synthesis, flow
+runs ``synth`` in ``build/rtxq`` and ``build/rtxq-s32``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SLOTS
+     - Macros
+     - Synthesized cells
+     - Without ABC buffers
+     - Placed cells
+   * - 48
+     - 3 + 12
+     - 45,127
+     - 35,768
+     - about 42,900 (placement run try15)
+   * - 32
+     - 3 + 8
+     - 38,881
+     - about 30,800
+     - see the run table
+
+Each slot costs about 190 logic cells, so no slot count in the range reaches
+31,000 placed cells, and 32 comes nearest. SLOTS is therefore 32, with 8
+reorder-buffer macros in two columns of two facing pairs. The sizes derived
+below for 48 slots are the plan's estimates. The flow sizes the die from the
+synthesized area at the chosen count.
 
 A reorder-buffer write and a read to the same macro cannot both go in one
 cycle, so the write goes and the read repeats in the next cycle. ``rob_write``

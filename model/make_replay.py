@@ -10,6 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rtxq_model import IDS, Config, Inputs, ReceiveQueue, ReedSolomon, crc32
 
+SLOTS = 32
+
 SEED = 20240611
 CONFIG = Config(n=35, r=6, q=2, bound=0xFFFF, tick=0)
 FIRST = 2464
@@ -138,7 +140,7 @@ def build(config, seed):
         (head + 2, "good copy over a bad one", {}),
         (head + 3, "bad copy over a bad one", {"crc_error": True}),
         (head + 3, "good copy over a bad one", {}),
-        (head + 48, "beyond the window", {}),
+        (head + SLOTS, "beyond the window", {}),
         (FIRST, "late copy of a released DTU", {}),
         ((head + 2048 + 100) % IDS, "far behind the head", {}),
         (head + 47, "last identifier of the window", {}),
@@ -191,7 +193,7 @@ def intended(scenario):
                 released.append((sid, dtu["payload"]))
                 head = (sid + 1) % IDS
             continue
-        if dtu["good"] and (sid - head) % IDS < 48 and sid not in held:
+        if dtu["good"] and (sid - head) % IDS < SLOTS and sid not in held:
             held[sid] = dtu["payload"]
             newly_good.append(dtu)
         while head in held:
@@ -218,7 +220,7 @@ def main():
     print(f"replay: {len(stimulus)} cycles of stimulus, running the reference model")
 
     # Run the reference model on the stimulus
-    queue = ReceiveQueue(CONFIG)
+    queue = ReceiveQueue(CONFIG, slots=SLOTS)
     for word in stimulus:
         queue.run_cycle(Inputs.from_word(word))
     print(f"replay: counters {vars(queue.counters)}")

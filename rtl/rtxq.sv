@@ -1,7 +1,7 @@
 // Receive queue top
 
 module rtxq #(
-    parameter int SLOTS = 48
+    parameter int SLOTS = 32
 ) (
     input  logic             clk,
     input  logic             rst_n,
