@@ -12,24 +12,14 @@ module rob_bank #(
     input  logic [2:0]        write_byte_lane,
     input  logic [7:0]        write_byte,
     input  logic [MACROS-1:0] write_macro,
-    input  logic              write_request,
+    input  logic [MACROS-1:0] write_go,
     input  logic [7:0]        write_address,
 
-    input  logic              read_request,
-    input  logic [MACROS-1:0] read_macro,
+    input  logic [MACROS-1:0] read_go,
     input  logic [7:0]        read_address,
-    output logic              read_grant,
 
     output logic [63:0]       read_data
 );
-
-    // Let a write win over a read of the same macro
-    logic [MACROS-1:0] write_go;
-    logic [MACROS-1:0] read_go;
-
-    assign write_go = write_macro & {MACROS{write_request}};
-    assign read_grant = !(|(write_go & read_macro));
-    assign read_go = read_macro & {MACROS{read_request && read_grant}};
 
     // Drive each macro from its own enable and address registers
     logic [MACROS-1:0]       pin_enable;
@@ -52,6 +42,7 @@ module rob_bank #(
                 end else if (read_go[m]) begin
                     pin_address[m] <= read_address;
                 end
+                write_wins: assert (!(write_go[m] && read_go[m]));
             end
         end
 
@@ -85,13 +76,26 @@ module rob_bank #(
         assign upper_read = PAIRED && pin_enable[UPPER] && !pin_write[UPPER];
 
         // Load the payload byte into its lane
+        // Each pair keeps its own register, so that no process writes a
+        // part of the shared array.
+        logic [63:0] data_in;
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                pin_data[p] <= 64'd0;
+                data_in <= 64'd0;
             end else if (pair_write) begin
-                pin_data[p][8 * write_byte_lane +: 8] <= write_byte;
+                // Decode the lane with constant selects, because Yosys writes a
+                // variable part-select back out as a select that starts below
+                // bit 0, and Verilator then reads every byte into lane 0.
+                for (int lane = 0; lane < 8; lane++) begin
+                    if (write_byte_lane == 3'(lane)) begin
+                        data_in[8 * lane +: 8] <= write_byte;
+                    end
+                end
             end
         end
+
+        assign pin_data[p] = data_in;
 
         // Follow each read to the capture register
         always_ff @(posedge clk or negedge rst_n) begin

@@ -9,15 +9,18 @@ module rob_read #(
     input  logic [9:0]        cfg_payload,
 
     input  logic              rls_start,
-    input  logic [SLOTS-1:0]  rls_slot,
+    input  logic [MACROS-1:0] rls_macro,
+    input  logic [1:0]        rls_base,
     input  logic [11:0]       rls_sid,
     output logic              rls_busy,
     output logic              rls_done,
+    output logic              busy_next,
+    output logic              done_next,
 
-    output logic              read_request,
-    output logic [MACROS-1:0] read_macro,
+    input  logic              rls_conflict,
+    input  logic [MACROS-1:0] write_go_next,
+    output logic [MACROS-1:0] read_go,
     output logic [7:0]        read_address,
-    input  logic              read_grant,
     input  logic [63:0]       read_data,
 
     output logic              rel_valid,
@@ -51,27 +54,33 @@ module rob_read #(
     end
 
     // Follow the DTU being read
-    // read_slot is the read-slot register at the end of the retire loop.
-    logic             busy;
-    logic [SLOTS-1:0] read_slot;
-    logic [5:0]       read_word;
-    logic [5:0]       read_last_word;
-    logic [11:0]      read_sid;
-    logic             read_tail_single;
-    logic [1:0]       read_tail_bytes;
-    logic             read_last;
-    logic [2:0]       credits;
-    logic             issued;
+    // read_macro and read_base are the read-slot registers at the end of the
+    // retire loop.
+    logic              busy;
+    logic [MACROS-1:0] read_macro;
+    logic [1:0]        read_base;
+    logic [5:0]        read_word;
+    logic [5:0]        read_last_word;
+    logic [11:0]       read_sid;
+    logic              read_tail_single;
+    logic [1:0]        read_tail_bytes;
+    logic              read_last;
+    logic              read_ready;
+    logic              blocked;
+    logic              issued;
+    logic              last_issued;
 
     assign rls_busy = busy;
-    assign read_request = busy && credits != 3'd0;
-    assign issued = read_request && read_grant;
-    assign rls_done = issued && read_last;
+    assign issued = read_ready && !blocked;
+    assign last_issued = issued && read_last;
+    assign read_go = read_macro & {MACROS{issued}};
+    assign read_address = {read_base, read_word};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
-            read_slot <= '0;
+            read_macro <= '0;
+            read_base <= 2'd0;
             read_word <= 6'd0;
             read_last_word <= 6'd0;
             read_sid <= 12'd0;
@@ -79,52 +88,64 @@ module rob_read #(
             read_tail_bytes <= 2'd0;
         end else if (rls_start) begin
             busy <= 1'b1;
-            read_slot <= rls_slot;
+            read_macro <= rls_macro;
+            read_base <= rls_base;
             read_word <= 6'd0;
             read_last_word <= payload_end[8:3];
             read_sid <= rls_sid;
             read_tail_single <= !payload_end[2];
             read_tail_bytes <= payload_end[1:0];
-        end else if (rls_done) begin
+        end else if (last_issued) begin
             busy <= 1'b0;
         end else if (issued) begin
             read_word <= read_word + 6'd1;
         end
     end
 
-    // Flag the last word ahead, so that rls_done is one gate past the grant
+    // Flag the last word ahead
+    logic last_next;
+
+    always_comb begin
+        last_next = read_last;
+        if (rls_start) begin
+            last_next = payload_end[8:3] == 6'd0;
+        end else if (issued) begin
+            last_next = read_word + 6'd1 == read_last_word;
+        end
+    end
+
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_last <= 1'b0;
-        end else if (rls_start) begin
-            read_last <= payload_end[8:3] == 6'd0;
-        end else if (issued) begin
-            read_last <= read_word + 6'd1 == read_last_word;
+        end else begin
+            read_last <= last_next;
         end
     end
 
-    // Find the slot's macro and word address
-    logic [1:0] read_base;
+    // Find a write to the read's macro one cycle ahead
+    // A write wins over a read of the same macro and the read repeats in the
+    // next cycle. Registering the conflict keeps the write packer out of the
+    // retire loop, and rls_conflict gives it for a DTU that starts now.
+    logic blocked_next;
 
-    always_comb begin
-        read_macro = '0;
-        read_base = 2'd0;
-        for (int s = 0; s < SLOTS; s++) begin
-            if (read_slot[s]) begin
-                read_macro[s % MACROS] = 1'b1;
-                read_base = read_base | 2'(s / MACROS);
-            end
+    assign blocked_next = rls_start ? rls_conflict : |(write_go_next & read_macro);
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            blocked <= 1'b0;
+        end else begin
+            blocked <= blocked_next;
         end
     end
-
-    assign read_address = {read_base, read_word};
 
     // Carry the tag along the three cycles of the bank
     logic [2:0]          stage_valid;
     logic [2:0][TAG-1:0] stage_tag;
     logic [TAG-1:0]      issue_tag;
 
-    assign issue_tag = {read_word == 6'd0, rls_done, read_tail_single, read_tail_bytes, read_sid};
+    assign issue_tag = {read_word == 6'd0, last_issued, read_tail_single, read_tail_bytes, read_sid};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -177,16 +198,6 @@ module rob_read #(
         end
     end
 
-    // Return a credit for every word that leaves
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            credits <= 3'(DEPTH);
-        end else if (issued && !fifo_pop) begin
-            credits <= credits - 3'd1;
-        end else if (fifo_pop && !issued) begin
-            credits <= credits + 3'd1;
-        end
-    end
 
     // Split the oldest word into beats, low half first
     logic [63:0]    word_data;
@@ -234,6 +245,71 @@ module rob_read #(
             upper_half <= !beat_final;
         end
     end
+
+    // Return a credit for every word that leaves
+    logic [2:0] credits;
+    logic [2:0] credits_next;
+
+    always_comb begin
+        credits_next = credits;
+        if (issued && !fifo_pop) begin
+            credits_next = credits - 3'd1;
+        end else if (fifo_pop && !issued) begin
+            credits_next = credits + 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credits <= 3'(DEPTH);
+        end else begin
+            credits <= credits_next;
+        end
+    end
+
+    // Register whether a read may go in the next cycle
+    // A word that leaves always leaves a credit, because a read needs one,
+    // so the pop, which is late, enters at the last gate.
+    logic credits_left;
+    logic ready_next;
+
+    assign busy_next = rls_start || (busy && !last_issued);
+    assign credits_left = credits > 3'd1 || (credits == 3'd1 && !issued);
+    assign ready_next = busy_next && (fifo_pop || credits_left);
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_ready <= 1'b0;
+        end else begin
+            read_ready <= ready_next;
+        end
+    end
+
+    // Keep a copy of the issue state for rls_done
+    // rls_done goes to the retire decision beside the table, while issued
+    // drives the pin registers of every macro. Separate copies let each sit
+    // beside its own loads. Both copies carry keep, because synthesis merges
+    // equal flip-flops and keeps only the marked one.
+    logic done_ready;
+    logic done_blocked;
+    logic done_last;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_ready <= 1'b0;
+            done_blocked <= 1'b0;
+            done_last <= 1'b0;
+        end else begin
+            done_ready <= ready_next;
+            done_blocked <= blocked_next;
+            done_last <= last_next;
+        end
+    end
+
+    assign rls_done = done_ready && !done_blocked && done_last;
+    assign done_next = ready_next && !blocked_next && last_next;
 
     // Drive the release port through a skid buffer
     // rel_ready only steers the loads of the output and skid registers,
@@ -299,9 +375,9 @@ module rob_read #(
             event_released <= 1'b0;
         end else begin
             event_released <= rel_valid && rel_ready && rel_last;
-`ifndef SYNTHESIS
             fifo_within_depth: assert (!(fifo_push && !fifo_pop && fifo_count == 3'(DEPTH)));
-`endif
+            copies_agree: assert (rls_done == last_issued);
+            read_with_credit: assert (!issued || credits != 3'd0);
         end
     end
 

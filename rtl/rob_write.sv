@@ -9,6 +9,7 @@ module rob_write #(
     input  logic              cfg_load,
 
     input  logic              hdr_valid,
+    input  logic              search_done,
     input  logic [SLOTS-1:0]  search_slot,
 
     input  logic              pay_valid,
@@ -19,27 +20,15 @@ module rob_write #(
     output logic [2:0]        write_byte_lane,
     output logic [7:0]        write_byte,
     output logic [MACROS-1:0] write_macro,
-    output logic              write_request,
+    output logic [MACROS-1:0] write_go,
+    output logic [MACROS-1:0] write_go_next,
     output logic [7:0]        write_address
 );
 
-    // Hold the DTU's slot from its search
-    // This is the write-slot register at the end of the search loop.
-    logic [SLOTS-1:0] target_slot;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            target_slot <= '0;
-        end else if (cfg_load) begin
-            target_slot <= '0;
-        end else if (hdr_valid) begin
-            target_slot <= search_slot;
-        end
-    end
-
-    // Find the slot's macro and its quarter of the macro
-    // These are registered a cycle after the search, which is still ahead
-    // of the first payload byte, so the write request starts at flip-flops.
+    // Hold the DTU's macro and quarter of the macro from its search
+    // The first payload byte comes at least three cycles after the search,
+    // so the slot can take two cycles to arrive here, and it is decoded on
+    // the way in so that the write strobe starts at flip-flops.
     logic [MACROS-1:0] slot_macro;
     logic [1:0]        slot_base;
     logic [1:0]        target_base;
@@ -49,7 +38,7 @@ module rob_write #(
         slot_macro = '0;
         slot_base = 2'd0;
         for (int s = 0; s < SLOTS; s++) begin
-            if (target_slot[s]) begin
+            if (search_slot[s]) begin
                 slot_macro[s % MACROS] = 1'b1;
                 slot_base = slot_base | 2'(s / MACROS);
             end
@@ -61,15 +50,18 @@ module rob_write #(
             write_macro <= '0;
             target_base <= 2'd0;
             target_held <= 1'b0;
-        end else begin
+        end else if (cfg_load) begin
+            write_macro <= '0;
+            target_base <= 2'd0;
+            target_held <= 1'b0;
+        end else if (search_done) begin
             write_macro <= slot_macro;
             target_base <= slot_base;
-            target_held <= |target_slot;
+            target_held <= |search_slot;
         end
     end
 
     // Register the payload bytes
-    // This keeps the checker out of the read-grant path of the retire loop.
     logic       byte_valid;
     logic [7:0] byte_data;
     logic       byte_last;
@@ -88,25 +80,35 @@ module rob_write #(
 
     // Count bytes into words
     logic [2:0] lane;
+    logic [2:0] lane_next;
     logic [5:0] word;
+
+    always_comb begin
+        lane_next = lane;
+        if (hdr_valid || cfg_load) begin
+            lane_next = 3'd0;
+        end else if (write_byte_valid) begin
+            lane_next = byte_last ? 3'd0 : lane + 3'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane <= 3'd0;
+        end else begin
+            lane <= lane_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             word <= 6'd0;
         end else if (hdr_valid || cfg_load) begin
-            lane <= 3'd0;
             word <= 6'd0;
-        end else if (write_byte_valid) begin
-            if (byte_last) begin
-                lane <= 3'd0;
-                word <= 6'd0;
-            end else begin
-                lane <= lane + 3'd1;
-                if (lane == 3'd7) begin
-                    word <= word + 6'd1;
-                end
-            end
+        end else if (write_byte_valid && byte_last) begin
+            word <= 6'd0;
+        end else if (write_byte_valid && lane == 3'd7) begin
+            word <= word + 6'd1;
         end
     end
 
@@ -115,9 +117,22 @@ module rob_write #(
     assign write_byte_valid = byte_valid && target_held;
     assign write_byte_lane = lane;
     assign write_byte = byte_data;
+    assign write_address = {target_base, word};
 
     // Write each full word, and the partial last one
-    assign write_request = write_byte_valid && (lane == 3'd7 || byte_last);
-    assign write_address = {target_base, word};
+    // The write strobe is formed a cycle ahead from the checker's payload
+    // flags, so that the bank and the read conflict start at flip-flops.
+    logic write_next;
+
+    assign write_next = pay_valid && target_held && (lane_next == 3'd7 || pay_last);
+    assign write_go_next = write_macro & {MACROS{write_next}};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_go <= '0;
+        end else begin
+            write_go <= write_go_next;
+        end
+    end
 
 endmodule

@@ -44,88 +44,99 @@ module rtxq_queue #(
 );
 
     localparam int MACROS = SLOTS / 4;
+    localparam int GROUPS = 4;
 
-    logic [15:0]            stamp;
+    logic [15:0]       stamp;
+    logic              stamp_stepped;
 
-    logic [SLOTS-1:0][11:0] slot_sid;
-    logic [SLOTS-1:0]       slot_valid;
-    logic [SLOTS-1:0]       slot_good;
-    logic [SLOTS-1:0]       slot_expired;
-    logic                   draining;
-    logic                   head_load;
-    logic [11:0]            head_load_value;
-    logic                   table_clear;
-    logic [SLOTS-1:0]       search_slot;
-    logic                   map_clear;
-    logic                   map_set;
-    logic [5:0]             map_offset;
+    logic [SLOTS-1:0]  head_match;
+    logic [SLOTS-1:0]  next_match;
+    logic              releasable;
+    logic              next_releasable;
+    logic              expired_good;
+    logic              held_any;
+    logic              draining;
+    logic              skip_next;
+    logic              head_load;
+    logic [11:0]       head_load_value;
+    logic              table_clear;
+    logic              search_done;
+    logic [SLOTS-1:0]  search_slot;
+    logic              map_clear;
+    logic              map_set;
+    logic [5:0]        map_offset;
 
-    logic [11:0]            head;
-    logic [11:0]            head_plus_one;
-    logic [11:0]            window_end;
-    logic                   head_advance;
-    logic                   head_skip;
-    logic [SLOTS-1:0]       head_free;
+    logic [11:0]       head;
+    logic [GROUPS-1:0][11:0] head_plus_three;
+    logic [GROUPS:0]   retire_copy;
+    logic [GROUPS:0]   skip_copy;
+    logic              head_advance;
+    logic [SLOTS-1:0]  read_reserved;
 
-    logic                   rls_start;
-    logic [SLOTS-1:0]       rls_slot;
-    logic [11:0]            rls_sid;
-    logic                   rls_busy;
-    logic                   rls_done;
+    logic              rls_start;
+    logic [MACROS-1:0] rls_macro;
+    logic [1:0]        rls_base;
+    logic [11:0]       rls_sid;
+    logic              rls_conflict;
+    logic              rls_busy;
+    logic              rls_done;
+    logic              busy_next;
+    logic              done_next;
 
-    logic                   write_byte_valid;
-    logic [2:0]             write_byte_lane;
-    logic [7:0]             write_byte;
-    logic [MACROS-1:0]      write_macro;
-    logic                   write_request;
-    logic [7:0]             write_address;
+    logic              write_byte_valid;
+    logic [2:0]        write_byte_lane;
+    logic [7:0]        write_byte;
+    logic [MACROS-1:0] write_macro;
+    logic [MACROS-1:0] write_go;
+    logic [MACROS-1:0] write_go_next;
+    logic [7:0]        write_address;
 
-    logic                   read_request;
-    logic [MACROS-1:0]      read_macro;
-    logic [7:0]             read_address;
-    logic                   read_grant;
-    logic [63:0]            read_data;
+    logic [MACROS-1:0] read_go;
+    logic [7:0]        read_address;
+    logic [63:0]       read_data;
 
     time_base u_time_base (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .cfg_load (cfg_load),
-        .cfg_tick (cfg_tick),
-        .stamp    (stamp)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .cfg_load      (cfg_load),
+        .cfg_tick      (cfg_tick),
+        .stamp         (stamp),
+        .stamp_stepped (stamp_stepped)
     );
 
     slot_table #(
-        .SLOTS (SLOTS)
+        .SLOTS  (SLOTS),
+        .GROUPS (GROUPS)
     ) u_slot_table (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .cfg_load          (cfg_load),
-        .cfg_active        (cfg_active),
         .cfg_bound         (cfg_bound),
         .stamp             (stamp),
+        .stamp_stepped     (stamp_stepped),
         .hdr_valid         (hdr_valid),
         .hdr_sid           (hdr_sid),
         .vrd_valid         (vrd_valid),
         .vrd_good          (vrd_good),
         .head              (head),
-        .head_plus_one     (head_plus_one),
-        .window_end        (window_end),
-        .head_advance      (head_advance),
-        .head_skip         (head_skip),
-        .head_free         (head_free),
+        .head_plus_three   (head_plus_three),
+        .retire_copy       (retire_copy),
+        .skip_copy         (skip_copy),
         .rls_busy          (rls_busy),
-        .rls_start         (rls_start),
-        .rls_slot          (rls_slot),
-        .rls_done          (rls_done),
-        .slot_sid          (slot_sid),
-        .slot_valid        (slot_valid),
-        .slot_good         (slot_good),
-        .slot_expired      (slot_expired),
+        .read_reserved     (read_reserved),
+        .head_match        (head_match),
+        .next_match        (next_match),
+        .releasable        (releasable),
+        .next_releasable   (next_releasable),
+        .expired_good      (expired_good),
+        .held_any          (held_any),
         .draining          (draining),
+        .skip_next         (skip_next),
         .head_load         (head_load),
         .head_load_value   (head_load_value),
         .table_clear       (table_clear),
+        .search_done       (search_done),
         .search_slot       (search_slot),
         .map_clear         (map_clear),
         .map_set           (map_set),
@@ -138,30 +149,40 @@ module rtxq_queue #(
     );
 
     head_ctrl #(
-        .SLOTS (SLOTS)
+        .SLOTS  (SLOTS),
+        .GROUPS (GROUPS)
     ) u_head_ctrl (
         .clk             (clk),
         .rst_n           (rst_n),
+        .cfg_load        (cfg_load),
         .cfg_active      (cfg_active),
-        .slot_sid        (slot_sid),
-        .slot_valid      (slot_valid),
-        .slot_good       (slot_good),
-        .slot_expired    (slot_expired),
+        .head_match      (head_match),
+        .next_match      (next_match),
+        .releasable      (releasable),
+        .next_releasable (next_releasable),
+        .expired_good    (expired_good),
+        .held_any        (held_any),
         .draining        (draining),
+        .skip_next       (skip_next),
         .head_load       (head_load),
         .head_load_value (head_load_value),
         .table_clear     (table_clear),
         .rls_busy        (rls_busy),
         .rls_done        (rls_done),
+        .busy_next       (busy_next),
+        .done_next       (done_next),
         .rls_start       (rls_start),
-        .rls_slot        (rls_slot),
+        .rls_macro       (rls_macro),
+        .rls_base        (rls_base),
         .rls_sid         (rls_sid),
+        .rls_conflict    (rls_conflict),
+        .read_reserved   (read_reserved),
+        .write_go_next   (write_go_next),
         .head            (head),
-        .head_plus_one   (head_plus_one),
-        .window_end      (window_end),
+        .head_plus_three (head_plus_three),
+        .retire_copy     (retire_copy),
+        .skip_copy       (skip_copy),
         .head_advance    (head_advance),
-        .head_skip       (head_skip),
-        .head_free       (head_free),
         .event_skip      (event_skip)
     );
 
@@ -188,6 +209,7 @@ module rtxq_queue #(
         .rst_n            (rst_n),
         .cfg_load         (cfg_load),
         .hdr_valid        (hdr_valid),
+        .search_done      (search_done),
         .search_slot      (search_slot),
         .pay_valid        (pay_valid),
         .pay_data         (pay_data),
@@ -196,7 +218,8 @@ module rtxq_queue #(
         .write_byte_lane  (write_byte_lane),
         .write_byte       (write_byte),
         .write_macro      (write_macro),
-        .write_request    (write_request),
+        .write_go         (write_go),
+        .write_go_next    (write_go_next),
         .write_address    (write_address)
     );
 
@@ -209,12 +232,10 @@ module rtxq_queue #(
         .write_byte_lane  (write_byte_lane),
         .write_byte       (write_byte),
         .write_macro      (write_macro),
-        .write_request    (write_request),
+        .write_go         (write_go),
         .write_address    (write_address),
-        .read_request     (read_request),
-        .read_macro       (read_macro),
+        .read_go          (read_go),
         .read_address     (read_address),
-        .read_grant       (read_grant),
         .read_data        (read_data)
     );
 
@@ -225,14 +246,17 @@ module rtxq_queue #(
         .rst_n          (rst_n),
         .cfg_payload    (cfg_payload),
         .rls_start      (rls_start),
-        .rls_slot       (rls_slot),
+        .rls_macro      (rls_macro),
+        .rls_base       (rls_base),
         .rls_sid        (rls_sid),
+        .rls_conflict   (rls_conflict),
         .rls_busy       (rls_busy),
         .rls_done       (rls_done),
-        .read_request   (read_request),
-        .read_macro     (read_macro),
+        .busy_next      (busy_next),
+        .done_next      (done_next),
+        .write_go_next  (write_go_next),
+        .read_go        (read_go),
         .read_address   (read_address),
-        .read_grant     (read_grant),
         .read_data      (read_data),
         .rel_valid      (rel_valid),
         .rel_ready      (rel_ready),
