@@ -26,6 +26,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [get_ports *]
 set_max_fanout 8 [current_design]
+# Limit transitions to 0.75 ns, about a tenth of the core period. The
+# Liberty limit of 2.5 ns is only the last point of its tables, and under it
+# repair builds chains of sg13g2_buf_1 with 1 to 1.8 ns transitions.
+set_max_transition 0.75 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -26,6 +26,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [get_ports *]
 set_max_fanout 8 [current_design]
+# Same transition limit as in functional mode, which sets it
+set_max_transition 0.75 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -8,6 +8,9 @@ set codeword_master RM_IHPSG13_1P_256x16_c2_bm_bist
 set sram_masters [list $reorder_master $codeword_master]
 set site_name CoreSite
 
+# Cells that repair must not use, as listed by the platform
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
 # Floorplan
 set core_utilisation 0.53
 set die_aspect 1.5
@@ -18,7 +21,15 @@ set pair_spacing 40.0
 set column_spacing 20.0
 set release_strip 70.0
 set codeword_spacing 50.0
-set codeword_edge_offset 30.0
+
+# Put the codeword column against the core edge. At 32 slots the buffer block
+# leaves only 266 um west of it.
+set codeword_edge_offset 0.0
+
+# Drop row pieces shorter than this, such as the strip between the core edge
+# and the codeword column. The TopMetal1 stripes miss the rails of one supply
+# there, and the grid generator stops on them.
+set min_row_length 25.0
 
 # Routing
 set signal_layers {Metal2 Metal5}
@@ -33,22 +44,46 @@ set pin_layer_vertical Metal4
 set pin_pitch_tracks 8
 set pin_length 1.0
 
-# Power grid
+# Power grid. At this TopMetal1 pitch any 55 um of the core holds a stripe
+# of each supply, so both cross the 60 um rows of the release strip.
 set rail_width 0.44
 set top_stripe_width 2.2
-set top_stripe_pitch 75.6
+set top_stripe_pitch 50.4
 set macro_stripe_width 2.0
 set macro_stripe_pitch 30.0
 set macro_stripe_offset 9.0
+set core_stripe_width 2.0
+set core_stripe_rows 8
 
 # Placement
 set place_density 0.62
-set timing_driven_placement 0
+set fence_patterns {*u_rs_decoder.key_equation.*}
+set fence_density 0.60
+set setup_repair_passes 200
 
-# Loop reports: start and end registers by name
+# Loop reports: start and end registers by name. Loop 1 runs from the
+# searched identifier to the search and table registers, loop 2 from the head
+# and the table's view of it to the head, the valid bits and the read-slot
+# registers.
 set loop_paths {
-    "loop 1" {{*u_dtu_checker.hdr_sid*} {*u_slot_table.g_slot* *u_slot_table.slot_valid* *u_slot_table.dtu_slot* *u_rob_write.target_slot*}}
-    "loop 2" {{*u_head_ctrl.head*} {*u_head_ctrl.head* *u_slot_table.slot_valid* *u_rob_read.read_slot*}}
+    "loop 1" {{*u_dtu_checker.hdr_sid*} {*u_slot_table.found* *u_slot_table.dtu_target* *u_slot_table.search_* *u_slot_table.g_slot* *u_slot_table.valid_bit* *u_rob_write.target_slot*}}
+    "loop 2" {{*u_head_ctrl.head* *u_slot_table.slot_at_* *u_slot_table.releasable* *u_slot_table.next_releasable*} {*u_head_ctrl.head* *u_slot_table.valid_bit* *u_slot_table.slot_at_* *u_slot_table.releasable* *u_slot_table.next_releasable* *u_rob_read.read_macro* *u_rob_read.read_base*}}
+}
+
+# Unit report: endpoints by instance name
+set unit_patterns {
+    u_rs_decoder *u_rs_decoder.*
+    u_dtu_checker *u_dtu_checker.*
+    u_slot_table *u_rtxq_queue.u_slot_table.*
+    u_head_ctrl *u_rtxq_queue.u_head_ctrl.*
+    u_rob_write *u_rtxq_queue.u_rob_write.*
+    u_rob_bank *u_rtxq_queue.u_rob_bank.*
+    u_rob_read *u_rtxq_queue.u_rob_read.*
+    u_req_gen *u_rtxq_queue.u_req_gen.*
+    u_time_base *u_rtxq_queue.u_time_base.*
+    u_apb_regs *u_apb_regs.*
+    u_stat_counters *u_stat_counters.*
+    u_core_cfg *u_core_cfg.*
 }
 
 # Scan

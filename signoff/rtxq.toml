@@ -24,6 +24,7 @@ sdc = ["constraints/shift.sdc"]
 
 [timing]
 max_fanout = 8
+max_slew_ns = 0.75
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,19 +2,69 @@
 
 source [file join [file dirname [info script]] load.tcl]
 open_stage 3_3_stitch
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
 
 # Legalize, repair slew, capacitance and fanout, and legalize again
 detailed_placement
 estimate_parasitics -placement
 repair_design
-global_connect
 detailed_placement
+
+# Repair setup in functional mode, with bounded effort. Case analysis holds
+# scan_en at 0 here, because the flow leaves it free for the repairs above
+# and the scan enable tree would otherwise be timed at the core period.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+puts [format "before setup repair: WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+repair_timing -setup -max_passes $setup_repair_passes
+detailed_placement
+estimate_parasitics -placement
+
+# Remove chains of rebuffer cells, which repair_timing can string along a side
+# path without closing it, and repair again without buffering. The names are
+# passed on, since remove_buffers without names strips every buffer.
+proc rebuffer_load {inst} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set next [[lindex $loads 0] getInst]
+    if {![string match rebuffer* [$next getName]]} {
+        return ""
+    }
+    return $next
+}
+set chained [dict create]
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    set next [rebuffer_load $inst]
+    if {$next ne ""} {
+        dict set chained [$inst getName] 1
+        dict set chained [$next getName] 1
+    }
+}
+puts "[dict size $chained] chained rebuffer cells"
+if {[dict size $chained]} {
+    remove_buffers {*}[dict keys $chained]
+    estimate_parasitics -placement
+    repair_timing -setup -max_passes $setup_repair_passes -sequence unbuffer,sizeup,swap,clone
+    detailed_placement
+}
+
+# Finish the placement
+global_connect
 optimize_mirroring
 check_placement -verbose
 
 # Report functional mode at the slow corner with ideal clocks
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/3_place_setup.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $report_dir/3_place_endpoints.txt
@@ -22,6 +72,7 @@ set summary [open $report_dir/3_place_summary.txt w]
 puts $summary [format "WNS %.3f ns" [sta::worst_slack -max]]
 puts $summary [format "TNS %.3f ns" [sta::total_negative_slack -max]]
 puts $summary [format "utilisation %.1f%%" [expr {100.0 * [rsz::utilization]}]]
+puts $summary [format "instances %d" [llength [$block getInsts]]]
 close $summary
 
 # List the worst endpoints with their start points
@@ -33,13 +84,13 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count
 close $worst
 
 # Report the two single-cycle loops
+file delete $report_dir/3_place_loops.txt
 foreach {loop ends} $loop_paths {
     lassign $ends from to
     set starts [get_cells -quiet $from]
     set finishes [get_cells -quiet $to]
     if {![llength $starts] || ![llength $finishes]} {
-        puts "$loop: no registers match '$from' and '$to'"
-        continue
+        error "$loop: no registers match '$from' and '$to'"
     }
     set path [lindex [find_timing_paths -from $starts -to $finishes -path_delay max -group_path_count 1] 0]
     set line [format "%s worst slack %.3f ns, %s to %s" $loop [get_property $path slack] \
@@ -48,9 +99,32 @@ foreach {loop ends} $loop_paths {
     set loops [open $report_dir/3_place_summary.txt a]
     puts $loops $line
     close $loops
-    report_checks -from $starts -to $finishes -format full -digits 3 >> $report_dir/3_place_loops.txt
+    set loops [open $report_dir/3_place_loops.txt a]
+    puts $loops "== $line"
+    close $loops
+    report_checks -from $starts -to $finishes -format full -fields {slew cap fanout} -digits 3 >> $report_dir/3_place_loops.txt
 }
-puts [exec cat $report_dir/3_place_summary.txt]
+
+# Summarize the worst slack by unit, from the endpoints' instance names
+set units [open $report_dir/3_place_units.txt w]
+puts $units [format "%-16s %10s %10s %8s  %s" unit "WNS (ns)" "TNS (ns)" failing "worst path"]
+foreach {unit pattern} $unit_patterns {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} {
+        puts $units [format "%-16s no instance matches %s" $unit $pattern]
+        continue
+    }
+    set failing [find_timing_paths -to $cells -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    set tns 0.0
+    foreach path $failing {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    set path [lindex [find_timing_paths -to $cells -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    puts $units [format "%-16s %10.3f %10.3f %8d  %s -> %s" $unit [get_property $path slack] $tns [llength $failing] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $units
+puts [exec cat $report_dir/3_place_summary.txt $report_dir/3_place_units.txt]
 
 # Picture the placement without the supply grid
 set ::env(QT_QPA_PLATFORM) offscreen

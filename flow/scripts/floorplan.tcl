@@ -176,8 +176,7 @@ foreach pair $pairs {
 }
 puts [format "reorder block %.1f x %.1f um, channel %.2f um" [expr {2.0 * $macro_width + $column_spacing}] $block_height $channel]
 
-# Place the codeword buffers in a column near the west edge, pins up, leaving
-# rows along the core edge for routing
+# Place the codeword buffers in a column at the west edge, pins up
 set codeword [instances_of $codeword_master]
 set master [[lindex $codeword 0] getMaster]
 set codeword_height [microns [$master getHeight]]
@@ -190,7 +189,44 @@ foreach inst $codeword {
     set y [expr {$y + $codeword_height + $codeword_spacing}]
 }
 
-# Block the strips between the backs of the pairs, where no pin faces
+# Keep cells a halo away from every macro, and drop the short row pieces
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_length
+
+# Remove the row sites inside a box, keeping the row pieces on either side
+# that are not too short to use
+proc remove_rows {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set min_sites [expr {[dbu $::min_row_length] / [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        lassign [$row getOrigin] row_x row_y
+        set row_end [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x0 - $row_x) / $site_width}]
+        if {$west_sites >= $min_sites} {
+            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_x [expr {$row_x + int(ceil(double($x1 - $row_x) / $site_width)) * $site_width}]
+        set east_sites [expr {($row_end - $east_x) / $site_width}]
+        if {$east_sites >= $min_sites} {
+            odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+        }
+    }
+}
+
+# Remove the rows between the backs of the pairs, where no pin faces, across
+# both columns. They are removed rather than blocked, because global placement
+# counts every placement blockage against each fence region, which then reads
+# over 100%.
+set block_x0 [dbu [tcl::mathfunc::min {*}[lmap box $pair_boxes {lindex $box 0}]]]
+set block_x1 [dbu [tcl::mathfunc::max {*}[lmap box $pair_boxes {lindex $box 2}]]]
 set pairs_by_column [dict create]
 foreach box $pair_boxes {
     dict lappend pairs_by_column [lindex $box 0] $box
@@ -200,12 +236,10 @@ dict for {x boxes} $pairs_by_column {
     for {set i 1} {$i < [llength $boxes]} {incr i} {
         set below [lindex $boxes [expr {$i - 1}]]
         set above [lindex $boxes $i]
-        create_blockage -region [list [lindex $below 0] [lindex $below 3] [lindex $below 2] [lindex $above 1]]
+        remove_rows $block_x0 [dbu [lindex $below 3]] $block_x1 [dbu [lindex $above 1]]
     }
 }
-
-# Keep cells a halo away from every macro
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+puts "[llength [$block getRows]] rows"
 
 # Spread the ties to their loads. A cell gets its own tie cell, and a macro one
 # for every eight neighbouring pins, since one tie for each pin would add about

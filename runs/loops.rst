@@ -1,0 +1,194 @@
+Restructuring of the two single-cycle loops
+===========================================
+
+Loop 1 runs from the searched identifier (``hdr_sid``) through the compares
+with every slot, the window test and the allocation back into the table. Loop
+2 runs from ``HEAD`` and the table through the retire and skip decision back
+to ``HEAD``, the valid bits and the read-slot registers. Both must close in
+one cycle of 7.407 ns without a cycle added at any port. This record gives
+what was changed in the queue (``slot_table``, ``head_ctrl``, ``rob_read``,
+``rob_write``, ``rob_bank`` and ``time_base``), why, and the slack before and
+after.
+
+The first placement showed both loops about 12 ns short and a worst path of
+-16 ns from the write packer through the buffer's write-wins test into the
+retire decision:
+
+.. code-block:: text
+
+   WNS -16.056 ns
+   loop 1 worst slack -12.142 ns, u_dtu_checker.hdr_sid[8]$_DFFE_PN0P_/Q to u_rtxq_queue.u_slot_table.g_slot[19].sid[4]$_DFFE_PN0P_/D
+   loop 2 worst slack -12.009 ns, u_rtxq_queue.u_head_ctrl.head[3]$_DFFE_PN0P_/Q to u_rtxq_queue.u_rob_read.read_slot[46]$_DFFE_PN0P_/D
+   -16.056  u_rtxq_queue.u_rob_write.byte_valid$_DFF_PN0_/Q  ->  u_rtxq_queue.u_slot_table.reading_slot[46]$_DFFE_PN0P_/D
+
+Each path was long for the same two reasons. A decision of one or two gates
+fed a net that reached every slot, and several such nets followed one another
+(``hdr_sid``, the hit of each slot, the allocation, the write select, then
+``retire``, ``head_advance`` and the verdict's free). Each of them was built as
+a tree of ``sg13g2_buf_1`` at about 0.5 ns a level. The cure was to move every
+wide OR and every subtract out of the loops into the cycle before or after,
+where only flip-flops feed them, and to give each region of the table its own
+copy of the decision.
+
+Restructurings
+--------------
+
+The port behaviour is unchanged by every step. The queue's table test
+compares the table, ``HEAD``, the record, the events and the release start
+with a cycle model in every cycle, and passed after each step at 32, 48 and
+52 slots.
+
+1. **Head compares in flip-flops.** Each slot keeps its compare with
+   ``HEAD``, ``HEAD + 1`` and ``HEAD + 2`` as three flip-flops, which shift
+   when the head steps. Only the last one needs a compare (with ``HEAD + 3``),
+   and it feeds a flip-flop, not the decision. The releasable and next
+   slots are then one gate from flip-flops.
+2. **Write strobe and buffer conflict a cycle ahead.** ``rob_write`` forms
+   the per-macro write strobe one cycle early from the checker's payload
+   flags, and ``rob_read`` registers whether the next cycle's read meets a
+   write. This removed the -16 ns path. The macro and quarter of a DTU that
+   starts are found from both candidate slots before the decision, so that
+   ``retire`` only selects between them.
+3. **Search decided in the next cycle.** In the search cycle only the
+   compares (``found``, ``found_open``), the offset ``hdr_sid - HEAD`` and the
+   overwrite's valid bit are registered. The OR over the slots, the window
+   tests, the allocation and the search's counter events are formed from
+   these flip-flops in the next cycle. Until its valid bit is written, an
+   allocated slot counts as valid through ``pending``. Its identifier, stamp
+   and good bit are written in that cycle too, from ``dtu_sid`` and
+   ``dtu_stamp``, which halves the load on ``hdr_sid``. The next search is
+   at least 16 cycles away.
+4. **Head summaries in flip-flops.** ``releasable``, ``next_releasable``,
+   ``held_any`` and ``expired_good`` are registered. Each is formed from the
+   current flip-flops with ``retire``, the step and the verdict as late
+   selects. Assertions check each against the OR it stands for in every
+   cycle.
+5. **Retire and skip as flip-flops.** Both decisions are formed a cycle ahead
+   from the next state of their inputs (``done_next``, ``busy_next``,
+   ``skip_next``) and held in six copies: one for ``HEAD`` and the read start,
+   one for the table's own state, and one for each quarter of the slots.
+   ``cfg_active`` is applied after the flip-flops. The read-issue flip-flops
+   that give ``rls_done`` are kept apart from those that drive the macro pins.
+   All copies carry ``keep``, since Yosys merges equal flip-flops and keeps
+   only the marked one (the first attempt marked only one copy and lost the
+   other).
+6. **Offsets and ages from flip-flops.** The DTU's and the record's offsets
+   from ``HEAD`` are flip-flops that step with the head, so the verdict's
+   window test compares a flip-flop with constants. The expiry check samples
+   the slot's stamp two cycles ahead and compares its age one cycle ahead,
+   for the stamp as it is and as it would be after a step
+   (``stamp_stepped``), with the last search's stamp standing in where that
+   search wrote the slot after the sample. The record's age is compared the
+   same way.
+
+Results
+-------
+
+The flow through placement (``make place``) changed while the work went on.
+Until the setup repair was added to it, it repaired only slew, capacitance and
+fanout, so a net of 48 loads cost three levels of ``sg13g2_buf_1``. Figures
+from that flow move by up to 2 ns between runs of nearly the same logic, but
+they show where the loops stood. Loop 1 is the worst path from ``hdr_sid`` to
+any queue register, and loop 2 the worst path that passes through the retire
+or skip decision or ends at ``HEAD``, a valid bit, a slot compare, a read-slot
+register or a decision flip-flop. The first row is the flow's own loop report,
+the others come from the same flow run on each revision in a separate build
+directory. All rows are at 48 slots.
+
+.. list-table:: Repair of slew, capacitance and fanout only
+   :header-rows: 1
+
+   * - Revision
+     - Loop 1 (ns)
+     - Loop 2 (ns)
+     - Worst loop 2 path
+   * - First placement
+     - -12.142
+     - -12.009
+     - ``head`` to ``read_slot``
+   * - After steps 1 and 2
+     - -6.557
+     - -5.791
+     - ``blocked`` to ``slot_at_head``
+   * - After step 3, first part (late identifier write and allocation)
+     - -3.111
+     - -3.656
+     - ``good`` through the skip to ``slot_at_head``
+   * - After step 3 and step 4
+     - -1.885
+     - -5.378
+     - ``done_ready`` to ``head_plus_one``, the copies merged by synthesis
+   * - After step 5
+     - -0.868
+     - -6.024
+     - the expiry check into the skip flip-flops
+   * - After step 6, first part (expiry stamp a cycle ahead)
+     - -2.338
+     - -5.324
+     - ``dtu_sid`` through the verdict's window test to a valid bit
+   * - After step 6
+     - -1.747
+     - -2.791
+     - ``dtu_sid`` through the fill compares to ``slot_at_head``
+
+With the setup repair in the flow (``repair_timing`` after ``repair_design``,
+as in the placement records), the loops close with margin:
+
+.. list-table:: With setup repair
+   :header-rows: 1
+
+   * - Revision and source
+     - Slots
+     - Loop 1 (ns)
+     - Loop 2 (ns)
+     - Queue units, worst (ns)
+     - WNS (ns)
+   * - Before step 6, the flow's own reports (``3_place_summary.txt``)
+     - 48
+     - 2.304
+     - 1.581
+     - 0.397 (``rob_bank``, macro output to capture)
+     - -0.000
+   * - Final, same flow in a separate build directory
+     - 48
+     - 2.134
+     - 1.416
+     - 0.403 (``rob_bank``, macro output to capture)
+     - 0.008
+
+For the final revision loop 2 is worst into the skip flip-flops; the flow's
+own loop report, which does not yet list the decision flip-flops among its
+end points, gives 2.564 ns. The worst paths of the table and ``head_ctrl`` are
+now 1.084 ns (``dtu_target`` to an expired bit) and 1.348 ns (``cfg_load`` to
+a retire copy). The design's WNS is the decoder's key-equation solver.
+
+Registers of the loops
+----------------------
+
+For the flow's loop report the loops now have these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Start
+     - End
+   * - 1
+     - ``u_dtu_checker.hdr_sid``
+     - ``u_slot_table``: ``found``, ``found_open``, ``valid_bit``,
+       ``slot_expired``, ``search_offset``
+   * - 2
+     - ``u_head_ctrl``: ``retire``, ``retire_copy``, ``skip_ready``,
+       ``skip_ready_copy``, ``head``; ``u_slot_table``: ``slot_at_*``,
+       ``releasable``, ``next_releasable``, ``held_any``, ``expired_good``,
+       ``dtu_offset``; ``u_rob_read``: ``done_*``
+     - the same, and ``u_slot_table.valid_bit``, ``u_rob_read.read_macro``,
+       ``u_rob_read.read_base``
+
+What was not checked
+--------------------
+
+Only placement was run. The loops were not timed after clock tree synthesis
+or routing, at the fast corner, or in the shift mode. The final revision was
+not placed at 32 slots, the count now set at the top, and the flow's own
+reports for it were not yet produced when this record was written.

@@ -1,0 +1,18 @@
+run,date,commit or working state,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,cell_area_um2,placed_cells,note
+place-01,2026-12-24,"eb99c17, RTL before rework",3_place,-16.056,-20106.4,n/a,not routed,n/a,651600,39798,flow as taken over: repair_design only; buf_1 chains
+place-01a,2026-12-24,trial on eb99c17 netlist,3_place,-8.730,-11839.1,n/a,not routed,n/a,672800,41041,0.75 ns transition limit and platform dont_use
+place-01b,2026-12-24,trial on eb99c17 netlist,3_place,-5.114,-6618.7,n/a,not routed,n/a,721800,41572,+ gain buffering after global placement
+place-01c,2026-12-24,trial on eb99c17 netlist,3_place,-2.062,-1804.1,n/a,not routed,n/a,728300,41584,+ setup repair of the worst endpoint
+place-02a,2026-12-24,trial on eb99c17 netlist,3_place,-3.959,-3805.3,n/a,not routed,n/a,741400,42368,gain buffering before wirelength-driven placement
+place-02b,2026-12-24,trial on eb99c17 netlist,3_place,-4.906,-5651.6,n/a,not routed,n/a,721800,41524,timing-driven placement with its buffers discarded; before setup repair
+place-02c,2026-12-24,trial on eb99c17 netlist,3_place,-3.799,-4432.7,n/a,not routed,n/a,731600,46698,timing-driven placement with its buffers kept; before setup repair
+place-02d,2026-12-24,trial on eb99c17 netlist,3_place,-0.002,-0.0,n/a,not routed,n/a,705500,42784,gain buffering then timing-driven placement; setup repair in functional mode
+place-03a,2026-12-24,trial on eb99c17 netlist,3_place,-7.508,-9399.0,n/a,not routed,n/a,842700,50028,fences on table and decoder with placer buffers kept
+place-03b,2026-12-24,trial on eb99c17 netlist,3_place,-0.903,-53.4,n/a,not routed,n/a,744700,42562,fences on table and decoder with placer buffers discarded
+place-03c,2026-12-24,trial on eb99c17 netlist,3_place,-2.165,-449.8,n/a,not routed,n/a,731600,41793,codeword column north; fences on table and decoder
+place-03d,2026-12-24,trial on eb99c17 netlist,3_place,-0.432,-2.7,n/a,not routed,n/a,708700,43380,decoder fence along the west edge only
+place-03e,2026-12-24,trial on eb99c17 netlist,3_place,-0.012,-0.0,n/a,not routed,n/a,715300,42898,key-equation fence in the north-west corner; kept
+place-03f,2026-12-24,trial on eb99c17 netlist,3_place,-0.001,-0.0,n/a,not routed,n/a,712000,42783,codeword column south with key-equation fence
+pdn-01a,2026-12-24,trial on eb99c17 netlist,2_4_pdn,n/a,n/a,n/a,not routed,n/a,n/a,n/a,Metal5 stripes over same-net rails: PDN-0179 with 79 channels
+pdn-01b,2026-12-24,trial on eb99c17 netlist,2_4_pdn,n/a,n/a,n/a,not routed,n/a,n/a,n/a,Metal5 stripes halfway between rails and the codeword strip's rows dropped: connected
+pdn-01c,2026-12-24,trial on the reworked netlist,2_4_pdn,n/a,n/a,n/a,not routed,n/a,n/a,n/a,release strip rows missed by TopMetal1 at 75.6 um: PDN-0179; 50.4 um pitch connected
