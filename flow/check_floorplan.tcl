@@ -85,8 +85,9 @@ if {$stage ne "2_1_floorplan" && $utilisation < 0.52} {
 puts "== macros"
 set reorder [instances_of $reorder_master]
 set codeword [instances_of $codeword_master]
-if {[llength $reorder] != 12 || [llength $codeword] != 3} {
-    miss "found [llength $reorder] reorder and [llength $codeword] codeword macros, not 12 and 3"
+set slots [llength [lmap bterm [$block getBTerms] {expr {[string match {req_map\[*} [$bterm getName]] ? $bterm : [continue]}}]]
+if {[llength $reorder] != $slots / 4 || [llength $codeword] != 3} {
+    miss "found [llength $reorder] reorder and [llength $codeword] codeword macros, not [expr {$slots / 4}] and 3 for $slots slots"
 }
 foreach inst $codeword {
     if {[microns [[$inst getBBox] xMin]] - [microns [$core xMin]] > 100.0} {

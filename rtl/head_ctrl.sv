@@ -32,7 +32,7 @@ module head_ctrl #(
     output logic [11:0]       rls_sid,
     output logic              rls_conflict,
     output logic [SLOTS-1:0]  read_reserved,
-    input  logic [MACROS-1:0] write_go_next,
+    input  logic [MACROS-1:0] write_macro,
 
     output logic [11:0]       head,
     output logic [GROUPS-1:0][11:0] head_plus_three,
@@ -159,12 +159,12 @@ module head_ctrl #(
     assign rls_base = retire ? next_base : head_base;
     assign rls_sid = retire ? head_plus_one : head;
 
-    // Find a write in the next cycle to the macro of the DTU that starts
+    // Find whether the DTU that starts shares the macro being written
     logic head_conflict;
     logic next_conflict;
 
-    assign head_conflict = |(write_go_next & head_macro);
-    assign next_conflict = |(write_go_next & next_macro);
+    assign head_conflict = |(write_macro & head_macro);
+    assign next_conflict = |(write_macro & next_macro);
     assign rls_conflict = retire ? next_conflict : head_conflict;
 
     // Advance the head
@@ -223,7 +223,8 @@ module head_ctrl #(
         end else begin
             event_skip <= head_skip;
             retire_formed_ahead: assert (retire == (rls_done && read_current));
-            skip_formed_ahead: assert (head_skip == (cfg_active && !releasable && !rls_busy && (expired_good || (draining && held_any))));
+            skip_formed_ahead: assert (head_skip == (cfg_active && !releasable && !rls_busy
+                                                     && (expired_good || (draining && held_any))));
             copies_agree: assert (retire_copy == {(GROUPS + 1){retire}} && skip_copy == {(GROUPS + 1){head_skip}});
             third_copies_agree: assert (head_loaded || head_plus_three == {GROUPS{head_plus_two + 12'd1}});
             no_step_after_load: assert (!(head_loaded && head_advance));

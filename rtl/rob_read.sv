@@ -18,7 +18,8 @@ module rob_read #(
     output logic              done_next,
 
     input  logic              rls_conflict,
-    input  logic [MACROS-1:0] write_go_next,
+    input  logic              write_next,
+    input  logic [MACROS-1:0] write_macro,
     output logic [MACROS-1:0] read_go,
     output logic [7:0]        read_address,
     input  logic [63:0]       read_data,
@@ -126,10 +127,11 @@ module rob_read #(
     // Find a write to the read's macro one cycle ahead
     // A write wins over a read of the same macro and the read repeats in the
     // next cycle. Registering the conflict keeps the write packer out of the
-    // retire loop, and rls_conflict gives it for a DTU that starts now.
+    // retire loop. rls_conflict tells whether a DTU that starts now shares
+    // the macro being written, and write_next, which comes late, enters last.
     logic blocked_next;
 
-    assign blocked_next = rls_start ? rls_conflict : |(write_go_next & read_macro);
+    assign blocked_next = write_next && (rls_start ? rls_conflict : |(write_macro & read_macro));
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin

@@ -21,7 +21,7 @@ module rob_write #(
     output logic [7:0]        write_byte,
     output logic [MACROS-1:0] write_macro,
     output logic [MACROS-1:0] write_go,
-    output logic [MACROS-1:0] write_go_next,
+    output logic              write_next,
     output logic [7:0]        write_address
 );
 
@@ -122,16 +122,13 @@ module rob_write #(
     // Write each full word, and the partial last one
     // The write strobe is formed a cycle ahead from the checker's payload
     // flags, so that the bank and the read conflict start at flip-flops.
-    logic write_next;
-
     assign write_next = pay_valid && target_held && (lane_next == 3'd7 || pay_last);
-    assign write_go_next = write_macro & {MACROS{write_next}};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_go <= '0;
         end else begin
-            write_go <= write_go_next;
+            write_go <= write_macro & {MACROS{write_next}};
         end
     end
 

@@ -88,7 +88,7 @@ module rtxq_queue #(
     logic [7:0]        write_byte;
     logic [MACROS-1:0] write_macro;
     logic [MACROS-1:0] write_go;
-    logic [MACROS-1:0] write_go_next;
+    logic              write_next;
     logic [7:0]        write_address;
 
     logic [MACROS-1:0] read_go;
@@ -177,7 +177,7 @@ module rtxq_queue #(
         .rls_sid         (rls_sid),
         .rls_conflict    (rls_conflict),
         .read_reserved   (read_reserved),
-        .write_go_next   (write_go_next),
+        .write_macro     (write_macro),
         .head            (head),
         .head_plus_three (head_plus_three),
         .retire_copy     (retire_copy),
@@ -219,7 +219,7 @@ module rtxq_queue #(
         .write_byte       (write_byte),
         .write_macro      (write_macro),
         .write_go         (write_go),
-        .write_go_next    (write_go_next),
+        .write_next       (write_next),
         .write_address    (write_address)
     );
 
@@ -254,7 +254,8 @@ module rtxq_queue #(
         .rls_done       (rls_done),
         .busy_next      (busy_next),
         .done_next      (done_next),
-        .write_go_next  (write_go_next),
+        .write_next     (write_next),
+        .write_macro    (write_macro),
         .read_go        (read_go),
         .read_address   (read_address),
         .read_data      (read_data),

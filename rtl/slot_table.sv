@@ -430,7 +430,8 @@ module slot_table #(
 
         assign group_advance = advance_copy[GROUP];
         assign slot_present = slot_valid[s] && (late_fill[s] ? dtu_at_head : slot_at_head[s]);
-        assign slot_release = group_advance ? (retire_copy[GROUP] && head_match[s]) || (skip_copy[GROUP] && slot_present)
+        assign slot_release = group_advance ? (retire_copy[GROUP] && head_match[s])
+                                              || (skip_copy[GROUP] && slot_present)
                                               || (free_if_advance && dtu_slot[s])
                                             : free_if_still && dtu_slot[s];
 
@@ -693,7 +694,8 @@ module slot_table #(
 
     // Give the head the skip condition of the next cycle, less the read and
     // the enable
-    assign skip_next = !releasable_next && (expired_good_next || (record_held_next && record_expired_next && held_any_next));
+    assign skip_next = !releasable_next
+                       && (expired_good_next || (record_held_next && record_expired_next && held_any_next));
 
     // End a drain once no good slot is left
     // The head stays where the drain left it, and the queue drops DTUs

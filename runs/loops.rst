@@ -190,5 +190,8 @@ What was not checked
 
 Only placement was run. The loops were not timed after clock tree synthesis
 or routing, at the fast corner, or in the shift mode. The final revision was
-not placed at 32 slots, the count now set at the top, and the flow's own
-reports for it were not yet produced when this record was written.
+placed only at 48 slots. At 32 slots, the count now set at the top, the
+floorplan stage stopped before placement (``MPL-0041``, a codeword buffer
+overlapping the reorder macros), so no figure at 32 slots is given here. The
+flow's own reports for the final revision were not yet produced when this
+record was written.

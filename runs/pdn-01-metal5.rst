@@ -5,7 +5,7 @@ The plan's grid has Metal1 rails, horizontal Metal5 stripes and vertical
 TopMetal1 stripes over the whole core, with Metal5 also crossing the SRAMs'
 Metal4 supply pins. The grid that the flow started with had Metal5 over the
 macros only, because core stripes on Metal5 had stopped the grid generator.
-The runs are pdn-01a to pdn-01c in the table of runs.
+The runs are pdn-01a to pdn-01d in the table of runs.
 
 Cause
 -----
@@ -35,15 +35,18 @@ They join TopMetal1 where they cross it, and every rail keeps its own stack
 to TopMetal1. Halfway, a 2.0 um stripe keeps 0.9 um from the centre of either
 rail, and 2.6 um stripes passed too.
 
-Two narrow row pieces then stopped the generator, because the TopMetal1
-stripes did not reach the rails of both supplies in them:
+Narrow row pieces then stopped the generator three times, because the
+TopMetal1 stripes did not reach the rails of both supplies in them:
 
 - the 20 um strip between the west core edge and the codeword column, which
-  the floorplan now drops (``cut_rows -row_min_width 25``), and
+  the floorplan now drops (``cut_rows -row_min_width 25``),
 - the 60 um rows of the release strip, after the queue rework changed the
   die width and moved the TopMetal1 stripes. The TopMetal1 pitch went from
   75.6 um to 50.4 um with even spacing, so any 55 um of the core holds a
-  stripe of each supply.
+  stripe of each supply, and
+- at 32 slots, the 18 um pieces that the removal of the rows between the
+  pair backs left west of the buffer block. Row pieces under 25 um are now
+  dropped there too.
 
 ``pdn.tcl`` now runs ``check_power_grid`` on both nets and writes a count of
 the grid's shapes and vias to ``reports/2_4_pdn.txt``:
@@ -77,6 +80,10 @@ the grid's shapes and vias to ``reports/2_4_pdn.txt``:
      - 75.6
      - PDN-0179 in the release strip
    * - The same, TopMetal1 at 50.4 um
+     - 2.0 um every 30.24 um
+     - 50.4
+     - connected
+   * - 32 slots, short pieces west of the block dropped
      - 2.0 um every 30.24 um
      - 50.4
      - connected

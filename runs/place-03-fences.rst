@@ -83,7 +83,8 @@ the buffer block. The table fills the west side of the block's lower half
 and the south band below it, with ``head_ctrl`` and ``req_gen`` beside the
 south pins. Moving the codeword column south lifted the table a little, but
 took the syndrome and Chien logic away from the codeword buffers, so the
-column stays where the plan has it.
+column stays where the plan has it. At 32 slots the fence moved into the
+north band, as the record of the reworked queue explains.
 
 Open
 ----

@@ -16,3 +16,8 @@ place-03f,2026-12-24,trial on eb99c17 netlist,3_place,-0.001,-0.0,n/a,not routed
 pdn-01a,2026-12-24,trial on eb99c17 netlist,2_4_pdn,n/a,n/a,n/a,not routed,n/a,n/a,n/a,Metal5 stripes over same-net rails: PDN-0179 with 79 channels
 pdn-01b,2026-12-24,trial on eb99c17 netlist,2_4_pdn,n/a,n/a,n/a,not routed,n/a,n/a,n/a,Metal5 stripes halfway between rails and the codeword strip's rows dropped: connected
 pdn-01c,2026-12-24,trial on the reworked netlist,2_4_pdn,n/a,n/a,n/a,not routed,n/a,n/a,n/a,release strip rows missed by TopMetal1 at 75.6 um: PDN-0179; 50.4 um pitch connected
+pdn-01d,2026-12-24,33a7212 (32 slots),2_4_pdn,n/a,n/a,n/a,not routed,n/a,n/a,n/a,18 um row pieces west of the buffer block: PDN-0179; pieces under 25 um dropped: connected
+place-04a,2026-12-24,08135a7 with the queue rework uncommitted (48 slots),3_place,-0.000,-0.000,n/a,19363 after a 5-iteration global route,n/a,742100,44505,reworked queue; loop reports follow its registers; ci-flow passed
+place-04b,2026-12-24,33a7212 (32 slots),3_place,-0.161,-0.164,n/a,29093 after a 5-iteration global route,n/a,627600,37781,codeword column at the core edge; key-equation fence in the north band; 32 rebuffer cells removed; ci-flow passed
+place-04c,2026-12-24,33a7212 with later RTL edits (32 slots),3_place,-0.161,-0.164,n/a,not routed,n/a,627600,37781,same netlist as place-04b; rerun on changed RTL; ci-flow passed
+place-04d,2026-12-24,33a7212 with later RTL edits to head_ctrl rob_read rob_write and rtxq_queue (32 slots),3_place,0.255,0.000,n/a,not routed,n/a,610400,37182,38622 synthesized cells; met before setup repair (0.214 ns); ci-flow passed

@@ -21,6 +21,7 @@ puts [format "before setup repair: WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -
 repair_timing -setup -max_passes $setup_repair_passes
 detailed_placement
 estimate_parasitics -placement
+puts [format "after setup repair: WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 # Remove chains of rebuffer cells, which repair_timing can string along a side
 # path without closing it, and repair again without buffering. The names are
@@ -57,6 +58,8 @@ if {[dict size $chained]} {
     estimate_parasitics -placement
     repair_timing -setup -max_passes $setup_repair_passes -sequence unbuffer,sizeup,swap,clone
     detailed_placement
+    estimate_parasitics -placement
+    puts [format "after the chains: WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 }
 
 # Finish the placement

@@ -91,8 +91,8 @@ dict for {name inst} $member {
 }
 
 # Fence the key-equation solver into the north band, against the west core
-# edge, so that the table and head logic can take the space beside the buffer
-# block. The solver is the largest part of the decoder and uses no macro, so it
+# edge, so that the table and head logic keep the room west and south of the
+# buffer block. The solver is the largest part of the decoder and uses no macro, so it
 # needs no place beside the codeword column.
 set core [$block getCoreArea]
 set fence_y0 [microns [$core yMin]]
