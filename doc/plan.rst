@@ -461,8 +461,21 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle sized for a starting utilisation of 53%, macros
-included. The cell area is the plan's estimate until the first synthesis
-replaces it.
+included. The derivation below was made for 48 slots with the plan's cell
+area. At the chosen 32 slots the flow sizes the die from the synthesized area
+(470,946 um2 of cells without ABC buffers and 829,826 um2 of macros) to
+1944.96 x 1296.54 um, with 53.0% at the floorplan (placement run place-04d).
+The eight buffer macros stand as two columns of two facing pairs against the
+release strip, and the codeword column against the west core edge.
+
+At this size the two macro columns leave about 266 um west of the buffer
+block, which the codeword column fills, so the table and head logic cannot sit
+at mid height beside the block as planned. The placer puts them in the south
+band with ``head_ctrl`` and ``req_gen``, and the decoder in the north band.
+Signals between the bands then have almost no vertical path through the
+buffer block, and a trial global route overflowed on vertical Metal4 around
+it. A routing corridor between the macro columns, or another place for the
+codeword column, is the open floorplan decision.
 
 .. list-table::
    :header-rows: 1

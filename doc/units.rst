@@ -139,11 +139,12 @@ signals that cross to other units are:
      - ``time_base``
      - ``slot_table``
      - Stamp counter, advanced every ``cfg_tick + 1`` cycles
-   * - ``rls_start``, ``rls_slot[SLOTS-1:0]``, ``rls_sid[11:0]``
+   * - ``rls_start``, ``rls_macro[M-1:0]``, ``rls_base[1:0]``,
+       ``rls_sid[11:0]``
      - ``head_ctrl``
      - ``rob_read``
-     - Start reading the DTU in the one-hot slot. The first read is issued in
-       the next cycle.
+     - Start reading the DTU in the one-hot macro and the quarter of it that
+       holds the slot. The first read is issued in the next cycle.
    * - ``rls_busy``, ``rls_done``
      - ``rob_read``
      - ``head_ctrl``
