@@ -300,7 +300,7 @@ least ``BOUND.DELAY``. The slots are checked one a cycle in turn, slot
 ``c mod SLOTS`` in cycle c, so a slot expires at most SLOTS cycles after its
 bound has passed. The expired bit stays set until the slot is freed or
 overwritten. The record expires by the same rule and is checked in every
-cycle.
+cycle from the cycle after it is taken.
 
 The head is skipped in a cycle in which it is not releasable, no DTU is being
 read, and either a valid, good slot has expired or the queue is draining.
@@ -352,8 +352,12 @@ Meeting requests
    * - Expiry check of a slot that is overwritten in the same cycle
      - The overwrite wins and the slot is not expired
    * - End of a drain and a search or verdict
-     - The table clear wins. The DTU holds no slot, and its verdict is only
-       counted.
+     - The table clear wins. The DTU holds no slot. Its verdict counts only in
+       ``DTU_GOOD`` or ``DTU_BAD``, while the search's own drop counters count
+       as usual.
+   * - Allocation with no free slot
+     - Can only follow a reserved slot (below) and a slot left behind the
+       head. The DTU is dropped and counted in ``WINDOW_DROPS``.
    * - Two ``req_sym`` strobes in consecutive cycles
      - Each gets its own ``req_valid``, two cycles after it
 
@@ -525,7 +529,9 @@ the queue takes bytes as described under framing.
 
 When ENABLE falls, the core stops taking bytes at once, discards the codewords
 and the DTU in flight, and starts no new release and no skip. A DTU whose
-beats have begun is sent to its end. ``STATUS.ACTIVE`` then falls.
+beats have begun is sent to its end. If the configuration is taken again
+before that DTU's last buffer read, its slot stays reserved until that read,
+the read retires nothing, and unsynchronized DTUs go to slot 1 meanwhile. ``STATUS.ACTIVE`` then falls.
 
 Resets
 ------

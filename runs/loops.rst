@@ -35,8 +35,9 @@ Restructurings
 
 The port behaviour is unchanged by every step. The queue's table test
 compares the table, ``HEAD``, the record, the events and the release start
-with a cycle model in every cycle, and passed after each step at 32, 48 and
-52 slots.
+with a cycle model in every cycle. It passed after each step, and for the
+final revision at 32, 48 and 52 slots. The testbench passes on the final
+revision at 32 slots.
 
 1. **Head compares in flip-flops.** Each slot keeps its compare with
    ``HEAD``, ``HEAD + 1`` and ``HEAD + 2`` as three flip-flops, which shift
@@ -80,6 +81,10 @@ with a cycle model in every cycle, and passed after each step at 32, 48 and
    (``stamp_stepped``), with the last search's stamp standing in where that
    search wrote the slot after the sample. The record's age is compared the
    same way.
+7. **Write strobe last.** The buffer conflict of the next cycle is the
+   overlap of the written macro with the read's macro, formed from
+   flip-flops, gated last by ``write_next``, the checker's payload flag. It
+   was the worst path into the retire flip-flops at 32 slots.
 
 Results
 -------
@@ -92,8 +97,9 @@ they show where the loops stood. Loop 1 is the worst path from ``hdr_sid`` to
 any queue register, and loop 2 the worst path that passes through the retire
 or skip decision or ends at ``HEAD``, a valid bit, a slot compare, a read-slot
 register or a decision flip-flop. The first row is the flow's own loop report,
-the others come from the same flow run on each revision in a separate build
-directory. All rows are at 48 slots.
+the others come from the same flow run on each revision in between, in a
+separate build directory. A row is named by the last step that the revision
+holds in full. All rows are at 48 slots.
 
 .. list-table:: Repair of slew, capacitance and fanout only
    :header-rows: 1
@@ -132,7 +138,10 @@ directory. All rows are at 48 slots.
      - ``dtu_sid`` through the fill compares to ``slot_at_head``
 
 With the setup repair in the flow (``repair_timing`` after ``repair_design``,
-as in the placement records), the loops close with margin:
+as in the placement records), the loops close with margin. Loop 2 here is
+worst into the decision flip-flops, which the flow's own loop report does not
+list yet. It was timed on the same placed database, and the flow's own
+figure is given in parentheses.
 
 .. list-table:: With setup repair
    :header-rows: 1
@@ -141,26 +150,33 @@ as in the placement records), the loops close with margin:
      - Slots
      - Loop 1 (ns)
      - Loop 2 (ns)
-     - Queue units, worst (ns)
+     - Worst queue unit (ns)
      - WNS (ns)
-   * - Before step 6, the flow's own reports (``3_place_summary.txt``)
+   * - After step 6, before the search offset of step 3 and step 7, the
+       flow's own reports (run place-04a)
      - 48
      - 2.304
-     - 1.581
-     - 0.397 (``rob_bank``, macro output to capture)
+     - (1.581)
+     - 0.397, ``rob_bank``
      - -0.000
-   * - Final, same flow in a separate build directory
-     - 48
-     - 2.134
-     - 1.416
-     - 0.403 (``rob_bank``, macro output to capture)
-     - 0.008
+   * - Before step 7, the flow's own reports (run place-04b)
+     - 32
+     - 2.217
+     - 0.708 (2.653)
+     - 0.006, ``rob_read``
+     - -0.161
+   * - Final, the flow's own reports (run place-04d)
+     - 32
+     - 2.533
+     - 1.422 (3.132)
+     - 0.555, ``rob_read``
+     - 0.255
 
-For the final revision loop 2 is worst into the skip flip-flops; the flow's
-own loop report, which does not yet list the decision flip-flops among its
-end points, gives 2.564 ns. The worst paths of the table and ``head_ctrl`` are
-now 1.084 ns (``dtu_target`` to an expired bit) and 1.348 ns (``cfg_load`` to
-a retire copy). The design's WNS is the decoder's key-equation solver.
+The worst ``rob_read`` path is the bridge's ``rel_ready`` into the skid
+buffer, and the worst ``rob_bank`` path the macro output into its capture
+register, neither of them a loop. In the final placement the table's worst
+path is 0.632 ns (the record's age compare) and ``head_ctrl``'s is 1.422 ns.
+The design's WNS there is the counters' (0.255 ns).
 
 Registers of the loops
 ----------------------
@@ -175,23 +191,21 @@ For the flow's loop report the loops now have these registers:
      - End
    * - 1
      - ``u_dtu_checker.hdr_sid``
-     - ``u_slot_table``: ``found``, ``found_open``, ``valid_bit``,
-       ``slot_expired``, ``search_offset``
+     - ``u_slot_table`` (``found``, ``found_open``, ``valid_bit``,
+       ``slot_expired``, ``search_offset``)
    * - 2
-     - ``u_head_ctrl``: ``retire``, ``retire_copy``, ``skip_ready``,
-       ``skip_ready_copy``, ``head``; ``u_slot_table``: ``slot_at_*``,
-       ``releasable``, ``next_releasable``, ``held_any``, ``expired_good``,
-       ``dtu_offset``; ``u_rob_read``: ``done_*``
-     - the same, and ``u_slot_table.valid_bit``, ``u_rob_read.read_macro``,
-       ``u_rob_read.read_base``
+     - ``u_head_ctrl`` (``retire*``, ``skip_ready*``, ``head*``),
+       ``u_slot_table`` (``slot_at_*``, ``releasable``, ``next_releasable``,
+       ``held_any``, ``expired_good``, ``dtu_offset``) and ``u_rob_read``
+       (``done_*``)
+     - The same, and ``u_slot_table.valid_bit``, ``u_rob_read.read_macro``
+       and ``u_rob_read.read_base``
 
 What was not checked
 --------------------
 
 Only placement was run. The loops were not timed after clock tree synthesis
-or routing, at the fast corner, or in the shift mode. The final revision was
-placed only at 48 slots. At 32 slots, the count now set at the top, the
-floorplan stage stopped before placement (``MPL-0041``, a codeword buffer
-overlapping the reorder macros), so no figure at 32 slots is given here. The
-flow's own reports for the final revision were not yet produced when this
-record was written.
+or routing, at the fast corner, or in the shift mode. The plan keeps 10% of
+the period (0.74 ns) of loop 2 as slack at sign-off for the ECO. The final
+placement has 1.422 ns, but the revision before step 7 had only 0.708 ns, so
+this margin is to be checked again after routing.

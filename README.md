@@ -28,7 +28,7 @@ clock gates and the stated uncertainties.
 |---|---|---|---|
 | Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | WNS +0.255 ns, TNS 0 | place-04d |
 | Loop 1 (search to allocation) | single cycle, met | +2.533 ns | place-04d |
-| Loop 2 (head retire) | single cycle, 10% of the period as slack at sign-off | +3.132 ns | place-04d |
+| Loop 2 (head retire) | single cycle, 10% of the period as slack at sign-off | +1.422 ns into the retire and skip flip-flops (the flow's loop report, whose pattern misses them, gives +3.132 ns) | place-04d |
 | Placed WNS for this stage | within 5% of the period (-0.37 ns) | +0.255 ns | place-04d |
 | Sustained rate | `bench_bytes_per_kcycle` >= 1000 | 1000 | bench run workload |
 | Verdict to the request port | at most 5 cycles after the last decoded byte | 3 cycles by design, checked on every DTU | bench runs |
