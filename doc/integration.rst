@@ -2,8 +2,9 @@ Integration notes
 =================
 
 The receive queue ``rtxq`` is delivered as a hard block for the chip. It
-contains 15 SRAM macros and about 31,000 standard cells on a die of 2,310 by
-1,540 um (estimate, fixed at RTL freeze from the synthesized area). Signals
+contains 11 SRAM macros (32 slots) and about 37,000 placed standard cells on
+a die of 1944.96 by 1296.54 um (placement run place-04d; the outline is fixed
+at RTL freeze). Signals
 are routed on Metal1 to Metal5 and the power grid reaches TopMetal1.
 TopMetal2 is free over the whole block. The ports, registers and cycle rules
 are specified in *Receive queue interface*.
