@@ -9,6 +9,7 @@ export TMPDIR ?= /tmp
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
 include model/model.mk
 
 # Run the checks that every landing must pass

@@ -1,0 +1,160 @@
+# Two-corner set-up of the stages after placement
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Read the slow and fast views of the cells and macros, the database and the
+# constraints. The SDC is read once a session and ahead of any parasitics,
+# because its set_load crashes OpenSTA once parasitics have been estimated.
+proc open_corners {name} {
+    global platform_dir sram_dir sram_masters
+    puts "== opening $name at the slow and fast corners"
+    define_corners slow fast
+    read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach master $sram_masters {
+        read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+        read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+    }
+    read_db $::build_dir/$name.odb
+    read_constraints
+    source $platform_dir/setRC.tcl
+
+    # Free scan_en, so that repair sees the shift paths, but keep test_mode at
+    # 0. Freed, it times the reset bypass from the test_mode and rst_n pins
+    # into every reset pin at the core period, which no sign-off mode does.
+    unset_case_analysis [get_ports scan_en]
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+}
+
+# Rising clock arrival at a pin as {clock {corner ns}}, midway between the
+# early and the late arrival
+proc clock_arrivals {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+                dict lappend found $clock $corner [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    set arrivals {}
+    dict for {clock corners} $found {
+        dict for {corner times} $corners {
+            set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+            dict set arrivals $clock $corner [expr {$middle * 1e9}]
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# Clock pins of the registers that launch into or capture from a macro
+proc macro_registers {macro} {
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+        [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+    set clock_pins {}
+    foreach cell $cells {
+        if {[get_property $cell ref_name] in $::sram_masters} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_register_clock]} {
+                lappend clock_pins $pin
+            }
+        }
+    }
+    return $clock_pins
+}
+
+# Tabulate the tree: latency and skew per clock and corner, clock-pin slew,
+# and the offset of every macro's clock against its own registers
+proc report_clock_tree {file_name} {
+    global sram_masters
+    sta::worst_slack_cmd max
+    set report [open $file_name w]
+    set latencies {}
+    set latest {}
+    set worst_slew 0.0
+    set slow_pins 0
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] in $sram_masters} {
+            continue
+        }
+        dict for {clock corners} [clock_arrivals $pin] {
+            dict for {corner time} $corners {
+                dict lappend latencies "$clock $corner" $time
+                if {$corner eq "slow" && (![dict exists $latest $clock] || $time > [lindex [dict get $latest $clock] 0])} {
+                    dict set latest $clock [list $time [get_full_name $pin]]
+                }
+            }
+        }
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_slew_pin [get_full_name $pin]
+        }
+        if {$slew > 0.150} {
+            incr slow_pins
+        }
+    }
+    puts $report [format "%-6s %-6s %6s %8s %8s %8s %8s" clock corner sinks min mean max skew]
+    foreach key [lsort [dict keys $latencies]] {
+        set times [dict get $latencies $key]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts $report [format "%-6s %-6s %6d %8.3f %8.3f %8.3f %8.3f" {*}$key [llength $times] $low [mean $times] $high [expr {$high - $low}]]
+    }
+    dict for {clock entry} $latest {
+        puts $report [format "latest %s sink at slow %.3f ns (%s)" $clock {*}$entry]
+    }
+    puts $report ""
+    puts $report [format "worst clock-pin slew at slow %.3f ns (%s), %d pins over 0.150 ns" $worst_slew $worst_slew_pin $slow_pins]
+    puts $report ""
+    puts $report [format "%-58s %-6s %8s %8s %8s %8s" macro corner clock registers offset lowest]
+    foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+        set name [get_full_name $inst]
+        set macro_clock [clock_arrivals [get_pins -of_objects $inst -filter "name == A_CLK"]]
+        set registers {}
+        foreach pin [macro_registers $inst] {
+            dict for {corner time} [dict get [clock_arrivals $pin] clk] {
+                dict lappend registers $corner $time
+            }
+        }
+        foreach corner {slow fast} {
+            set at_macro [dict get $macro_clock clk $corner]
+            set times [dict get $registers $corner]
+            puts $report [format "%-58s %-6s %8.3f %8.3f %8.3f %8.3f" $name $corner $at_macro [mean $times] \
+                [expr {[mean $times] - $at_macro}] [expr {[tcl::mathfunc::min {*}$times] - $at_macro}]]
+        }
+    }
+    close $report
+    puts [exec cat $file_name]
+}
+
+# Worst setup and hold slack and total negative slack at one corner, in ns
+proc corner_slack {corner side} {
+    set worst [expr {[sta::worst_slack_scene $corner $side] * 1e9}]
+    set total [expr {[sta::total_negative_slack_scene_cmd $corner $side] * 1e9}]
+    return [list $worst $total]
+}
+
+# Standard-cell area in um2, macros left out
+proc standard_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    return $area
+}

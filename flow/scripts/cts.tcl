@@ -1,0 +1,37 @@
+# Register clock trees of rtxq
+
+source [file join [file dirname [info script]] corners.tcl]
+open_corners 3_place
+set block [ord::get_db_block]
+
+# Take the macros off the clock, so that the register tree is built without
+# them and they can be clocked earlier from their own branch
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set macro_clock_net [[[lindex $macros 0] findITerm A_CLK] getNet]
+foreach inst $macros {
+    [$inst findITerm A_CLK] disconnect
+}
+puts "[llength $macros] macro clock pins taken off [$macro_clock_net getName]"
+
+# Build the register trees of clk and pclk with at most 8 sinks a leaf, for
+# the fanout limit. The tree builder takes the clock gates for macros and
+# clusters them apart, here four within 100 um. Clock nets get no wider
+# spacing rule, because the global router, short of vertical tracks in the
+# buffer block, otherwise takes the rule off one clock net at a time and
+# repeats all its rip-up rounds after each.
+clock_tree_synthesis \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_16 \
+    -apply_ndr none \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 4 \
+    -macro_clustering_max_diameter 100 \
+    -distance_between_buffers 250 \
+    -repair_clock_nets
+
+# Legalize the tree buffers
+detailed_placement
+
+save_stage 4_1_cts

@@ -1,0 +1,227 @@
+# Macro clock branch and leaf repair of rtxq
+
+source [file join [file dirname [info script]] corners.tcl]
+open_corners 4_1_cts
+set block [ord::get_db_block]
+
+# Split the loads of a net into groups no wider than span (half-perimeter,
+# um) and no larger than count, cutting at the median across the longer side
+proc load_groups {loads span count} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span && [llength $loads] <= $count} {
+        return [list $loads]
+    }
+    set keys [expr {$width >= $height ? $xs : $ys}]
+    set order [lsort -real -indices $keys]
+    set half [expr {[llength $loads] / 2}]
+    set first [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $loads $index}]
+    set second [lmap index [lrange $order $half end] {lindex $loads $index}]
+    return [concat [load_groups $first $span $count] [load_groups $second $span $count]]
+}
+
+# Give every group of a clock net's loads but the one nearest the driving
+# buffer a copy of that buffer, fed from the same net, so that the groups keep
+# one buffer level and the same latency. Where that net comes from a clock
+# gate or a port, which are too weak for more loads, every group gets a buffer
+# of its own below the driver instead. A copy is placed at the centre of its
+# group on a leaf, and beside the buffer higher in the tree.
+proc split_clock_net {net span count leaf} {
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+        return 0
+    }
+    set groups [load_groups $loads $span $count]
+    if {[llength $groups] == 1} {
+        return 0
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        error "clock net [$net getName] needs splitting but is driven by [$buffer getName] ([$master getName])"
+    }
+
+    # Choose where the new buffers hang
+    set feed [[$buffer findITerm A] getNet]
+    set feed_loads 0
+    set strong_feed 0
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr feed_loads
+        } elseif {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set strong_feed 1
+        }
+    }
+    if {!$strong_feed || $feed_loads + [llength $groups] - 1 > 8} {
+        set feed $net
+    }
+
+    # Find the centre of every group and the group nearest the buffer
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set nearest 0
+    set best ""
+    set centres {}
+    foreach group $groups {
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest [llength $centres]
+        }
+        lappend centres [list $x $y]
+    }
+    if {$feed eq $net} {
+        set nearest -1
+    }
+
+    # Add the buffers and move the groups onto them
+    set block [ord::get_db_block]
+    set index -1
+    set added 0
+    foreach group $groups centre $centres {
+        if {[incr index] == $nearest} {
+            continue
+        }
+        set number [incr ::clock_split_count]
+        set copy [odb::dbInst_create $block $master clkbuf_split_$number]
+        set output [odb::dbNet_create $block clknet_split_$number]
+        $output setSigType CLOCK
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$copy findITerm A] connect $feed
+        [$copy findITerm X] connect $output
+        if {$leaf} {
+            $copy setLocation {*}$centre
+        } else {
+            $copy setLocation $buffer_x $buffer_y
+        }
+        $copy setPlacementStatus PLACED
+        incr added
+    }
+    return $added
+}
+
+# Hang the macros on a branch of their own, which starts beside the root of
+# the register tree and has no clustering level or clock gate, so that the
+# macros are clocked earlier than the registers that drive and capture them
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set port_net [[$block findBTerm clk] getNet]
+set register_root [lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] macro_clkbuf_root]
+set macro_net [odb::dbNet_create $block macro_clk]
+$macro_net setSigType CLOCK
+[$macro_root findITerm A] connect $port_net
+[$macro_root findITerm X] connect $macro_net
+$macro_root setLocation {*}[$register_root getLocation]
+$macro_root setPlacementStatus PLACED
+foreach inst $macros {
+    [$inst findITerm A_CLK] connect $macro_net
+}
+
+# Build the macro branch. Dummy loads stay off, since placing them crashes
+# the tree builder on a net that holds only macros.
+clock_tree_synthesis \
+    -clk_nets macro_clk \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_16 \
+    -apply_ndr none \
+    -macro_clustering_size 4 \
+    -macro_clustering_max_diameter 120 \
+    -distance_between_buffers 250 \
+    -dont_use_dummy_load
+
+# Split clock nets whose loads spread too far for the slew or exceed the
+# fanout limit. CTS clusters no net of fewer than 200 sinks, so the slot and
+# counter gates and pclk get leaves that reach across the die. The macro
+# branch is left as built, since its leaves set the macro clock offset.
+set clock_split_count 0
+set clock_leaf_span 250.0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    set macro_leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [$master getName]]} {
+            set leaf 1
+        }
+        if {[$master isBlock]} {
+            set macro_leaf 1
+        }
+    }
+    if {!$macro_leaf} {
+        split_clock_net $net [expr {$leaf ? $clock_leaf_span : 1e9}] 8 $leaf
+    }
+}
+puts "$clock_split_count buffers added to split wide or overloaded clock nets"
+
+# Keep two sinks free on every leaf that clocks head control or a spare
+# flip-flop, for the flip-flops of the late change
+set head_leaves {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isSequential] && ([string match $spare_region_pattern $name] || [string match spare_* $name])} {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            dict set head_leaves [$net getName] $net
+        }
+    }
+}
+set before $clock_split_count
+dict for {name net} $head_leaves {
+    split_clock_net $net 1e9 6 1
+}
+puts "[dict size $head_leaves] head control leaves, [expr {$clock_split_count - $before}] split to keep two sinks free"
+
+# Check the fanout limit on every clock net
+set overloaded {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads > 8} {
+        lappend overloaded "[$net getName] ($loads)"
+    }
+}
+if {[llength $overloaded]} {
+    error "clock nets over the fanout limit of 8: [join $overloaded {, }]"
+}
+
+# Legalize the new buffers
+detailed_placement
+check_placement -verbose
+
+# Report the tree with propagated clocks
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree $report_dir/4_2_macros_clock.txt
+
+save_stage 4_2_macros
