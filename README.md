@@ -54,8 +54,9 @@ Open:
 
 - Clock tree, routing, GDS and the whole sign-off run. `signoff run
   signoff/rtxq.toml` has not been run in full, so the design is not signed
-  off. The CTS and global-route scripts (`flow/scripts/cts*.tcl`,
-  `global_route.tcl`) exist but are not part of `make` yet.
+  off. The clock-tree and global-route stages (`make cts`, `make groute`)
+  have a first version, run so far only on the netlist before the queue
+  rework (run record cts_1).
 - The floorplan at 32 slots leaves no room for the table beside the buffer
   block, and a trial global route overflowed (about 29,000) on vertical Metal4
   around the block. The floorplan needs a routing corridor or another place
@@ -80,6 +81,7 @@ IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Verilator, Icarus Verilog and Python 3.
 | `make ci` | The test command: lock, design, bench and mutants through `signoff`, then the flow through placement with its checks and `signoff run --early` |
 | `make bench` | The testbench on the RTL |
 | `make place` | Synthesis, floorplan, pins, scan replacement, power grid and placement into `build/rtxq` |
+| `make cts`, `make groute` | Clock trees with the macro branch, and global routing (first version, outside CI) |
 | `make xcheck` | Four-state simulation of the control outputs after reset |
 | `make model` | The Murphi models (outside CI) |
 
