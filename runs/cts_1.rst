@@ -89,6 +89,13 @@ mean clock arrival of each macro's own registers less the arrival at its
 Timing repair
 -------------
 
+Reading the SDC again in the session that built the tree, after parasitics
+had been estimated, crashed OpenSTA in its ``set_load``
+(``sta::Sta::delaysInvalidFromFanin``). The repair therefore runs in a
+session of its own, ``post_cts.tcl``, which reads the SDC once with the tree
+built and before any parasitics, so that the port delays take their
+reference register from the built tree.
+
 In cts-1a the worst path group was not a clock domain's:
 
 .. code-block:: text

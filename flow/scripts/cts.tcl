@@ -16,9 +16,9 @@ puts "[llength $macros] macro clock pins taken off [$macro_clock_net getName]"
 # Build the register trees of clk and pclk with at most 8 sinks a leaf, for
 # the fanout limit. The tree builder takes the clock gates for macros and
 # clusters them apart, here four within 100 um. Clock nets get no wider
-# spacing rule, because the global router, short of vertical tracks in the
-# buffer block, otherwise takes the rule off one clock net at a time and
-# repeats all its rip-up rounds after each.
+# spacing rule, because a global router short of tracks takes the rule off
+# one clock net at a time and repeats all its rip-up rounds after each.
+# Dummy loads are left out, since here they added skew and 367 cells.
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf sg13g2_buf_16 \
@@ -29,6 +29,7 @@ clock_tree_synthesis \
     -macro_clustering_size 4 \
     -macro_clustering_max_diameter 100 \
     -distance_between_buffers 250 \
+    -dont_use_dummy_load \
     -repair_clock_nets
 
 # Legalize the tree buffers

@@ -46,7 +46,26 @@ proc split_clock_net {net span count leaf} {
     if {$driver eq "" || [llength $loads] < 2} {
         return 0
     }
-    set groups [load_groups $loads $span $count]
+
+    # Group the loads. Registers on a trunk net, one that also feeds buffers,
+    # get buffers of their own, since the trunk may run far from them.
+    set buffers {}
+    set sinks {}
+    foreach iterm $loads {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $buffers] && [llength $sinks]} {
+        set groups [load_groups $buffers 1e9 $count]
+        set kept [llength $groups]
+        set groups [concat $groups [load_groups $sinks $span $count]]
+    } else {
+        set groups [load_groups $loads $span $count]
+        set kept [llength $groups]
+    }
     if {[llength $groups] == 1} {
         return 0
     }
@@ -71,7 +90,8 @@ proc split_clock_net {net span count leaf} {
         set feed $net
     }
 
-    # Find the centre of every group and the group nearest the buffer
+    # Find the centre of every group and the group nearest the buffer, which
+    # stays on it
     lassign [$buffer getLocation] buffer_x buffer_y
     set nearest 0
     set best ""
@@ -87,7 +107,7 @@ proc split_clock_net {net span count leaf} {
         set x [expr {$x / [llength $group]}]
         set y [expr {$y / [llength $group]}]
         set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-        if {$best eq "" || $distance < $best} {
+        if {[llength $centres] < $kept && ($best eq "" || $distance < $best)} {
             set best $distance
             set nearest [llength $centres]
         }

@@ -26,11 +26,6 @@ if {[regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
     error "no overflow total found in the global router's report"
 }
 
-# Repair antennas with diodes, which reroutes the nets it changes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
-check_antennas -report_file $report_dir/5_1_grt_antennas.txt
-
 # Time with global-route parasitics in functional mode
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
@@ -54,18 +49,33 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/5_1_grt_hold.txt
 report_design_area
 
-# Picture the congestion. The heat map is filled only inside the GUI, which
-# runs here off screen.
+# Picture the overflow as the router's congestion markers. The GUI runs off
+# screen, and its congestion heat map stays empty outside an interactive
+# session.
 set ::env(QT_QPA_PLATFORM) offscreen
 gui::show "gui::set_display_controls {Nets/*} visible false
-gui::set_display_controls {Instances/*} visible true
-gui::set_display_controls {Heat Maps/Routing Congestion} visible true
+gui::set_display_controls {Instances/StdCells/*} visible false
+gui::select_marker_category {Global route}
 save_image -width 1600 $report_dir/5_1_grt_congestion.png" false
 
-# Keep an overflowing result apart, since detailed routing must not start from it
+# Keep an overflowing result apart, since detailed routing must not start
+# from it. Antennas are repaired only on a route without overflow, because
+# every round of repair reroutes the nets it changes and the congested
+# routes will change anyway.
 write_guides $build_dir/5_1_grt.guide
 if {$overflow > 0} {
     write_db $build_dir/5_1_grt-overflow.odb
-    error "global route left an overflow of $overflow, saved as 5_1_grt-overflow.odb"
+    error "global route left an overflow of $overflow, saved as 5_1_grt-overflow.odb without antenna repair"
 }
+
+# Repair antennas with diodes, which reroutes the nets it changes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $report_dir/5_1_grt_antennas.txt
+estimate_parasitics -global_routing
+lassign [corner_slack slow max] worst total
+puts [format "after antenna repair: setup WNS %.3f TNS %.1f ns at slow" $worst $total]
+lassign [corner_slack fast min] worst total
+puts [format "after antenna repair: hold WNS %.3f TNS %.1f ns at fast" $worst $total]
+
 save_stage 5_1_grt
