@@ -55,8 +55,10 @@ Open:
 - Clock tree, routing, GDS and the whole sign-off run. `signoff run
   signoff/rtxq.toml` has not been run in full, so the design is not signed
   off. The clock-tree and global-route stages (`make cts`, `make groute`)
-  have a first version, run so far only on the netlist before the queue
-  rework (run record cts_1).
+  have a first version. On the 32-slot placement (run record cts_2) the tree
+  met the clock-pin slew, setup after the tree was -0.402 ns at slow and hold
+  +0.051 ns at fast, and the global route overflowed (30,955), so the stage
+  stopped before antenna repair and detailed routing.
 - The floorplan at 32 slots leaves no room for the table beside the buffer
   block, and a trial global route overflowed (about 29,000) on vertical Metal4
   around the block. The floorplan needs a routing corridor or another place
