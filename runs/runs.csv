@@ -21,3 +21,10 @@ place-04a,2026-12-24,08135a7 with the queue rework uncommitted (48 slots),3_plac
 place-04b,2026-12-24,33a7212 (32 slots),3_place,-0.161,-0.164,n/a,29093 after a 5-iteration global route,n/a,627600,37781,codeword column at the core edge; key-equation fence in the north band; 32 rebuffer cells removed; ci-flow passed
 place-04c,2026-12-24,33a7212 with later RTL edits (32 slots),3_place,-0.161,-0.164,n/a,not routed,n/a,627600,37781,same netlist as place-04b; rerun on changed RTL; ci-flow passed
 place-04d,2026-12-24,33a7212 with later RTL edits to head_ctrl rob_read rob_write and rtxq_queue (32 slots),3_place,0.255,0.000,n/a,not routed,n/a,610400,37182,38622 synthesized cells; met before setup repair (0.214 ns); ci-flow passed
+cts-1a,2026-12-24,"eb99c17 netlist, 48 slots",4_cts,-1.637,-11863.6,0.048,not routed,n/a,729300,42537,test_mode free in repair: reset bypass timed into every reset pin
+cts-1b,2026-12-24,"eb99c17 netlist, 48 slots",5_1_grt (overflow),-1.632,-2226.0,0.048,7924 (5 rounds),n/a,726550,42534,test_mode at 0; route stopped in clock NDR relaxation; 5-round diagnostic
+cts-2a,2026-12-24,33a7212 (32 slots),4_cts,-0.550,-22.0,0.047,not routed,n/a,679750,39794,scan_en free in setup repair
+cts-2b,2026-12-24,33a7212 (32 slots),4_cts,-0.402,-0.7,0.051,not routed (stopped),n/a,676408,39721,scan_en at 0 in setup repair; route stopped in clock NDR relaxation
+cts-2c,2026-12-24,33a7212 (32 slots),5_1_grt (overflow),-0.402,-0.7,0.051,30955,n/a,676408,39721,no clock NDR; GR parasitics -6.033 setup -0.700 hold; adjustments 0.3 on Metal2-3 left 17590
+cts-2d,2026-12-24,33a7212 (32 slots),4_cts,-0.364,-0.6,0.050,not routed,n/a,671188,39304,no dummy loads; one trunk register at 0.146 ns clock slew
+cts-2e,2026-12-24,33a7212 (32 slots),5_1_grt (overflow),-0.415,-0.8,0.050,30978,n/a,672890,39378,registers off trunk nets; GR parasitics -8.749 setup -0.532 hold

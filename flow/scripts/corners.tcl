@@ -79,6 +79,8 @@ proc macro_registers {macro} {
 # and the offset of every macro's clock against its own registers
 proc report_clock_tree {file_name} {
     global sram_masters
+
+    # Bring the arrivals up to date
     sta::worst_slack_cmd max
     set report [open $file_name w]
     set latencies {}

@@ -17,9 +17,9 @@ puts [format "before repair: setup WNS %.3f TNS %.1f ns at slow, hold WNS %.3f T
     $setup_before $setup_total_before $hold_before $hold_total_before]
 set cells_before [llength [$block getInsts]]
 
-# Repair setup in functional mode. With scan_en free, its port delay of 65%
-# of the core period reaches every scan enable pin, a path that is timed only
-# at the shift period in sign-off.
+# Repair setup with scan_en still at 0. Freed, its port delay of 65% of the
+# core period reaches every scan enable pin, a path that sign-off times only
+# at the shift period.
 repair_timing -setup -verbose
 set cells_after_setup [llength [$block getInsts]]
 
