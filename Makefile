@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/targets.mk
 include model/model.mk
 
 # Run the checks that every landing must pass
@@ -27,6 +28,16 @@ mutants:
 # Four-state simulation: no control output unknown after reset
 xcheck:
 	tests/xcheck/run.sh
+
+# Whole sign-off of the routed design and the project's own checks. Every
+# check runs, and the target fails if any one failed.
+signoff: $(RTXQ_BUILD)/6_final.gds views
+	@status=0; \
+	echo "== scan shift simulation"; tests/scan/run.sh $(RTXQ_BUILD)/6_final.v $(RTXQ_BUILD)/scan_chains.txt || status=1; \
+	echo "== four-state simulation"; tests/xcheck/run.sh || status=1; \
+	echo "== own targets"; $(MAKE) --no-print-directory targets TARGETS_STAGE=6_final TARGETS_SPEF=$(RTXQ_BUILD)/6_final.spef || status=1; \
+	echo "== sign-off"; $(SIGNOFF) run $(CONFIG) || status=1; \
+	exit $$status
 
 help:
 	@echo "make ci       function checks and the flow through placement"

@@ -4,7 +4,7 @@ BACKEND_THREADS ?= 4
 BACKEND_OPENROAD = RTXQ_BUILD=$(RTXQ_BUILD) FLOW_THREADS=$(BACKEND_THREADS) openroad -exit -no_init -threads $(BACKEND_THREADS)
 BACKEND_SETUP = $(SETTINGS) flow/scripts/corners.tcl
 
-.PHONY: cts groute
+.PHONY: cts groute route final views
 
 # Register trees, macro branch and leaf repair, then timing repair
 cts: $(RTXQ_BUILD)/4_cts.odb
@@ -28,3 +28,43 @@ groute: $(RTXQ_BUILD)/5_1_grt.odb
 $(RTXQ_BUILD)/5_1_grt.odb: $(RTXQ_BUILD)/4_cts.odb flow/scripts/global_route.tcl
 	@echo "== global routing"
 	$(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/5_1_grt.log flow/scripts/global_route.tcl
+
+# Fill, detailed routing and antenna repair
+route: $(RTXQ_BUILD)/5_2_route.odb
+
+$(RTXQ_BUILD)/5_2_route.odb: $(RTXQ_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
+	@echo "== detailed routing"
+	$(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/5_2_route.log flow/scripts/detail_route.tcl
+
+# Final database, netlist, parasitics and layout
+final: $(RTXQ_BUILD)/6_final.gds
+
+$(RTXQ_BUILD)/6_final.odb: $(RTXQ_BUILD)/5_2_route.odb flow/scripts/final.tcl
+	@echo "== final database and parasitics"
+	$(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/6_final.log flow/scripts/final.tcl
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_GDS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+SRAM_LEF = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+# KLayout technology whose LEF paths count from the DEF's folder
+$(RTXQ_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
+		--reference-dir $(abspath $(RTXQ_BUILD)) --map-files $(wildcard $(PLATFORM_DIR)/*.map)
+
+$(RTXQ_BUILD)/6_final.gds: $(RTXQ_BUILD)/6_final.odb $(RTXQ_BUILD)/klayout.lyt
+	@echo "== layout stream"
+	klayout -zz -rd design_name=rtxq -rd in_def=$(RTXQ_BUILD)/6_final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(RTXQ_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RTXQ_BUILD)/logs/6_gds.log
+	@! grep -i "warn" $(RTXQ_BUILD)/logs/6_gds.log
+
+# Hand-off views: a timing model for each corner, each in a session of its own, and the abstract
+VIEW_CORNERS = slow typ fast
+views: $(foreach corner,$(VIEW_CORNERS),$(RTXQ_BUILD)/views/rtxq_$(corner).lib)
+
+$(RTXQ_BUILD)/views/rtxq_%.lib: $(RTXQ_BUILD)/6_final.odb flow/scripts/views.tcl
+	@echo "== timing model at $*"
+	VIEW_CORNER=$* $(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/views_$*.log flow/scripts/views.tcl

@@ -18,12 +18,11 @@ set core_margin 10.0
 set macro_halo 10.0
 set pair_channel 80.0
 set pair_spacing 40.0
-set column_spacing 20.0
+set column_spacing 40.0
 set release_strip 70.0
 set codeword_spacing 50.0
 
-# Put the codeword column against the core edge. At 32 slots the buffer block
-# leaves only 266 um west of it.
+# Put the codeword column against the west core edge
 set codeword_edge_offset 0.0
 
 # Drop row pieces shorter than this, such as the strip between the core edge
@@ -37,6 +36,17 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
+
+# Clock tree: the planned macro clock offset at slow, and the buffers of the
+# channel trees and of the balancing chains
+set macro_clock_offset 0.85
+set channel_buffer sg13g2_buf_8
+set channel_delay_buffer sg13g2_buf_4
+
+# Detailed routing and fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set antenna_rounds 3
 
 # Pins
 set pin_layer_horizontal Metal3
@@ -58,7 +68,8 @@ set core_stripe_rows 8
 # Placement
 set place_density 0.62
 set fence_patterns {*u_rs_decoder.key_equation.*}
-set fence_density 0.60
+set fence_density 0.50
+set fence_offset 100.0
 set setup_repair_passes 200
 
 # Loop reports: start and end registers by name. Loop 1 runs from the

@@ -36,7 +36,7 @@ proc clock_arrivals {pin} {
         while {[$paths has_next]} {
             set path [$paths next]
             if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-                dict lappend found $clock $corner [$path arrival]
+                dict set found $clock $corner [concat [expr {[dict exists $found $clock $corner] ? [dict get $found $clock $corner] : {}}] [$path arrival]]
             }
         }
         $paths finish

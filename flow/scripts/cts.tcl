@@ -13,6 +13,29 @@ foreach inst $macros {
 }
 puts "[llength $macros] macro clock pins taken off [$macro_clock_net getName]"
 
+# Take the registers in the pairs' channels off too. The channels open only at
+# their ends, so a tree built over the whole die routes its branches around
+# the macros; these registers get local trees from the macro branch instead.
+set clock_port_net [[$block findBTerm clk] getNet]
+set channel_registers 0
+foreach channel [pair_channels] {
+    lassign $channel lower upper x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set x [microns $x]
+        set y [microns $y]
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [[$inst findITerm CLK] getNet] eq $clock_port_net} {
+            [$inst findITerm CLK] disconnect
+            incr channel_registers
+        }
+    }
+}
+puts "$channel_registers channel register clock pins taken off"
+
 # Build the register trees of clk and pclk with at most 8 sinks a leaf, for
 # the fanout limit. The tree builder takes the clock gates for macros and
 # clusters them apart, here four within 100 um. Clock nets get no wider

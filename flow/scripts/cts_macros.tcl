@@ -175,12 +175,201 @@ clock_tree_synthesis \
     -distance_between_buffers 250 \
     -dont_use_dummy_load
 
+set clock_leaf_span 250.0
+
+# Build a small tree over a list of clock loads, at most 8 loads a net and
+# leaves no wider than span, and return the input pins left for the root
+proc build_local_tree {loads span prefix} {
+    set block [ord::get_db_block]
+    set count 0
+    while {[llength $loads] > 8} {
+        set inputs {}
+        foreach group [load_groups $loads $span 8] {
+            set x 0
+            set y 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] found load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            set name ${prefix}_[incr count]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::channel_buffer] clkbuf_$name]
+            set net [odb::dbNet_create $block clknet_$name]
+            $net setSigType CLOCK
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend inputs [$buffer findITerm A]
+        }
+        set loads $inputs
+        set span 1e9
+    }
+    return $loads
+}
+
+# Mean clock arrival at slow over a list of clock pins, in ns
+proc mean_arrival {pins} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin $pins {
+        set arrivals [clock_arrivals $pin]
+        if {[dict exists $arrivals clk slow]} {
+            lappend times [dict get $arrivals clk slow]
+        }
+    }
+    if {![llength $times]} {
+        error "no clock arrival found at [llength $pins] pins"
+    }
+    return [mean $times]
+}
+
+# Clock the registers of each channel from the macro branch of its pair. A
+# local tree in the channel and a chain of buffers ahead of it bring their
+# mean arrival to that of the register tree, so the macros stay early
+# against their own registers by the branch's offset.
+set channel_trees {}
+set index 0
+foreach channel [pair_channels] {
+    lassign $channel lower upper x0 y0 x1 y1
+    set sinks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            lassign [$inst getLocation] x y
+            if {[microns $x] >= $x0 && [microns $x] <= $x1 && [microns $y] >= $y0 && [microns $y] <= $y1} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    set feed [[$lower findITerm A_CLK] getNet]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $channel_buffer] clkbuf_channel_${index}_root]
+    set root_net [odb::dbNet_create $block clknet_channel_${index}_root]
+    $root_net setSigType CLOCK
+    [$root findITerm A] connect $feed
+    [$root findITerm X] connect $root_net
+    lassign [[$lower findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set centre_y [dbu [expr {($y0 + $y1) / 2.0}]]
+    $root setLocation $pin_x $centre_y
+    $root setPlacementStatus PLACED
+    foreach iterm [build_local_tree $sinks $clock_leaf_span channel_$index] {
+        $iterm connect $root_net
+    }
+    lappend channel_trees [list $index $root $sinks $pin_x $centre_y]
+    puts "channel $index: [llength $sinks] registers from [$feed getName]"
+    incr index
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+        set iterm [$inst findITerm CLK]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName] lies off every channel and has no clock"
+        }
+    }
+}
+
+# Balance each channel against the register tree with buffers ahead of its
+# root, estimating the delay of one buffer from each round
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set channel_pins [dict create]
+foreach tree $channel_trees {
+    foreach iterm [lindex $tree 2] {
+        dict set channel_pins [get_full_name [sta::find_pin [$iterm getName]]] 1
+    }
+}
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] ni $sram_masters && ![dict exists $channel_pins [get_full_name $pin]]} {
+        lappend register_pins $pin
+    }
+}
+set sample {}
+for {set i 0} {$i < [llength $register_pins]} {incr i 20} {
+    lappend sample [lindex $register_pins $i]
+}
+set target [mean_arrival $sample]
+puts [format "register tree mean arrival at slow %.3f ns over %d registers" $target [llength $sample]]
+
+# Delay the register tree behind the macro branch by the planned offset, with
+# buffers between the clock port and the tree's root
+set macro_pins [lmap inst $macros {sta::find_pin [[$inst findITerm A_CLK] getName]}]
+set step 0.10
+set chain 0
+for {set round 0} {$round < 6} {incr round} {
+    set offset [expr {$target - [mean_arrival $macro_pins]}]
+    set missing [expr {$macro_clock_offset - $offset}]
+    puts [format "macro clock offset at slow %.3f ns against %.3f ns" $offset $macro_clock_offset]
+    if {$missing < $step / 2.0} {
+        break
+    }
+    set added [expr {max(1, round($missing / $step))}]
+    for {set i 0} {$i < $added} {incr i} {
+        set feed [[$register_root findITerm A] getNet]
+        set name register_delay_[incr chain]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $channel_delay_buffer] clkbuf_$name]
+        set net [odb::dbNet_create $block clknet_$name]
+        $net setSigType CLOCK
+        [$register_root findITerm A] disconnect
+        [$register_root findITerm A] connect $net
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}[$register_root getLocation]
+        $buffer setPlacementStatus PLACED
+        set register_root $buffer
+    }
+    estimate_parasitics -placement
+    set before $target
+    set target [mean_arrival $sample]
+    set step [expr {max(0.02, ($target - $before) / $added)}]
+}
+puts [format "%d buffers ahead of the register tree, mean arrival %.3f ns" $chain $target]
+set step 0.10
+foreach tree $channel_trees {
+    lassign $tree index root sinks pin_x pin_y
+    set pins [lmap iterm $sinks {sta::find_pin [$iterm getName]}]
+    set chain 0
+    for {set round 0} {$round < 6} {incr round} {
+        set arrival [mean_arrival $pins]
+        set missing [expr {$target - $arrival}]
+        if {$missing < $step / 2.0} {
+            break
+        }
+        set added [expr {max(1, round($missing / $step))}]
+        for {set i 0} {$i < $added} {incr i} {
+            set feed [[$root findITerm A] getNet]
+            set name channel_${index}_delay_[incr chain]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $channel_delay_buffer] clkbuf_$name]
+            set net [odb::dbNet_create $block clknet_$name]
+            $net setSigType CLOCK
+            [$root findITerm A] disconnect
+            [$root findITerm A] connect $net
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $net
+            $buffer setLocation $pin_x $pin_y
+            $buffer setPlacementStatus PLACED
+            set root $buffer
+        }
+        estimate_parasitics -placement
+        set step [expr {max(0.02, ([mean_arrival $pins] - $arrival) / $added)}]
+    }
+    puts [format "channel %d: %d buffers ahead of the root, mean arrival %.3f ns against %.3f ns" $index $chain \
+        [mean_arrival $pins] $target]
+}
+
 # Split clock nets whose loads spread too far for the slew or exceed the
 # fanout limit. CTS clusters no net of fewer than 200 sinks, so the slot and
 # counter gates and pclk get leaves that reach across the die. The macro
 # branch is left as built, since its leaves set the macro clock offset.
 set clock_split_count 0
-set clock_leaf_span 250.0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue

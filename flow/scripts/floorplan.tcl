@@ -145,8 +145,11 @@ if {[llength $paired] != [llength $reorder]} {
 }
 puts "[llength $reorder] reorder macros in [llength $pairs] pairs"
 
-# Place the pairs in two columns against the release strip. The lower macro of
-# a pair is mirrored so that both pin edges face the channel between them.
+# Place the pairs in two columns against the release strip and the north core
+# edge. The lower macro of a pair is mirrored so that both pin edges face the
+# channel between them. Across the full width the block would leave the logic
+# in two bands joined only by the gaps beside it, so it stands against one
+# edge and the logic keeps one band below it and a strip west of it.
 set master [[lindex $reorder 0] getMaster]
 set macro_width [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
@@ -156,7 +159,7 @@ set channel [expr {round(($pair_channel + 2.0 * $pin_offset) / $track_pitch_y) *
 set pair_height [expr {2.0 * $macro_height + $channel}]
 set pairs_per_column [expr {([llength $pairs] + 1) / 2}]
 set block_height [expr {$pairs_per_column * $pair_height + ($pairs_per_column - 1) * $pair_spacing}]
-set block_y0 [expr {$core_y0 + ($core_y1 - $core_y0 - $block_height) / 2.0}]
+set block_y0 [expr {$core_y1 - $block_height}]
 set east_x [snap_x [expr {$core_x1 - $release_strip - $macro_width}]]
 set west_x [snap_x [expr {$east_x - $column_spacing - $macro_width}]]
 set pair_boxes {}
@@ -168,6 +171,9 @@ foreach pair $pairs {
     set y [expr {$block_y0 + $row * ($pair_height + $pair_spacing)}]
     set lower_y [snap_pin_edge [expr {$y + $macro_height}] [expr {-$pin_offset}]]
     set lower_y [expr {$lower_y - $macro_height}]
+    while {$lower_y + 2.0 * $macro_height + $channel > $core_y1 + 1e-6} {
+        set lower_y [expr {$lower_y - $track_pitch_y}]
+    }
     set upper_y [expr {$lower_y + $macro_height + $channel}]
     place_sram $lower $x $lower_y MX
     place_sram $upper $x $upper_y R0
@@ -176,15 +182,18 @@ foreach pair $pairs {
 }
 puts [format "reorder block %.1f x %.1f um, channel %.2f um" [expr {2.0 * $macro_width + $column_spacing}] $block_height $channel]
 
-# Place the codeword buffers in a column at the west edge, pins up
+# Place the codeword buffers in a column at the west edge from the south core
+# edge, pins up
 set codeword [instances_of $codeword_master]
 set master [[lindex $codeword 0] getMaster]
 set codeword_height [microns [$master getHeight]]
-set column_height [expr {[llength $codeword] * $codeword_height + ([llength $codeword] - 1) * $codeword_spacing}]
 set x [snap_x [expr {$core_x0 + $codeword_edge_offset}]]
-set y [expr {$core_y0 + ($core_y1 - $core_y0 - $column_height) / 2.0}]
+set y $core_y0
 foreach inst $codeword {
     set macro_y [expr {[snap_pin_edge [expr {$y + $codeword_height}] [expr {-$pin_offset}]] - $codeword_height}]
+    if {$macro_y < $y - 1e-6} {
+        set macro_y [expr {$macro_y + $track_pitch_y}]
+    }
     place_sram $inst $x $macro_y MX
     set y [expr {$y + $codeword_height + $codeword_spacing}]
 }

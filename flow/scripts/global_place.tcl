@@ -90,20 +90,22 @@ dict for {name inst} $member {
     set member_area [expr {$member_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Fence the key-equation solver into the north band, against the west core
-# edge, so that the table and head logic keep the room west and south of the
-# buffer block. The solver is the largest part of the decoder and uses no macro, so it
-# needs no place beside the codeword column.
+# Fence the key-equation solver into the band below the buffer block, east of
+# the codeword column, leaving the syndrome and Chien logic room beside the
+# column and the table and head logic the band's east part
 set core [$block getCoreArea]
 set fence_y0 [microns [$core yMin]]
-foreach inst [instances_of $reorder_master] {
-    set fence_y0 [expr {max($fence_y0, [microns [[$inst getBBox] yMax]] + $macro_halo)}]
-}
 set fence_y1 [microns [$core yMax]]
+foreach inst [instances_of $reorder_master] {
+    set fence_y1 [expr {min($fence_y1, [microns [[$inst getBBox] yMin]] - $macro_halo)}]
+}
 set fence_x0 [microns [$core xMin]]
+foreach inst [instances_of $codeword_master] {
+    set fence_x0 [expr {max($fence_x0, [microns [[$inst getBBox] xMax]] + $macro_halo + $fence_offset)}]
+}
 set fence_x1 [expr {$fence_x0 + $member_area / $fence_density / ($fence_y1 - $fence_y0)}]
 if {$fence_x1 > [microns [$core xMax]]} {
-    error "the key-equation solver does not fit the north band at a density of $fence_density"
+    error "the key-equation solver does not fit the band at a density of $fence_density"
 }
 puts [format "fence of %d instances, %.0f um2, at (%.1f %.1f) (%.1f %.1f) um" [dict size $member] $member_area \
     $fence_x0 $fence_y0 $fence_x1 $fence_y1]

@@ -14,16 +14,33 @@ dict for {layer adjustment} $layer_adjustments {
 
 # Route, keeping the congestion report. Overflow is allowed here so that it
 # can be reported and pictured, and the stage fails on it further down. The
-# rip-up rounds are limited to 15, since each takes over a minute with
+# rip-up rounds are limited to 40, since each takes over a minute with heavy
 # overflow and the overflow is reported either way.
 utl::teeStringBegin
-global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -congestion_iterations 15 -allow_congestion -verbose
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -congestion_iterations 40 -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
 set overflow 0
 if {[regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
     puts "global route overflow $overflow"
 } else {
     error "no overflow total found in the global router's report"
+}
+
+# Repair setup and hold with global-route parasitics and reroute the nets
+# that changed. Setup is repaired with scan_en at 0 and hold with it free, as
+# after the tree.
+if {$overflow == 0} {
+    estimate_parasitics -global_routing
+    lassign [corner_slack slow max] worst total
+    puts [format "before repair: setup WNS %.3f TNS %.1f ns at slow" $worst $total]
+    global_route -start_incremental
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -max_passes $setup_repair_passes -verbose
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.05 -verbose
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
 }
 
 # Time with global-route parasitics in functional mode

@@ -136,3 +136,31 @@ proc loads_through_buffers {net} {
     }
     return [list $pins $ports]
 }
+
+# The channel of every pair, between the pin edges less the halos, as
+# {lower_macro upper_macro x0 y0 x1 y1} in um
+proc pair_channels {} {
+    global reorder_master macro_halo
+    set macros [instances_of $reorder_master]
+    set channels {}
+    foreach lower $macros {
+        if {[$lower getOrient] ne "MX"} {
+            continue
+        }
+        set box [$lower getBBox]
+        set upper ""
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$other getOrient] eq "R0" && [$other_box xMin] == [$box xMin] && [$other_box yMin] > [$box yMax] &&
+                ($upper eq "" || [$other_box yMin] < [[$upper getBBox] yMin])} {
+                set upper $other
+            }
+        }
+        if {$upper eq ""} {
+            error "[$lower getName] has no macro facing it"
+        }
+        lappend channels [list $lower $upper [microns [$box xMin]] [expr {[microns [$box yMax]] + $macro_halo}] \
+            [microns [$box xMax]] [expr {[microns [[$upper getBBox] yMin]] - $macro_halo}]]
+    }
+    return $channels
+}

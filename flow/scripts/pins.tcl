@@ -22,15 +22,18 @@ proc ports_named {args} {
 }
 
 # Place a row of pins on one edge, centred on a point of that edge
-proc place_row {edge centre names} {
+proc place_row {edge centre names {pitch_tracks 0}} {
     global pin_layer_horizontal pin_layer_vertical pin_pitch_tracks pin_length
     global track_pitch_x track_pitch_y die_width die_height
+    if {$pitch_tracks == 0} {
+        set pitch_tracks $pin_pitch_tracks
+    }
     if {$edge in {west east}} {
-        set pitch [expr {$pin_pitch_tracks * $track_pitch_y}]
+        set pitch [expr {$pitch_tracks * $track_pitch_y}]
         set layer $pin_layer_horizontal
         set size [list $pin_length 0.2]
     } else {
-        set pitch [expr {$pin_pitch_tracks * $track_pitch_x}]
+        set pitch [expr {$pitch_tracks * $track_pitch_x}]
         set layer $pin_layer_vertical
         set size [list 0.2 $pin_length]
     }
@@ -49,9 +52,9 @@ proc place_row {edge centre names} {
 }
 
 # Find the macro columns
-set codeword_y0 $die_height
+set codeword_y1 0
 foreach inst [instances_of $codeword_master] {
-    set codeword_y0 [expr {min($codeword_y0, [microns [[$inst getBBox] yMin]])}]
+    set codeword_y1 [expr {max($codeword_y1, [microns [[$inst getBBox] yMax]])}]
 }
 set reorder_x0 $die_width
 set reorder_y0 $die_height
@@ -63,19 +66,23 @@ foreach inst [instances_of $reorder_master] {
     set reorder_y1 [expr {max($reorder_y1, [microns [$box yMax]])}]
 }
 
-# Deinterleaver on the west edge, below the codeword buffers
+# Deinterleaver on the west edge, above the codeword buffers
 set names [ports_named dil_*]
-place_row west [expr {$codeword_y0 - $macro_halo - [llength $names] * $pin_pitch_tracks * $track_pitch_y}] $names
+place_row west [expr {$codeword_y1 + $macro_halo + [llength $names] * $pin_pitch_tracks * $track_pitch_y}] $names
 
 # Bridge on the east edge, beside the release strip
 place_row east [expr {($reorder_y0 + $reorder_y1) / 2.0}] [ports_named rel_*]
 
 # Framer, test and core clock on the south edge, below the table logic
 set names [concat [ports_named scan_in* scan_out* scan_en test_mode rst_n] clk [ports_named req_*]]
-place_row south $reorder_x0 $names
+place_row south [expr {($reorder_x0 + $die_width) / 2.0}] $names
 
-# APB on the north edge
-place_row north [expr {$die_width / 2.0}] [concat pclk presetn [ports_named apb_*]]
+# APB on the north edge, over the strip west of the buffer block, closer
+# together so that the row fits the strip
+set names [concat pclk presetn [ports_named apb_*]]
+set strip [expr {$reorder_x0 - $macro_halo - $core_margin}]
+set pitch_tracks [expr {min($pin_pitch_tracks, int($strip / [llength $names] / $track_pitch_x))}]
+place_row north [expr {$reorder_x0 / 2.0}] $names $pitch_tracks
 
 # Every port must have been placed
 set unplaced [lmap bterm [$block getBTerms] {expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}}]
