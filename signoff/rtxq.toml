@@ -3,10 +3,13 @@ include = "signoff/rtxq.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/rtxq"
+
 [files]
-synth = "build/rtxq/1_synth.v"
-odb = "build/rtxq/6_final.odb"
-gds = "build/rtxq/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -70,6 +73,12 @@ from = ["presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-stage synchronizer on pclk"
+
+# Coverage point that no legal APB access reaches
+[[coverage.exclude]]
+module = "apb_regs"
+text = ["end else if (!response_ready) begin"]
+reason = "the implied else needs apb_sel at 1 and apb_enable at 0 while apb_ready is 1, which is a setup phase of two pclk cycles, and AMBA APB3 holds the setup phase for exactly one"
 
 [power]
 workload = "test=workload"
