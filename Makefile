@@ -35,7 +35,7 @@ signoff: $(RTXQ_BUILD)/6_final.gds views
 	@status=0; \
 	echo "== scan shift simulation"; tests/scan/run.sh $(RTXQ_BUILD)/6_final.v $(RTXQ_BUILD)/scan_chains.txt || status=1; \
 	echo "== four-state simulation"; tests/xcheck/run.sh || status=1; \
-	echo "== own targets"; $(MAKE) --no-print-directory targets TARGETS_STAGE=6_final TARGETS_SPEF=$(RTXQ_BUILD)/6_final.spef || status=1; \
+	echo "== own targets"; $(MAKE) --no-print-directory targets TARGETS_STAGE=6_final TARGETS_SPEF_SLOW=$(RTXQ_BUILD)/6_final.slow.spef TARGETS_SPEF_FAST=$(RTXQ_BUILD)/6_final.fast.spef || status=1; \
 	echo "== sign-off"; $(SIGNOFF) run $(CONFIG) || status=1; \
 	exit $$status
 

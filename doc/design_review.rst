@@ -3,8 +3,9 @@ Design review
 
 The plan of the receive queue was reviewed against the requirements before
 design work, by working concrete cases through it and recomputing its budgets.
-Rows DR-1 to DR-10 come from the first review of the plan, and rows R2-1 to
-R2-4 from the review of the changed plan. Every fault found is fixed in the
+Rows DR-1 to DR-10 come from the first review of the plan, rows R2-1 to
+R2-4 from the review of the changed plan, and rows R3-1 to R3-6 from the
+review of the floorplan and clock tree at 32 slots. Every fault found is fixed in the
 specification as stated in the Fix column. The last column names the bench
 run (``+test=NAME``) or the flow step that covers the case.
 
@@ -134,3 +135,54 @@ run (``+test=NAME``) or the flow step that covers the case.
      - The core takes the configuration again whenever it sees ENABLE at 1
        while holding no copy, and takes no bytes until then.
      - Bench run resets
+   * - R3-1
+     - The macro branch reaches all eleven macros in two levels, with about
+       3.8 mm of wire on one level-1 net and a slew near 0.5 ns. Cells speed
+       up by about half at the fast corner while wire delay does not, so a
+       branch with more wire than the register tree loses offset at fast
+       (0.43 - 0.49 W ns for W ns of extra wire), and the channel trees,
+       balanced at slow only, lag the register tree at fast.
+     - Serious
+     - Not rebuilt. The offset of every macro is measured at slow and fast by
+       the own target checks, and hold at the macro inputs, between the
+       channels and the band and on the scan paths into the channels is
+       repaired at both corners and judged by sign-off.
+     - ``make signoff`` (targets, slack)
+   * - R3-2
+     - Each channel chain is balanced to the register tree's mean, not to its
+       own pair's ``A_CLK``, so a pair far out on the macro branch gets less
+       than the 0.758 ns that ``A_DIN`` needs at slow.
+     - Serious
+     - Not rebuilt. The lowest offset of every macro against its own
+       registers is reported at both corners, and ``A_DIN`` hold is judged
+       by sign-off.
+     - ``make signoff`` (targets, slack)
+   * - R3-3
+     - The register tree and the channel trees split at the port, so their
+       whole latency is uncommon and 5% of it (0.16 ns) exceeds the loop
+       budget's 0.100 ns for derate.
+     - Moderate
+     - No change. Both loops are measured at sign-off with propagated clocks
+       and the derate, and loop 2 must keep 0.741 ns.
+     - ``make signoff`` (targets)
+   * - R3-4
+     - The plan bounds no insertion delay, so an integrator who times the
+       ports from the ``clk`` pin rather than the mean arrival loses most of
+       the ``rel_`` budget.
+     - Moderate
+     - The integration notes give the mean clock arrival at slow and fast
+       from the final run, and the port budgets count from it.
+     - Integration notes
+   * - R3-5
+     - The ECO adds a 12-bit compare on ``hdr_sid`` and ``HEAD`` at the start
+       of loop 1, whose extra load costs up to 0.2 ns of clock-to-Q.
+     - Moderate
+     - Loop 1 must keep at least 0.25 ns at sign-off of ``rtxq``.
+     - ``make signoff`` (targets), ECO run
+   * - R3-6
+     - The data flow, buffer block and regions text still described the
+       block at mid height with six pairs.
+     - Minor
+     - Rewritten for the block against the north edge at 32 slots.
+     - Floorplan check in CI
+

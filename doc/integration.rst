@@ -2,10 +2,9 @@ Integration notes
 =================
 
 The receive queue ``rtxq`` is delivered as a hard block for the chip. It
-contains 11 SRAM macros (32 slots) and about 37,000 placed standard cells on
-a die of 1944.96 by 1296.54 um (placement run place-04d; the outline is fixed
-at RTL freeze). Signals
-are routed on Metal1 to Metal5 and the power grid reaches TopMetal1.
+contains 11 SRAM macros (32 slots) and about 38,700 placed standard cells on
+a die of 1946.88 by 1296.54 um, the outline fixed at RTL freeze. Signals are
+routed on Metal1 to Metal5 and the power grid reaches TopMetal1.
 TopMetal2 is free over the whole block. The ports, registers and cycle rules
 are specified in *Receive queue interface*.
 
@@ -13,8 +12,9 @@ Pins
 ----
 
 Each interface has its own edge, facing the unit that it connects to. Signal
-pins are on Metal2 at the north and south edges and on Metal3 at the west and
-east edges.
+pins are on Metal4 at the north and south edges and on Metal3 at the west and
+east edges. The buffer macros fill the north edge east of about x = 258 um,
+so the APB pins stand over the strip west of them, six tracks apart.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +34,8 @@ east edges.
      - 52
      - ``clk``
    * - South
-     - ``req_sym``, ``req_valid``, ``req_base[11:0]``, ``req_map[47:0]``
-     - 62
+     - ``req_sym``, ``req_valid``, ``req_base[11:0]``, ``req_map[31:0]``
+     - 46
      - ``clk``
    * - South
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,

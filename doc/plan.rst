@@ -28,9 +28,10 @@ Bytes move from west to east, and the units are placed in that order.
    buffers in a column at the edge.
 2. ``dtu_checker`` counts the corrected bytes into DTUs, strips the header and
    the CRC, passes the payload to ``rob_write`` and gives each DTU its verdict.
-3. ``slot_table`` and ``head_ctrl`` sit against the west side of the buffer
-   block. The table holds SLOTS entries in flip-flops, and ``head_ctrl`` holds
-   ``HEAD`` and decides each cycle whether the head is released or skipped.
+3. ``slot_table`` and ``head_ctrl`` sit in the band beneath the buffer
+   block's pin edges. The table holds SLOTS entries in flip-flops, and
+   ``head_ctrl`` holds ``HEAD`` and decides each cycle whether the head is
+   released or skipped.
 4. ``rob_write`` packs the payload into 64-bit words. ``rob_bank`` holds the
    M = SLOTS / 4 reorder-buffer macros in facing pairs, with their pin-edge
    registers in the channels.
@@ -38,9 +39,9 @@ Bytes move from west to east, and the units are placed in that order.
    the read-data mux, the prefetch FIFO and the skid buffer in front of the
    ``rel_`` pins.
 
-``req_gen`` sits in the band south of the buffer block beside the ``req_``
-pins. ``apb_regs`` and ``stat_counters`` sit in the north band beside the
-``apb_`` pins.
+``req_gen`` sits in the band beside the ``req_`` pins at the south edge.
+``apb_regs`` and ``stat_counters`` sit in the strip west of the buffer block
+below the ``apb_`` pins.
 
 Decoder latency and the codeword buffers
 ----------------------------------------
@@ -466,16 +467,26 @@ area. At the chosen 32 slots the flow sizes the die from the synthesized area
 (470,946 um2 of cells without ABC buffers and 829,826 um2 of macros) to
 1944.96 x 1296.54 um, with 53.0% at the floorplan (placement run place-04d).
 The eight buffer macros stand as two columns of two facing pairs against the
-release strip, and the codeword column against the west core edge.
+release strip and the north core edge, 40 um apart, and the codeword column
+stands against the west core edge from the south edge up.
 
-At this size the two macro columns leave about 266 um west of the buffer
-block, which the codeword column fills, so the table and head logic cannot sit
-at mid height beside the block as planned. The placer puts them in the south
-band with ``head_ctrl`` and ``req_gen``, and the decoder in the north band.
-Signals between the bands then have almost no vertical path through the
-buffer block, and a trial global route overflowed on vertical Metal4 around
-it. A routing corridor between the macro columns, or another place for the
-codeword column, is the open floorplan decision.
+The buffer block cannot sit at mid height as first planned. The SRAM's LEF
+blocks Metal3 over the whole macro and leaves no Metal4 track across it, so
+a block across the die splits the logic into two bands joined only by the
+gaps beside it, and the first global route overflowed by 30,978 there (run
+record *Floorplan for routing and local channel clocks*). Against the north
+edge the block leaves the logic one band below it, about 590 um high, and a
+strip about 250 um wide west of it. The decoder fills the band's west part,
+with the key-equation solver fenced 100 um east of the codeword column during
+global placement, and the table, head and write logic sit beneath the block's
+pin edges. ``apb_regs`` and ``stat_counters`` use the west strip below the
+``apb_`` pins. The release strip keeps the read-data mux, the prefetch FIFO
+and the skid buffer.
+
+Each channel opens only at its ends and at the 40 um between the columns. Its
+registers are therefore clocked from the pair's leaf of the macro branch
+through a local tree, not from the register tree (see Clocks, resets and
+modes).
 
 .. list-table::
    :header-rows: 1
@@ -504,42 +515,22 @@ by 15 um at the west and east edges and 10 um at the north and south edges.
 Buffer block
 ~~~~~~~~~~~~
 
-The buffer block has two adjacent columns of three facing pairs. In each pair
+The buffer block has two adjacent columns of two facing pairs. In each pair
 the lower macro is mirrored (MX, pins up) and the upper one is R0 (pins down),
-so the pin edges face each other across a channel. Both macros' pins for one
-bit lie at the same x, and the control pins, ``A_CLK`` included, sit at the
-middle of the pin edge (x = 376 to 399 um). One data-in register per bit
-drives both macros of a pair, and one capture flip-flop per bit takes the
+so the pin edges face each other across a channel of 80 um. Both macros' pins
+for one bit lie at the same x, and the control pins, ``A_CLK`` included, sit
+at the middle of the pin edge (x = 376 to 399 um). One data-in register per
+bit drives both macros of a pair, and one capture flip-flop per bit takes the
 selected macro's output. Pairs are 40 um apart, halos are 10 um, and the
-columns are 40 um apart.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Channel between pin edges
-     - 60 um
-     - 80 um (planned)
-     - 100 um
-   * - Pair height, 2 x 118.78 + channel
-     - 297.6
-     - 317.6
-     - 337.6
-   * - Block height with outer halos, 3 pairs + 2 x 40 + 2 x 10
-     - 992.7
-     - 1,052.7
-     - 1,112.7
-   * - North and south bands, each
-     - 263.7
-     - 233.7
-     - 203.7
-
-The block is 10 + 784.48 + 40 + 784.48 + 10 = 1,629 um wide. The channels are
-kept free of placement blockage only where the pair's registers go. At
-SLOTS = 52 a thirteenth macro is placed in the south band.
+columns are 40 um apart. The block is 2 x 784.48 + 40 = 1,609 um wide and
+2 x (2 x 118.78 + 80) + 40 = 675 um high. Rows between the backs of the pairs
+are removed, since no pin faces them.
 
 Regions
 ~~~~~~~
+
+The figures are those of the floorplan stage at 32 slots (die 1,946.88 x
+1,296.54 um, core 1,926.72 x 1,273.86 um).
 
 .. list-table::
    :header-rows: 1
@@ -548,30 +539,27 @@ Regions
    * - Region
      - Size
      - Contents
-   * - West
-     - 581 x 1,520 um, 0.883 mm2
-     - Codeword buffers in a column at the west edge (0.107 mm2 with halos),
-       syndrome and Chien logic beside them, the key-equation solver, then
-       ``dtu_checker`` and ``rob_write`` at mid height. ``slot_table``,
-       ``head_ctrl`` and the read control sit against the buffer block at mid
-       height and may spread over its full height. 0.776 mm2 is left for
-       cells.
+   * - Band
+     - 1,927 x 589 um below the block's halo
+     - Codeword buffers in a column at the west edge from the south (three
+       macros 50 um apart), syndrome and Chien logic beside them, the
+       key-equation solver fenced from 100 um east of the column, then
+       ``dtu_checker``, ``rob_write``, ``slot_table``, ``head_ctrl`` and
+       ``req_gen`` beneath the block's pin edges. ``clk``, the ``req_`` pins
+       and the test pins enter at the south edge.
+   * - West strip
+     - about 238 x 665 um beside the block
+     - ``apb_regs`` and ``stat_counters`` below the ``apb_`` pins
    * - Buffer block
-     - 1,629 x 1,053 um
-     - 12 macros in six pairs, with the pin-edge registers in the channels
-   * - North band
-     - 1,629 x 234 um
-     - ``apb_regs``, ``stat_counters`` and the ``apb_`` pins
-   * - South band
-     - 1,629 x 234 um
-     - ``req_gen`` and the ``req_`` pins, with ``clk`` entering here
-   * - East strip
-     - 70 x 1,520 um
+     - 1,609 x 675 um against the north core edge
+     - 8 macros in four pairs, with the pin-edge registers in the channels
+   * - Release strip
+     - 70 x 675 um at the east core edge
      - Read-data mux, prefetch FIFO, skid buffer and the ``rel_`` pins
 
-Outside the macros and their halos 2.02 mm2 is left for 0.63 mm2 of cells, a
-density of 31% on average (estimate). The west region can therefore run well
-above the average while the bands stay light.
+The reach of the loops is now from the band to the lower pairs' pin edges,
+at most about 1.2 mm from the west end of the band, inside the 1.7 mm of the
+loop budget.
 
 Clocks, resets and modes
 ------------------------
@@ -599,6 +587,18 @@ configuration crosses into the core through a request and acknowledge
 handshake, and the counters come back through a snapshot handshake. Clock
 gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on
 ``scan_en``. The clock tree keeps a fanout of at most 8, clock pins included.
+
+The ``clk`` tree has three parts, all fed from the port. The register tree
+serves every register outside the pairs' channels. The macro branch starts
+beside its root and reaches each macro's ``A_CLK`` in two levels. Each
+channel's registers hang on a local tree fed from the macro branch's leaf of
+their pair through a short chain of buffers, which brings their mean arrival
+at slow to the register tree's. The register tree in turn gets buffers at its
+root until it stands the planned 0.85 ns behind the macros at slow, so the
+offset of Macro clock offset holds against the channel registers too. A tree
+built over the whole die ran its branches between the two channels of a
+column, whose only ways out are at their ends, and its wires grew to five
+times their span.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through its own ``reset_sync``. What a

@@ -40,6 +40,8 @@ set track_pitch_y 0.42
 # Clock tree: the planned macro clock offset at slow, and the buffers of the
 # channel trees and of the balancing chains
 set macro_clock_offset 0.85
+set trunk_step 300.0
+set trunk_buffer sg13g2_buf_8
 set channel_buffer sg13g2_buf_8
 set channel_delay_buffer sg13g2_buf_4
 
@@ -74,11 +76,11 @@ set setup_repair_passes 200
 
 # Loop reports: start and end registers by name. Loop 1 runs from the
 # searched identifier to the search and table registers, loop 2 from the head
-# and the table's view of it to the head, the valid bits and the read-slot
-# registers.
+# and the table's view of it to the head, the retire and skip registers, the
+# valid bits and the read-slot registers.
 set loop_paths {
-    "loop 1" {{*u_dtu_checker.hdr_sid*} {*u_slot_table.found* *u_slot_table.dtu_target* *u_slot_table.search_* *u_slot_table.g_slot* *u_slot_table.valid_bit* *u_rob_write.target_slot*}}
-    "loop 2" {{*u_head_ctrl.head* *u_slot_table.slot_at_* *u_slot_table.releasable* *u_slot_table.next_releasable*} {*u_head_ctrl.head* *u_slot_table.valid_bit* *u_slot_table.slot_at_* *u_slot_table.releasable* *u_slot_table.next_releasable* *u_rob_read.read_macro* *u_rob_read.read_base*}}
+    "loop 1" {{*u_dtu_checker.hdr_sid*} {*u_slot_table.found* *u_slot_table.dtu_target* *u_slot_table.search_* *u_slot_table.g_slot* *u_slot_table.valid_bit*}}
+    "loop 2" {{*u_head_ctrl.head* *u_slot_table.slot_at_* *u_slot_table.releasable* *u_slot_table.next_releasable*} {*u_head_ctrl.head* *u_head_ctrl.retire* *u_head_ctrl.skip_ready* *u_slot_table.valid_bit* *u_slot_table.slot_at_* *u_slot_table.releasable* *u_slot_table.next_releasable* *u_rob_read.read_macro* *u_rob_read.read_base*}}
 }
 
 # Unit report: endpoints by instance name
@@ -100,6 +102,7 @@ set unit_patterns {
 # Scan
 set scan_enable_port scan_en
 set scan_chains {clk 7 pclk 1}
+set scan_out_gate sg13g2_and2_1
 set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

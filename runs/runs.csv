@@ -28,3 +28,8 @@ cts-2b,2026-12-24,33a7212 (32 slots),4_cts,-0.402,-0.7,0.051,not routed (stopped
 cts-2c,2026-12-24,33a7212 (32 slots),5_1_grt (overflow),-0.402,-0.7,0.051,30955,n/a,676408,39721,no clock NDR; GR parasitics -6.033 setup -0.700 hold; adjustments 0.3 on Metal2-3 left 17590
 cts-2d,2026-12-24,33a7212 (32 slots),4_cts,-0.364,-0.6,0.050,not routed,n/a,671188,39304,no dummy loads; one trunk register at 0.146 ns clock slew
 cts-2e,2026-12-24,33a7212 (32 slots),5_1_grt (overflow),-0.415,-0.8,0.050,30978,n/a,672890,39378,registers off trunk nets; GR parasitics -8.749 setup -0.532 hold
+route-1a,2026-12-24,"fa9d029 scripts before the channel trees (block at the north edge, one die-wide tree)",5_1_grt (overflow),-0.732,-10.5,-0.852,888,n/a,654271,38719,after-tree setup 0.012 hold 0.027; clock nets five times their span around the macros
+route-1b,2026-12-24,"fa9d029 with channel and key-equation fences",3_1_global (not converged),n/a,n/a,n/a,not routed,n/a,n/a,n/a,GPL-1010 at 5888 iterations with two fence regions
+route-1c,2026-12-24,"fa9d029 with the channel fence only",4_cts,-0.546,-14.6,0.046,not routed,n/a,667543,39693,placer inflated cells 45.65% for routability
+route-1d,2026-12-24,"fa9d029 without the register tree offset",5_1_grt,-1.285,-12.3,-0.295,0,n/a,647011,38466,key-equation fence only; channel registers on local trees; macros 0.35 ns ahead of their registers
+route-1e,2026-12-24,fa9d029 and later stage edits,5_1_grt,-0.943,-2.2,0.037,0,n/a,645538,38372,register tree delayed to a 0.815 ns macro offset; repair at global route 0.006 then antenna reroute of one read-data net

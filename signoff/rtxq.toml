@@ -35,6 +35,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before the power grid and stitched by location after global placement, which rewires scan_in and the tied scan_out"
 
+# APB inputs that no register decodes
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses, so the two byte-address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no register has a writable field above bit 20, so these write-data bits are ignored as the register map states"
+
 # Level requests and acknowledges of the enable and counter handshakes
 [[crossing]]
 scheme = "synchroniser"

@@ -12,11 +12,12 @@ set stage [setting TARGETS_STAGE 4_cts]
 set out_dir [setting TARGETS_OUT build/targets]
 file mkdir $out_dir
 
-# Limits, with overrides as name and value pairs in TARGETS_LIMITS
+# Limits, with overrides as name and value pairs in TARGETS_LIMITS. Loop 1
+# keeps 0.25 ns for the load that the late change adds to its start.
 set limits {
     utilisation_low 0.52
     utilisation_high 0.54
-    loop_1_slack 0.0
+    loop_1_slack 0.25
     loop_2_slack 0.741
     loop_clock 0.100
     loop_reach 1700.0
@@ -25,6 +26,7 @@ set limits {
     slots_per_macro 4
     delay_cell sg13g2_dlygate4sd3_1
     delay_cells_per_register 1
+    table_offset 0.0
 }
 proc give_up {message} {
     puts "error: $message"
@@ -387,7 +389,7 @@ section "channel room for hold repair" {
         }
         set channel [list [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [[$upper getBBox] yMin]]
 
-        # Count the free row area, less blockages and cells
+        # Count the free row area, less blockages and cells other than fill
         set free 0.0
         foreach row [$block getRows] {
             set free [expr {$free + [overlap [$row getBBox] $channel]}]
@@ -396,7 +398,8 @@ section "channel room for hold repair" {
             set free [expr {$free - [overlap [$blockage getBBox] $channel]}]
         }
         foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} {
+            set master [$inst getMaster]
+            if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]]} {
                 set free [expr {$free - [overlap [$inst getBBox] $channel]}]
             }
         }
@@ -453,7 +456,8 @@ section "table and head logic" {
     }
     set south [llength [lmap y $ys {expr {$y < $block_south ? $y : [continue]}}]]
     puts [format "  %d cells, %d south of the buffer block at y = %.0f um" [llength $ys] $south $block_south]
-    judge "table and head centroid in the band below the buffer block" [expr {[mean $ys] - $block_south}] <= 0.0 um
+    judge "table and head centroid in the band below the buffer block" [expr {[mean $ys] - $block_south}] <= \
+        [dict get $limits table_offset] um
 }
 
 puts "== not measured here"

@@ -147,33 +147,114 @@ proc split_clock_net {net span count leaf} {
 }
 
 # Hang the macros on a branch of their own, which starts beside the root of
-# the register tree and has no clustering level or clock gate, so that the
-# macros are clocked earlier than the registers that drive and capture them
+# the register tree and has no clock gate, so that the macros are clocked
+# earlier than the registers that drive and capture them. The branch is laid
+# by hand, because the channels open only at their ends and at the gap
+# between the columns: a trunk climbs the gap with a repeater at least every
+# trunk_step um, a buffer at each pair's A_CLK drives both macros, and each
+# codeword buffer gets a buffer beside its A_CLK, fed along the band.
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set port_net [[$block findBTerm clk] getNet]
 set register_root [lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+set macro_buffer_count 0
+
+proc add_clock_buffer {name master feed x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr ::macro_buffer_count
+    return $net
+}
+
+# Repeat a clock net along a horizontal then vertical path
+proc repeat_along {feed prefix x0 y0 x1 y1} {
+    global trunk_step trunk_buffer
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {int(ceil($length / $trunk_step))}]
+    for {set i 1} {$i < $steps} {incr i} {
+        set distance [expr {$length * $i / $steps}]
+        if {$distance <= abs($x1 - $x0)} {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $distance}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - abs($x1 - $x0))}]
+        }
+        set feed [add_clock_buffer clkbuf_${prefix}_$i $trunk_buffer $feed $x $y]
+    }
+    return $feed
+}
+
+lassign [$register_root getLocation] root_x root_y
+set root_x [microns $root_x]
+set root_y [microns $root_y]
 set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] macro_clkbuf_root]
 set macro_net [odb::dbNet_create $block macro_clk]
 $macro_net setSigType CLOCK
 [$macro_root findITerm A] connect $port_net
 [$macro_root findITerm X] connect $macro_net
-$macro_root setLocation {*}[$register_root getLocation]
+$macro_root setLocation [dbu $root_x] [dbu $root_y]
 $macro_root setPlacementStatus PLACED
-foreach inst $macros {
-    [$inst findITerm A_CLK] connect $macro_net
+
+# Trunk up the gap between the macro columns, with a row buffer at each row
+# of channels and a buffer at each pair's A_CLK
+set west_edges [lsort -unique -real [lmap channel [pair_channels] {lindex $channel 2}]]
+set east_edges [lsort -unique -real [lmap channel [pair_channels] {lindex $channel 4}]]
+set gap_x [expr {([lindex $east_edges 0] + [lindex $west_edges end]) / 2.0}]
+set rows [dict create]
+foreach channel [pair_channels] {
+    lassign $channel lower upper x0 y0 x1 y1
+    dict lappend rows [format %.3f [expr {($y0 + $y1) / 2.0}]] $channel
+}
+set feed $macro_net
+set from_x $root_x
+set from_y $root_y
+set row_index 0
+foreach row_y [lsort -real [dict keys $rows]] {
+    set feed [repeat_along $feed macro_trunk_$row_index $from_x $from_y $gap_x $row_y]
+    set row_net [add_clock_buffer clkbuf_macro_row_$row_index $trunk_buffer $feed $gap_x $row_y]
+    foreach channel [dict get $rows $row_y] {
+        lassign $channel lower upper
+        lassign [[$lower findITerm A_CLK] getAvgXY] found pin_x pin_y
+        set pair_net [add_clock_buffer clkbuf_macro_pair_[$lower getName] $trunk_buffer $row_net [microns $pin_x] $row_y]
+        foreach macro [list $lower $upper] {
+            [$macro findITerm A_CLK] connect $pair_net
+        }
+    }
+    set from_x $gap_x
+    set from_y $row_y
+    incr row_index
 }
 
-# Build the macro branch. Dummy loads stay off, since placing them crashes
-# the tree builder on a net that holds only macros.
-clock_tree_synthesis \
-    -clk_nets macro_clk \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf sg13g2_buf_16 \
-    -apply_ndr none \
-    -macro_clustering_size 4 \
-    -macro_clustering_max_diameter 120 \
-    -distance_between_buffers 250 \
-    -dont_use_dummy_load
+# Codeword buffers: along the band to the column, then a buffer beside each
+# A_CLK
+set codeword [instances_of $codeword_master]
+set column_x [expr {max(0.0, [tcl::mathfunc::max {*}[lmap inst $codeword {microns [[$inst getBBox] xMax]}]]) + 2.0 * $macro_halo}]
+set feed $macro_net
+set from_x $root_x
+set from_y $root_y
+foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $codeword] {
+    lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set pin_y [expr {[microns $pin_y] + $macro_halo}]
+    set feed [repeat_along $feed macro_column_[$inst getName] $from_x $from_y $column_x $pin_y]
+    set tap [add_clock_buffer clkbuf_macro_tap_[$inst getName] $trunk_buffer $feed $column_x $pin_y]
+    set leaf [add_clock_buffer clkbuf_macro_leaf_[$inst getName] $trunk_buffer $tap [microns $pin_x] $pin_y]
+    [$inst findITerm A_CLK] connect $leaf
+    set feed $tap
+    set from_x $column_x
+    set from_y $pin_y
+}
+foreach inst $macros {
+    if {[[$inst findITerm A_CLK] getNet] eq "NULL"} {
+        error "[$inst getName] is left off the macro branch"
+    }
+}
+puts "macro branch of $macro_buffer_count buffers, trunk in the gap at x = [format %.1f $gap_x] um"
 
 set clock_leaf_span 250.0
 
@@ -209,6 +290,16 @@ proc build_local_tree {loads span prefix} {
         set span 1e9
     }
     return $loads
+}
+
+# Latest clock arrival at slow over a list of clock pins, in ns
+proc latest_arrival {pins} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin $pins {
+        lappend times [dict get [clock_arrivals $pin] clk slow]
+    }
+    return [tcl::mathfunc::max {*}$times]
 }
 
 # Mean clock arrival at slow over a list of clock pins, in ns
@@ -299,13 +390,13 @@ for {set i 0} {$i < [llength $register_pins]} {incr i 20} {
 set target [mean_arrival $sample]
 puts [format "register tree mean arrival at slow %.3f ns over %d registers" $target [llength $sample]]
 
-# Delay the register tree behind the macro branch by the planned offset, with
+# Delay the register tree behind the latest macro by the planned offset, with
 # buffers between the clock port and the tree's root
 set macro_pins [lmap inst $macros {sta::find_pin [[$inst findITerm A_CLK] getName]}]
 set step 0.10
 set chain 0
 for {set round 0} {$round < 6} {incr round} {
-    set offset [expr {$target - [mean_arrival $macro_pins]}]
+    set offset [expr {$target - [latest_arrival $macro_pins]}]
     set missing [expr {$macro_clock_offset - $offset}]
     puts [format "macro clock offset at slow %.3f ns against %.3f ns" $offset $macro_clock_offset]
     if {$missing < $step / 2.0} {

@@ -11,8 +11,8 @@ check_placement -verbose
 
 # Route on Metal1 to Metal5 from the global route's guides
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
+    -droute_end_iter $route_iterations -verbose 1
 
 # Repair what antenna violations the route left with diodes, and route the
 # changed nets again
@@ -25,8 +25,8 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
     filler_placement $filler_cells
-    detailed_route -output_drc $report_dir/5_2_route_drc.rpt -bottom_routing_layer Metal1 \
-        -top_routing_layer [lindex $signal_layers end] -droute_end_iter $route_iterations -verbose 1
+    detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
+        -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $report_dir/5_2_route_antennas.txt
 

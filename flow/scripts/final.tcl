@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-open_corners 5_2_route
+open_corners 5_4_repair
 set block [ord::get_db_block]
 
 # Connect the fillers' and diodes' supply pins
@@ -17,12 +17,16 @@ write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 file copy -force $project_dir/constraints/func.sdc $build_dir/6_final.sdc
 
-# Extract and time with the extracted parasitics at both corners
+# Extract with the capacitance 12% above and below the nominal at the slow and
+# fast corners, as sign-off does, and time with it
 define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
+foreach {corner factor} {nominal 1.0 slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef [expr {$corner eq "nominal" ? "$build_dir/6_final.spef" : "$build_dir/6_final.$corner.spef"}]
+}
+read_spef -corner slow $build_dir/6_final.slow.spef
+read_spef -corner fast $build_dir/6_final.fast.spef
 
 # Report in functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -26,23 +26,6 @@ if {[regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
     error "no overflow total found in the global router's report"
 }
 
-# Repair setup and hold with global-route parasitics and reroute the nets
-# that changed. Setup is repaired with scan_en at 0 and hold with it free, as
-# after the tree.
-if {$overflow == 0} {
-    estimate_parasitics -global_routing
-    lassign [corner_slack slow max] worst total
-    puts [format "before repair: setup WNS %.3f TNS %.1f ns at slow" $worst $total]
-    global_route -start_incremental
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -max_passes $setup_repair_passes -verbose
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 0.05 -verbose
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
-}
-
 # Time with global-route parasitics in functional mode
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
@@ -84,6 +67,33 @@ if {$overflow > 0} {
     write_db $build_dir/5_1_grt-overflow.odb
     error "global route left an overflow of $overflow, saved as 5_1_grt-overflow.odb without antenna repair"
 }
+
+# Repair slew, capacitance, setup and hold with global-route parasitics and
+# reroute the nets that changed. Slew and capacitance keep a margin of 20%,
+# since sign-off times the slow corner with 12% more wire capacitance. Setup is repaired with scan_en at 0 and hold with it free, as
+# after the tree. This comes ahead of the antenna repair, since repair after
+# it stopped on an inconsistent parasitics state (EST-0104).
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -max_passes $setup_repair_passes -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set summary [open $report_dir/5_1_grt_summary.txt a]
+foreach {corner side} {slow max fast min} {
+    lassign [corner_slack $corner $side] worst total
+    puts $summary [format "after repair: %-5s %-5s WNS %8.3f ns  TNS %10.1f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+}
+puts $summary [format "after repair: placed instances %d" [llength [$block getInsts]]]
+close $summary
+unset_case_analysis [get_ports scan_en]
 
 # Repair antennas with diodes, which reroutes the nets it changes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

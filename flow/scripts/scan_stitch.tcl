@@ -118,10 +118,18 @@ dict for {port count} $scan_chains {
             set previous [$q getNet]
         }
 
-        # Replace the tie of the scan output, and the tie cell if it drives nothing else
+        # Drive the scan output through a gate on scan_en, which holds it at 0 in
+        # functional mode as the interface states, and replace its tie
         set tied [$scan_out getNet]
         $scan_out disconnect
-        $scan_out connect $previous
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain_index]
+        set gated [odb::dbNet_create $block scan_out_gated_$chain_index]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [[$block findBTerm $scan_enable_port] getNet]
+        [$gate findITerm X] connect $gated
+        $gate setLocation {*}[[lindex $chain end] getLocation]
+        $gate setPlacementStatus PLACED
+        $scan_out connect $gated
         if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
             set tie [[lindex [$tied getITerms] 0] getInst]
             odb::dbInst_destroy $tie

@@ -18,7 +18,7 @@ foreach master $sram_masters {
 }
 read_db $build_dir/6_final.odb
 read_constraints
-read_spef $build_dir/6_final.spef
+read_spef [expr {$corner eq "typ" ? "$build_dir/6_final.spef" : "$build_dir/6_final.$corner.spef"}]
 
 # Leave the driving cells out of the model, since the chip's own drivers
 # take their place
