@@ -200,6 +200,13 @@ if {$stage ne "3_place"} {
             set next [lmap pin $pins {expr {[[$pin getMTerm] getName] eq "SCD" ? [$pin getInst] : [continue]}}]
             if {[llength $next] != 1} {
                 set ending [lmap port $ports {$port getName}]
+                foreach pin $pins {
+                    set gate [$pin getInst]
+                    if {[string match scan_out_gate_* [$gate getName]]} {
+                        lassign [loads_through_buffers [[$gate findITerm X] getNet]] gate_pins gate_ports
+                        lappend ending {*}[lmap port $gate_ports {$port getName}]
+                    }
+                }
                 if {[llength $next] > 1} {
                     miss "chain $chain forks after [llength $members] flip-flops"
                 }

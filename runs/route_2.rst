@@ -123,3 +123,40 @@ with its own antenna check and repair.
      - 112
      - 8
      - 3 checks failed
+   * - route-2c (sign-off rtxq)
+     - -1.374
+     - 0.037
+     - 74
+     - 0
+     - 3 checks failed
+
+Sign-off of route-2c (build/signoff/rtxq, ``--record``) passed 27 checks,
+DRC, LVS, antennas, hold, power (37.2 mW) and IR drop (0.17%) among them:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/slow_1p08V_125C: 74 pins over; worst place11276/A 3.141 ns (at most 0.75), _42278_/B2 2.136 ns (at most 0.75)
+                      fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_rs_decoder.buffers.buffer[0].memory.macro/A_DOUT[10] 79.9 fF (at most 64)
+                      fail port_buffers: 167 ports meet logic with no buffer or pad between: apb_addr[10], apb_addr[11], ...
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -1.3744 ns (at least 0), u_rtxq_queue.u_rob_bank.g_macro[0].u_sram.macro/A_DOUT[22] to u_rtxq_queue.u_rob_bank.capture[22]$_DFF_PN0_/D; 2 of 9764 endpoints miss
+   FAIL  clocks       fail port_skew/func/slow_1p08V_125C/clk: 0.5291 ns (at most 0.5), u_rtxq_queue.u_slot_table.g_slot[14].arrival[9]$_DFFE_PN0P_/CLK at 1.631, mean 2.16
+   SIGNOFF FAIL rtxq (not signed off): 27 passed; failed: slack, clocks, electrical
+
+The worst path, from the flow's final report:
+
+.. code-block:: text
+
+   1.256 ^ u_rtxq_queue.u_rob_bank.g_macro[0].u_sram.macro/A_CLK
+   6.729 ^ .../A_DOUT[22]
+   6.925 ^ _66096_/X (sg13g2_mux2_1)
+   8.444 ^ wire15644/X (sg13g2_buf_1)      0.172 pF, slew 1.085 ns
+  10.033 ^ wire15643/X (sg13g2_buf_1)      0.192 pF, slew 1.208 ns
+  10.116 ^ u_rtxq_queue.u_rob_bank.capture[22]$_DFF_PN0_/D  (clocked in the channel of g_macro[2])
+  -1.374   slack (VIOLATED)
+
+A repair step that moved such capture registers into their own channel on the
+routed database stopped with GRT-0703 (no routing segment at a pin) and was
+taken out again; moving every pin-edge register after global placement
+(route-1f) overflowed the channels by 699. Both are untried fixes, together
+with port buffers and a region-aware split of the nets whose loads straddle a
+macro.

@@ -33,3 +33,7 @@ route-1b,2026-12-24,"fa9d029 with channel and key-equation fences",3_1_global (n
 route-1c,2026-12-24,"fa9d029 with the channel fence only",4_cts,-0.546,-14.6,0.046,not routed,n/a,667543,39693,placer inflated cells 45.65% for routability
 route-1d,2026-12-24,"fa9d029 without the register tree offset",5_1_grt,-1.285,-12.3,-0.295,0,n/a,647011,38466,key-equation fence only; channel registers on local trees; macros 0.35 ns ahead of their registers
 route-1e,2026-12-24,fa9d029 and later stage edits,5_1_grt,-0.943,-2.2,0.037,0,n/a,645538,38372,register tree delayed to a 0.815 ns macro offset; repair at global route 0.006 then antenna reroute of one read-data net
+route-1f,2026-12-24,ee5bc1a scripts with every pin-edge register moved to its pin after global placement,5_1_grt (overflow),n/a,n/a,0.045,699,n/a,643874,38277,channels overflowed at the pins; move dropped
+route-2a,2026-12-24,route-1e and later stage edits,6_final (signoff so1),-0.581,-8.41,0.021,0,0,646160,38435,7 sign-off checks failed: scan_out not gated; 801 slew misses; nominal extraction
+route-2b,2026-12-24,route-2a with gated scan outputs and corner extraction,6_final (signoff so2),0.136,0.0,0.015,0,0,651899,38691,28 checks pass; antenna 8 nets; 112 slew misses
+route-2c,2026-12-24,ee5bc1a (macro branch by hand),6_final (signoff rtxq),-1.374,-1.563,0.037,0,0,653104,38743,27 checks pass; slack 2 endpoints; electrical; port skew 0.529

@@ -9,73 +9,88 @@ recent DTUs it holds. An APB slave on its own clock holds the configuration and
 the event counters. A second revision, `rtxq_eco`, will be the same block after
 one functional ECO on its routed database.
 
-![Placement of rtxq](doc/images/rtxq_place.png)
+![Routed rtxq](doc/images/rtxq_routed.png)
 
-The picture is the placed design of flow run place-04d (SLOTS = 32): eight
-reorder-buffer macros in two columns of two facing pairs against the release
-strip at the east edge, the three codeword buffers at the west edge, the
-decoder in the north band and the table, head and request logic in the south
-band.
+The picture is the routed design of run route-2c (SLOTS = 32): eight
+reorder-buffer macros in two columns of two facing pairs against the north
+edge and the release strip, the three codeword buffers at the west edge, and
+the decoder, table, head and request logic in the band below.
 
 ## Targets and results
 
-Figures come from commit `ae1f136` and the placement run place-04d on it.
-Nothing has been routed yet, so every timing figure is at placement, with ideal
-clocks, at the slow corner (1.08 V, 125 C) with 5% derate, scan flip-flops,
-clock gates and the stated uncertainties.
+Figures come from commit `ee5bc1a` (the flow of run route-2c) and the full
+`signoff run signoff/rtxq.toml --record` on its final database, both modes,
+slow (1.08 V, 125 C), typical and fast corners, extracted parasitics, 5% OCV.
+The design is **not signed off**: the verdict is SIGNOFF FAIL, with slack,
+clocks and electrical open (see below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | WNS +0.255 ns, TNS 0 | place-04d |
-| Loop 1 (search to allocation) | single cycle, met | +2.533 ns | place-04d |
-| Loop 2 (head retire) | single cycle, 10% of the period as slack at sign-off | +1.422 ns into the retire and skip flip-flops (the flow's loop report, whose pattern misses them, gives +3.132 ns) | place-04d |
-| Placed WNS for this stage | within 5% of the period (-0.37 ns) | +0.255 ns | place-04d |
+| Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | setup -1.374 ns on 2 of 9,764 endpoints, all else met | route-2c, sign-off |
+| Hold | met at fast and slow, 50 ps uncertainty | +0.037 ns | route-2c, sign-off |
+| Loop 1 (search to allocation) | single cycle, 0.25 ns kept for the late change | +1.032 ns | route-2c, own targets |
+| Loop 2 (head retire) | 10% of the period (0.741 ns) | +2.436 ns | route-2c, own targets |
+| Macro clock offset | 0.758 ns slow, 0.321 ns fast (A_DIN) | lowest 0.938 ns slow, 0.373 ns fast | route-2c, own targets |
+| Clock tree | fanout 8, clock-pin slew | worst clock-pin slew 0.071 ns; clk latency 1.53 to 2.51 ns at slow | route-2c |
+| Port skew | 0.5 ns | 0.529 ns at one port register (open) | route-2c, sign-off |
+| Slew, capacitance, port buffers | SDC 0.75 ns, Liberty | 74 pins over slew, 2 over capacitance, 167 ports unbuffered (open) | route-2c, sign-off |
 | Sustained rate | `bench_bytes_per_kcycle` >= 1000 | 1000 | bench run workload |
 | Verdict to the request port | at most 5 cycles after the last decoded byte | 3 cycles by design, checked on every DTU | bench runs |
-| Size | about 31,000 placed cells | 38,622 synthesized (30,614 without ABC buffers), 37,193 placed instances | place-04d |
-| Outline | 3:2, starting utilisation 53% | 1944.96 x 1296.54 um die, 53.0% at the floorplan, 58.7% placed | place-04d |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | signoff mutants |
-| APB, scan, hold, IR drop, DRC, LVS | see the specification | not measured yet | none |
+| Size | about 31,000 placed cells | 38,622 synthesized (30,614 without ABC buffers), 38,743 placed | route-2c, sign-off |
+| Outline | 3:2, starting utilisation 53% | die 1946.88 x 1296.54 um, 53.07% at the floorplan, 60.4% placed | route-2c |
+| Static IR drop | 3% a rail | 0.17% at 37.2 mW (workload, typical) | route-2c, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | route-2c, sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% (one exclusion) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | sign-off mutants |
+| Scan shift, four-state check | every chain shifts; no control output unknown | PASS (8 chains, 4,525 flops); PASS | `make signoff` scripts |
+
+The design is flat, so the flat-timing script that a hierarchy needs does not
+apply. The SDC sets no clock-path slew limit, so no clock-tree slew script is
+needed.
+
+## RTL freeze
+
+RTL freeze is declared at commit `4852724` (the RTL has not changed since
+commit `ae1f136`). The synthesized area is 470,946 um2 of cells without ABC
+buffers and 829,826 um2 of macros, and at 53% the 3:2 outline is a core of
+1926.72 x 1273.86 um in a die of 1946.88 x 1296.54 um (2,524,208 um2). After
+freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (`doc/interface.rst`, `doc/units.rst`, `doc/plan.rst`),
-  the design review table (`doc/design_review.rst`) and the integration notes.
-- The protocol models (`make model`, six variants, under four minutes) and the
-  cycle-accurate reference model with its replay case.
-- The full RTL at SLOTS = 32, the self-checking testbench (twelve runs, all
-  passing), mutants, and the four-state Icarus check (`make xcheck`).
-- Constraints by mode (`func`, `shift`) and the flow through placement, with
-  its CI checks of the design and of the floorplan targets.
+- Specification, design review (DR-1 to DR-10, R2-1 to R2-4, R3-1 to R3-6),
+  integration notes, protocol models and the reference model.
+- RTL at SLOTS = 32, the testbench (twelve runs), coverage, mutants, the
+  four-state check and the scan shift simulation.
+- The flow to GDS: floorplan with the buffer block at the north edge, scan,
+  power grid, placement, clock trees with a hand-laid macro branch and local
+  channel trees, repair at global route and after routing, detailed routing,
+  antenna repair, fill and stream-out, and `make signoff`.
+- Sign-off checks that pass on route-2c: design, size, structure, placement,
+  macros, grid, routing, antenna, DRC, LVS, equivalence, RTL match, gate
+  simulation, crossings, corners, parasitics, SDC, constraints, exceptions,
+  bench, coverage, mutants, power and IR.
 
-Open:
+Open, each a row in `signoff/pending`:
 
-- Clock tree, routing, GDS and the whole sign-off run. `signoff run
-  signoff/rtxq.toml` has not been run in full, so the design is not signed
-  off. The clock-tree and global-route stages (`make cts`, `make groute`)
-  have a first version. On the 32-slot placement (run record cts_2) the tree
-  met the clock-pin slew, setup after the tree was -0.402 ns at slow and hold
-  +0.051 ns at fast, and the global route overflowed (30,955), so the stage
-  stopped before antenna repair and detailed routing.
-- The floorplan at 32 slots leaves no room for the table beside the buffer
-  block, and a trial global route overflowed (about 29,000) on vertical Metal4
-  around the block. The floorplan needs a routing corridor or another place
-  for the codeword column before routing (see the plan, section Floorplan).
-- Hold, the fast corner, shift mode and IR drop have not been analysed.
-- Coverage is not measured yet. One mutant survives (`dtu_checker` CRC
-  register without reset), since the register is loaded at every DTU's first
-  byte before it is read.
-- RTL freeze is not declared. The `rtxq_eco` revision is not built.
-- `signoff/pending` lists the locked cell limit, which is twice the planned
-  size.
+- Setup on two read-data paths of pair 0 (-1.374 ns): their capture
+  registers lie in the next channel and the wires run round the macros.
+- Slew on 74 pins, capacitance at two codeword-buffer outputs, and 167 ports
+  without a port buffer (the flow inserts none yet).
+- Port skew of 0.529 ns at one port register against 0.5 ns.
+- The own target check of loop 2's clock cost (0.207 ns against the 0.100 ns
+  budget).
+- The locked cell limit is twice the planned size.
+- The `rtxq_eco` revision is not built.
 
 ## Using it
 
 You need the installed tools: `signoff` (the project's sign-off command),
 Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the
-IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Verilator, Icarus Verilog and Python 3.
+IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), KLayout, Verilator, Icarus Verilog and
+Python 3. Only SIGNOFF PASS from `signoff` signs the design off.
 `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
@@ -83,7 +98,9 @@ IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Verilator, Icarus Verilog and Python 3.
 | `make ci` | The test command: lock, design, bench and mutants through `signoff`, then the flow through placement with its checks and `signoff run --early` |
 | `make bench` | The testbench on the RTL |
 | `make place` | Synthesis, floorplan, pins, scan replacement, power grid and placement into `build/rtxq` |
-| `make cts`, `make groute` | Clock trees with the macro branch, and global routing (first version, outside CI) |
+| `make cts`, `make groute`, `make route`, `make final` | Clock trees, global and detailed routing, repair, final database and GDS |
+| `make views` | Timing models at slow, typical and fast and the LEF abstract |
+| `make signoff` | Scan shift simulation, four-state check, own targets and the whole sign-off |
 | `make xcheck` | Four-state simulation of the control outputs after reset |
 | `make model` | The Murphi models (outside CI) |
 
