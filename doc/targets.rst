@@ -70,8 +70,8 @@ Targets
      - Reported only, since sign-off judges hold
      - DR-7
    * - Worst setup slack of loop 1 at slow
-     - At least 0
-     - Requirements
+     - At least 0.25 ns
+     - Requirements, and R3-5 for the late change
    * - Worst setup slack of loop 2 at slow
      - At least 0.741 ns
      - *Receive queue plan*, Late change
@@ -90,8 +90,8 @@ Targets
      - SLOTS / 4
      - DR-8
    * - Centroid of the ``slot_table`` and ``head_ctrl`` cells
-     - West of the buffer block
-     - DR-9
+     - Below the buffer block
+     - DR-9 and the plan's Floorplan section at 32 slots
 
 The 256x16 macro's data-in pins hold for less than those of the 256x64
 macro, so its address pins set its offset. The clock figures are nominal,
@@ -207,6 +207,23 @@ tree takes 0.307 ns of the loop where the budget allows 0.100 ns. The loop
 still keeps 2.296 ns. The table and head logic sit in the south band, as the
 plan's Floorplan section describes for 32 slots, and not west of the buffer
 block.
+
+Results on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database of run route-2c, with the slow and fast parasitics of
+the final stage, 44 of 45 rows pass: utilisation 53.07%, lowest macro offset
+0.938 ns at slow and 0.373 ns at fast, loop 1 +1.032 ns, loop 2 +2.436 ns,
+channel room 16,799 to 24,661 um2, and the table and head centroid 299 um
+below the buffer block. Loop 2's clock cost (0.207 ns against 0.100 ns) fails
+and is an open item. ``clk`` latency is 1.529 to 2.509 ns at slow and 0.637 to
+1.043 ns at fast. The table and head rows now judge the band below the
+block, where the 32-slot floorplan puts them; with a limit 400 um lower the
+row fails::
+
+   TARGETS_LIMITS="table_offset -400" ... flow/scripts/check_targets.tcl
+
+   table and head centroid in the band below the buffer block -298.763 um                <= -400.000      FAIL
 
 Seeing the checks fail
 ~~~~~~~~~~~~~~~~~~~~~~
