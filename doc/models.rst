@@ -277,6 +277,11 @@ files::
 
    python3 model/rtxq_model.py tests/cases
 
+``--slots`` sets SLOTS (32 by default) and ``--eco`` selects the
+``rtxq_eco`` revision. The model follows the decisions above. In the cycle
+that ends a drain it counts a verdict in ``DTU_GOOD`` or ``DTU_BAD`` only, also
+when the DTU's slot lies behind the head, because the table clear wins.
+
 Replay case
 -----------
 
@@ -341,12 +346,13 @@ far from 0.
        them, with one more bad copy over 2468 first
    * - 2469, 2470
      - Three corrected errors in each codeword, and errors in check bytes only
-   * - 2513
-     - Good and beyond the window, dropped and recorded
+   * - 2497
+     - Good and beyond the window, dropped and recorded. The record is
+       discarded once the head brings it into the window.
    * - 2464, 517
      - A late copy of a released DTU and a DTU far behind the head, dropped
-   * - 2512
-     - The last identifier of the window (``req_map`` bit 47)
+   * - 2496
+     - The last identifier of the window (``req_map`` bit 31)
    * - 2495
      - Uncorrectable header codeword read as 2475, which takes a slot that is
        not good. The good 2475 then overwrites it, with bits 7:4 of its first
@@ -359,3 +365,122 @@ Around each verdict in the request phase the case strobes ``req_sym`` at the
 search cycle and at L - 1, L, L + 1 and L + 2, in consecutive cycles, which the
 specification allows. The case releases 51 DTUs (2464 to 2514) and answers 93
 requests.
+
+Directed bench cases
+--------------------
+
+Some rules meet in a single cycle that random traffic seldom hits, so the
+testbench places them with sweeps. Each sweep first finds the cycle of the
+event from the ports, then puts the other event one cycle before, in and one
+cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Case
+     - Run
+     - How the cycle is found and what is checked
+   * - Late verdict in the cycle that ends a drain
+     - ``stall``
+     - The drain starts when a recorded DTU's bound passes, skips the missing
+       head H and reads H + 1, which a stalled bridge holds. A copy of H is
+       searched in the skip cycle, so its slot lies behind the head. A probe
+       DTU, released only when it is searched after the drain has ended,
+       finds the bridge release that ends the drain in the cycle of the
+       copy's verdict. ``LATE_VERDICTS`` must rise by 0, 0 and 1 for the
+       verdict after, in and before that cycle.
+   * - Codewords in flight when ENABLE falls
+     - ``decoder``
+     - ENABLE falls in twelve cycles around the last data byte of a failed
+       codeword, and every byte after the DTU carries wrong start flags, so
+       ``FRAME_ERRORS`` gives the cycle F in which the core stopped (the last
+       byte taken was on ``dil_`` in cycle F - 2). ``CW_FAILED`` must count the
+       codeword exactly when its last data byte has left the decoder by cycle
+       F. The specification does not state this cycle yet, so this is the
+       reading that the testbench holds the RTL to.
+
+You can see each check fail on RTL that breaks its rule. With the term
+``!table_clear`` removed from ``event_late`` in a copy of ``rtl/slot_table.sv``,
+the ``stall`` run fails with ``LATE_VERDICTS +0, +1, +1, expected +0, +0 and
++1``. With ``dec_cw_failed`` taken from ``stage3_failed`` alone in a copy of
+``rtl/rs_chien.sv`` (mutant 97 of the sign-off draw), the ``decoder`` run fails
+for the core stopping 1 to 4 cycles before the codeword's last data byte.
+
+Mutants that no test can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutants of the sign-off draw change no output, but the sign-off's proof
+does not finish on the whole design, so they stay listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output can change
+   * - ``u_dtu_checker.crc`` is never reset (``rtl/dtu_checker.sv``)
+     - The CRC register is read only at DTU positions 1 and later, which are
+       taken only while ``in_dtu`` is set. A reset clears ``in_dtu``, so the
+       next byte taken starts a DTU, and at position 0 the CRC restarts from
+       0xFFFFFFFF whatever the register holds.
+   * - ``write_byte_valid`` stuck at 1 in ``pair_write`` of pair 2
+       (``rtl/rob_bank.sv``)
+     - The pair's data-in register then also loads in cycles without a
+       payload byte, but only into the lane that the next payload byte
+       fills, since the lane count moves only with payload bytes and
+       returns to 0 after the last one. Every lane of a word that is written
+       to the macro has therefore been loaded with its own byte, and the
+       lanes above the last byte of a DTU keep the bytes of its previous
+       word in both designs. The extra loads reach only the macro's data
+       pins while it is idle or reading.
+
+Bench cases of rtxq_eco
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/tb.patch`` changes the testbench for the ``rtxq_eco`` revision, and the
+ECO make rule applies it to the patched copy only, so the ``rtxq`` testbench
+keeps its own expectations. The runs keep their names. In the revision no
+search or verdict of the head's copy can meet a skip of the head, so the
+sweeps of DR-5, DR-6 and the drain expect the head to wait wherever its copy
+is searched up to and including the skip cycle. The new cases are in the
+``retransmit`` runs, and each finds the skip cycle S of the head H from
+``req_base`` with ``req_sym`` strobed in every cycle of a period without a
+copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Checked
+   * - Copy of H searched in cycle S
+     - ``req_base`` stays H in cycles S - 1 to S + 1, no skip, H released
+   * - Copy of H searched 40 cycles before S, verdict after S
+     - The same
+   * - Bad copy of H searched 40 cycles before S
+     - ``req_base`` is H after cycles L and L + 1 and H + 1 after L + 2, one
+       skip, H not released
+   * - Copy of H + 2 searched 40 cycles before S
+     - H is skipped in cycle S as without a copy
+   * - ENABLE falls, or ``rst_n`` is asserted, while H waits
+     - No skip and no release while disabled, and the queue runs again after
+       ENABLE rises or the reset ends
+   * - Copies of H and H + 1 back to back, 512 payload bytes each, with
+       H + 2 expiring while the copy of H arrives (R2-2)
+     - H + 1 is still waited for when it becomes the head, no skip, H, H + 1
+       and H + 2 released
+   * - Drain skip with the copy of H searched in the skip cycle
+     - (``stall``) the head waits for copies searched up to and including
+       the drain's first skip cycle and is skipped for a later one
+
+Every case except the copy of H + 2, where both revisions behave alike, fails
+when the patched testbench is run on the ``rtxq`` RTL.
+
+In the mutant draw of ``rtxq_eco``, ``search_offset == 12'd1`` in
+``dtu_at_head`` of ``rtl/slot_table.sv`` with its constant changed to 0 cannot
+be caught. It differs only for a DTU that is searched in a cycle in which the
+head advances and whose identifier is that head. In the revision the head
+cannot be skipped in that cycle, so it advances by a retire, and then the
+searched DTU hits a good slot, is dropped as a duplicate and holds no slot,
+which makes ``dtu_at_head`` unused.

@@ -143,7 +143,7 @@ def build(config, seed):
         (head + SLOTS, "beyond the window", {}),
         (FIRST, "late copy of a released DTU", {}),
         ((head + 2048 + 100) % IDS, "far behind the head", {}),
-        (head + 47, "last identifier of the window", {}),
+        (head + SLOTS - 1, "last identifier of the window", {}),
     ]
     for sid, label, options in cases:
         scenario.idle(scenario.random.randrange(0, 12))
@@ -171,7 +171,7 @@ def build(config, seed):
     print(f"replay: requests end in cycle {last_request + 2}, head DTU sent from cycle {release_start}")
     scenario.send(head, "head")
     for sid in range(head + 12, head + 50):
-        if sid == head + 47:
+        if sid == head + SLOTS - 1:
             continue
         scenario.send(sid, "good", gaps=scenario.random.randrange(0, 3))
     scenario.idle(TAIL)

@@ -266,7 +266,7 @@ class ReceiveQueue:
 
     SETTLE = 64
 
-    def __init__(self, config, slots=48, eco=False, drain_keeps_head=True, stamp_phase=0, scan_phase=0):
+    def __init__(self, config, slots=32, eco=False, drain_keeps_head=True, stamp_phase=0, scan_phase=0):
         config.check()
         self.config = config
         self.slots = slots
@@ -498,7 +498,8 @@ class ReceiveQueue:
                 self.counters.dtu_good += 1
             else:
                 self.counters.dtu_bad += 1
-            pending = self.pending
+            # The table clear at the end of a drain wins over the verdict
+            pending = None if drain_end else self.pending
             if pending is not None and pending.outcome in ("allocated", "overwritten"):
                 index = pending.slot
                 lost = (not old[index].valid or retired == index
@@ -585,11 +586,11 @@ def read_words(path):
     return words
 
 
-def run_replay(directory, eco=False, tail=0):
+def run_replay(directory, eco=False, tail=0, slots=32):
     config_words = read_words(f"{directory}/replay_config.hex")
     link, bound, tick, cycles = config_words[:4]
     config = Config.from_link(link, bound, tick)
-    queue = ReceiveQueue(config, eco=eco)
+    queue = ReceiveQueue(config, slots=slots, eco=eco)
     stimulus = read_words(f"{directory}/replay_stimulus.hex")
     assert len(stimulus) == cycles
     for word in stimulus:
@@ -603,11 +604,12 @@ def main():
     parser = argparse.ArgumentParser(description="Run the reference model on a replay case and compare its results")
     parser.add_argument("directory", help="folder with the replay_*.hex files")
     parser.add_argument("--eco", action="store_true", help="model the rtxq_eco revision")
+    parser.add_argument("--slots", type=int, default=32, help="SLOTS of the design")
     parser.add_argument("--tail", type=int, default=2000, help="idle cycles after the stimulus")
     arguments = parser.parse_args()
 
     print(f"model: running {arguments.directory}")
-    queue = run_replay(arguments.directory, eco=arguments.eco, tail=arguments.tail)
+    queue = run_replay(arguments.directory, eco=arguments.eco, tail=arguments.tail, slots=arguments.slots)
     releases = [release.sid << 32 | crc32(release.payload) for release in queue.releases]
     requests = [request.cycle << 64 | request.base << 48 | request.bitmap for request in queue.requests]
     expected_releases = read_words(f"{arguments.directory}/replay_releases.hex")
