@@ -2,9 +2,10 @@
 
 SIGNOFF ?= signoff
 CONFIG := signoff/rtxq.toml
+ECO_CONFIG := signoff/rtxq_eco.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench mutants xcheck early signoff help
+.PHONY: all ci bench mutants xcheck early signoff signoff-rtxq release handoff help
 
 all: place
 
@@ -12,6 +13,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/targets.mk
 include model/model.mk
+include eco/eco.mk
 
 # Run the checks that every landing must pass
 ci: ci-function ci-flow
@@ -29,19 +31,69 @@ mutants:
 xcheck:
 	tests/xcheck/run.sh
 
-# Whole sign-off of the routed design and the project's own checks. Every
-# check runs, and the target fails if any one failed.
-signoff: $(RTXQ_BUILD)/6_final.gds views
+# Sign-off of both revisions. The revision rtxq_eco is judged even when rtxq
+# fails, and the target fails at the end if either one failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-rtxq || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ $$status -ne 0 ]; then echo "== sign-off of rtxq or rtxq_eco failed"; fi; \
+	exit $$status
+
+# Whole sign-off of the routed rtxq and the project's own checks. Every check
+# runs, and the target fails if any one failed. No line names the make
+# command, so that make -n only prints the checks.
+signoff-rtxq: $(RTXQ_BUILD)/6_final.gds views
 	@status=0; \
 	echo "== scan shift simulation"; tests/scan/run.sh $(RTXQ_BUILD)/6_final.v $(RTXQ_BUILD)/scan_chains.txt || status=1; \
 	echo "== four-state simulation"; tests/xcheck/run.sh || status=1; \
-	echo "== own targets"; $(MAKE) --no-print-directory targets TARGETS_STAGE=6_final TARGETS_SPEF_SLOW=$(RTXQ_BUILD)/6_final.slow.spef TARGETS_SPEF_FAST=$(RTXQ_BUILD)/6_final.fast.spef || status=1; \
-	echo "== sign-off"; $(SIGNOFF) run $(CONFIG) || status=1; \
+	echo "== own targets on $(RTXQ_BUILD)/6_final.odb"; \
+	$(call check_targets,6_final,TARGETS_SPEF_SLOW=$(RTXQ_BUILD)/6_final.slow.spef TARGETS_SPEF_FAST=$(RTXQ_BUILD)/6_final.fast.spef) || status=1; \
+	echo "== sign-off of rtxq"; $(SIGNOFF) run $(CONFIG) -D build=$(RTXQ_BUILD) || status=1; \
+	exit $$status
+
+# Hand-off of each revision from its build folder, under the cell's own name.
+# The netlist and the parasitics come from the session that wrote the final
+# database, and a missing one stops the copy.
+HANDOFF = build/handoff
+revision_build.rtxq = $(RTXQ_BUILD)
+revision_build.rtxq_eco = $(RTXQ_ECO_BUILD)
+handoff_inputs = $(1)/6_final.gds $(addprefix $(1)/views/,$(VIEW_FILES))
+
+handoff: $(HANDOFF)/rtxq/manifest.txt $(HANDOFF)/rtxq_eco/manifest.txt
+
+.SECONDEXPANSION:
+$(HANDOFF)/%/manifest.txt: from = $(revision_build.$*)
+$(HANDOFF)/%/manifest.txt: $$(call handoff_inputs,$$(revision_build.$$*))
+	@echo "== hand-off of $* from $(from)"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(from)/6_final.gds $(@D)/rtxq.gds
+	cp $(from)/views/rtxq.lef $(@D)/rtxq.lef
+	cp $(from)/views/rtxq_slow.lib $(from)/views/rtxq_typ.lib $(from)/views/rtxq_fast.lib $(@D)/
+	cp $(from)/6_final.v $(@D)/rtxq.v
+	cp $(from)/6_final.slow.spef $(@D)/rtxq_slow.spef
+	cp $(from)/6_final.spef $(@D)/rtxq_typ.spef
+	cp $(from)/6_final.fast.spef $(@D)/rtxq_fast.spef
+	cp $(from)/views/rtxq_func.sdc $(from)/views/rtxq_shift.sdc $(@D)/
+	cd $(@D) && sha256sum rtxq* > manifest.txt.new && mv manifest.txt.new manifest.txt
+
+# Release bars of both revisions, on the hand-off files of one run. Both are
+# judged, and the target fails at the end if either one failed.
+release: handoff
+	@status=0; \
+	echo "== release bars of rtxq"; $(SIGNOFF) run $(CONFIG) --release -D build=$(RTXQ_BUILD) || status=1; \
+	echo "== release bars of rtxq_eco"; $(SIGNOFF) run $(ECO_CONFIG) --release -D build=$(RTXQ_ECO_BUILD) || status=1; \
 	exit $$status
 
 help:
-	@echo "make ci       function checks and the flow through placement"
-	@echo "make bench    testbench on the RTL"
-	@echo "make xcheck   four-state simulation of the control outputs"
-	@echo "make place    synthesis, floorplan, power grid and placement"
-	@echo "make model    protocol models (needs rumur)"
+	@echo "make ci        function checks and the flow through placement"
+	@echo "make bench     testbench on the RTL"
+	@echo "make xcheck    four-state simulation of the control outputs"
+	@echo "make place     synthesis, floorplan, power grid and placement"
+	@echo "make final     the flow to the final database and GDS"
+	@echo "make views     timing models, abstract and constraints of rtxq"
+	@echo "make signoff   own checks and sign-off of rtxq, then of rtxq_eco"
+	@echo "make handoff   hand-off files of both revisions in $(HANDOFF)"
+	@echo "make release   release bars of both revisions"
+	@echo "make model     protocol models (needs rumur)"

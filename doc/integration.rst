@@ -11,47 +11,56 @@ are specified in *Receive queue interface*.
 Pins
 ----
 
-Each interface has its own edge, facing the unit that it connects to. Signal
-pins are on Metal4 at the north and south edges and on Metal3 at the west and
-east edges. The buffer macros fill the north edge east of about x = 258 um,
-so the APB pins stand over the strip west of them, six tracks apart.
+Each interface has its own edge, facing the unit that it connects to. Every
+signal pin is a 0.2 by 1.0 um rectangle at the die edge, on Metal4 at the
+north and south edges and on Metal3 at the west and east edges. The table
+gives the positions of run route-2c, read from its final database (x along
+the north and south edges, y along the west and east edges, in um from the
+lower left corner of the die).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 10 20
+   :widths: 9 42 8 9 18 14
 
    * - Edge
      - Pins
      - Count
-     - Clock
+     - Layer
+     - Span (um)
+     - Pitch (um)
    * - West
      - ``dil_valid``, ``dil_data[7:0]``, ``dil_cw_start``, ``dil_dtu_start``
      - 11
-     - ``clk``
+     - Metal3
+     - y 498.12 to 531.72
+     - 3.36
    * - East
      - ``rel_valid``, ``rel_ready``, ``rel_data[31:0]``, ``rel_keep[3:0]``,
        ``rel_first``, ``rel_last``, ``rel_sid[11:0]``
      - 52
-     - ``clk``
+     - Metal3
+     - y 861.84 to 1033.20
+     - 3.36
    * - South
-     - ``req_sym``, ``req_valid``, ``req_base[11:0]``, ``req_map[31:0]``
-     - 46
-     - ``clk``
-   * - South
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-     - 20
-     -
+     - ``rst_n``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``,
+       ``test_mode``, ``clk`` (x 1050.24), ``req_sym``, ``req_valid``,
+       ``req_base[11:0]``, ``req_map[31:0]``
+     - 66
+     - Metal4
+     - x 977.28 to 1226.88
+     - 3.84
    * - North
-     - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]``,
-       ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
-       ``apb_slverr``
-     - 81
-     - ``pclk``
-   * - North
-     - ``pclk``, ``presetn``
-     - 2
-     -
+     - ``pclk`` (x 30.24), ``presetn``, ``apb_sel``, ``apb_enable``,
+       ``apb_write``, ``apb_addr[11:0]``, ``apb_wdata[31:0]``,
+       ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
+     - 83
+     - Metal4
+     - x 30.24 to 227.04
+     - 2.40
+
+The buffer macros fill the north edge east of about x = 258 um, so the APB
+pins stand closer together over the strip west of them. The LEF abstract
+gives the exact shape of every pin.
 
 Clocks
 ------
@@ -85,11 +94,12 @@ Resets
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 active low, asserted asynchronously and released inside the block after two
 rising edges of their own clock. You can assert either one alone. What each
-does alone is stated in *Receive queue interface* (Resets), together with the
-minimum length of each reset. With both clocks at their functional
-frequencies the time bound given there is the longer one. In mode ``shift``
-four cycles of the 25 MHz clocks (160 ns) are longer and therefore set the
-minimum. With ``test_mode`` at 1 the synchronizers pass both resets straight
+does alone is stated in *Receive queue interface* (Resets). Each reset must
+be held low for at least 80 ns and for at least four cycles of each clock
+that is running. With both clocks at their functional frequencies the 80 ns
+bound is the longer one (four ``pclk`` cycles are also 80 ns). In mode
+``shift`` four cycles of the 25 MHz clocks (160 ns) are longer and therefore
+set the minimum. With ``test_mode`` at 1 the synchronizers pass both resets straight
 through, so the tester controls them directly.
 
 Port budgets
@@ -137,13 +147,21 @@ because the bridge sits across the die, beyond the AFE interface.
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1
-stripes. Connect them from the chip's TopMetal2 grid, which may run anywhere
-over the block. The macros' array supply is tied to ``VDD`` inside the block,
-so the block has a single supply. The static IR drop inside the block is held
-to 3% on each rail, from the TopMetal1 pins to the cells at the power of the
-workload run. The chip's own grid drop adds to this, so the chip's budget for
-its grid is its total limit less these 3%.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
+vertical TopMetal1 stripes of its grid, 2.2 um wide, running the full height
+of the die. Each supply has 38 stripes at a pitch of 50.4 um, and the two
+alternate 25.2 um apart: ``VSS`` from x = 21.58 um to 1886.38 um and ``VDD``
+from x = 46.78 um to 1911.58 um (left edges). Connect them from the chip's
+TopMetal2 grid through TopVia2 wherever it crosses them. TopMetal2 is free
+over the whole block. The LEF abstract blocks Metal1 to TopMetal1 over the
+whole die, so the chip must route no signal through the block below
+TopMetal2. The macros' array supply is tied to ``VDD`` inside the block.
+
+The static IR drop inside the block is held to 3% on each rail, from the
+TopMetal1 pins to the cells, at the power of the workload run. Sign-off of
+run route-2c read 0.17% at 37.2 mW (typical corner), with ideal supplies on
+the TopMetal1 pins. The chip's own grid drop adds to this, so the chip's
+budget for its grid is its total limit less these 3%.
 
 Scan
 ----
@@ -159,32 +177,73 @@ the block, so the memories cannot be tested through the block's pins.
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision from the routed database.
+``make handoff`` copies the views of each revision into
+``build/handoff/rtxq`` and ``build/handoff/rtxq_eco``, with a
+``manifest.txt`` of their SHA-256 sums. Both revisions keep the cell name
+``rtxq``, so you take one folder or the other.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 28 72
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``rtxq.gds``
      - Full layout with the macros, Metal1 to TopMetal1
-   * - LEF
-     - Abstract with the outline, the pins and the obstructions on Metal1 to
-       TopMetal1
-   * - Liberty
-     - Timing model of the ports at the slow and the fast corner
-   * - Netlist
+   * - ``rtxq.lef``
+     - Abstract with the outline, the pins, the supply stripes and
+       obstructions over the whole die on Metal1 to TopMetal1
+   * - ``rtxq_slow.lib``, ``rtxq_typ.lib``, ``rtxq_fast.lib``
+     - Timing models of the ports at the slow, typical and fast corners,
+       each written in an OpenROAD session of its own from the routed
+       database and its extracted parasitics
+   * - ``rtxq.v``
      - Gate-level Verilog with the scan chains stitched
-   * - SPEF
-     - Parasitics of the routed block at the slow and the fast corner
-   * - SDC
-     - Constraints for the modes ``func`` and ``shift``
+   * - ``rtxq_slow.spef``, ``rtxq_typ.spef``, ``rtxq_fast.spef``
+     - Parasitics of the routed block, with the capacitance 12% above the
+       kit's nominal rules at slow and 12% below at fast
+   * - ``rtxq_func.sdc``, ``rtxq_shift.sdc``
+     - Constraints of each mode as plain SDC, written from the final database
+       at the slow corner
+
+The SDC files are written by OpenSTA from the constraints in
+``constraints/``, so the budgets are plain numbers and need nothing from the
+project. Each port delay refers to the clock pin of the port register
+nearest the mean clock arrival (``-reference_pin``), so the files serve for
+flat timing with the netlist and the parasitics. Values are in ns and pF, the
+units of the kit's Liberty. For run route-2c they equal the constraints that
+sign-off timed at the slow corner, apart from the unit of ``set_load``.
+
+The timing models give the ports' setup, hold and clock-to-output times
+with the clock insertion delay included, and leave out the input drivers,
+because your own drivers take their place. Sign-off of run route-2c measured
+a mean clock arrival at the registers of 2.160 ns (``clk``) and 0.547 ns
+(``pclk``) at slow, 1.347 ns and 0.348 ns at typical, and 0.894 ns and
+0.235 ns at fast.
+
+Figures that rest on the SRAM models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs are timed and powered only through the kit's Liberty models of
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_256x16_c2_bm_bist`` (slow, typical and fast, revision
+1.0.4). DRC and LVS treat them as black boxes. The following figures of run
+route-2c therefore rest on those models and are estimates to that extent:
+
+- the read paths from ``A_DOUT`` to the capture registers, where the worst
+  setup slack (-1.374 ns at slow) lies,
+- the hold of the macro inputs and the macro clock offset (lowest 0.938 ns
+  at slow and 0.373 ns at fast),
+- the macros' 3.4 mW of the 37.2 mW workload power.
+
+No port of the block reaches a macro without a register in between, so the
+timing models of the block's ports do not depend on the SRAM models.
 
 Revisions
 ---------
 
-Two revisions ship, and both are signed off against the same limits.
+Two revisions ship, and both are signed off against the same limits. The
+changed rule is stated in *Receive queue interface* (Revision rtxq_eco).
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +258,10 @@ Two revisions ship, and both are signed off against the same limits.
      - The same block after one functional ECO on its routed database. When
        a retransmitted copy of the head DTU is arriving at that point, the
        head waits for the copy's verdict instead of being skipped.
+
+The figures in these notes are those of ``rtxq`` in run route-2c. The
+views of ``rtxq_eco`` come from its own build folder, and its pins, outline
+and grid are those of ``rtxq``.
 
 The ECO changes at most 250 cells around ``head_ctrl`` and leaves the
 outline, the pins, the macros, the clock tree and the power grid as they are,

@@ -266,11 +266,42 @@ runs ``synth`` in ``build/rtxq`` and ``build/rtxq-s32``):
      - about 30,800
      - see the run table
 
-Each slot costs about 190 logic cells, so no slot count in the range reaches
-31,000 placed cells, and 32 comes nearest. SLOTS is therefore 32, with 8
-reorder-buffer macros in two columns of two facing pairs. The sizes derived
-below for 48 slots are the plan's estimates. The flow sizes the die from the
-synthesized area at the chosen count.
+No slot count in the range reaches 31,000 placed cells, and 32 comes
+nearest. SLOTS is therefore 32, with 8 reorder-buffer macros in two columns of
+two facing pairs and 11 macros in all. At 32 slots the planned size is about
+38,700 placed cells, which is the figure that the plan now holds. The
+specification's 31,000 is not reached without cutting function, and the
+design is neither cut nor padded to meet it.
+
+The placed cells divide as the logic cells of a hierarchical synthesis of the
+same RTL do (Yosys with the kit's slow Liberty, 28,270 cells, scaled to the
+placed count). The shares stand for the logic together with its share of the
+buffers, ties, scan and clock cells that the flow adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Logic cells
+     - Share
+     - Placed cells (estimate)
+   * - Reed-Solomon decoder
+     - 13,404
+     - 47%
+     - about 18,300
+   * - Slot table, 32 slots
+     - 7,276 (227 a slot)
+     - 26%
+     - about 10,000 (310 a slot)
+   * - Head control, buffer access, counters, registers and the rest
+     - 7,590
+     - 27%
+     - about 10,400
+
+The locked cell limit is a ceiling for the synthesized count, set at twice
+the level's estimate because synthesis settings alone move the count by half.
+The die was sized from the synthesized area at this count and then fixed at
+RTL freeze (see Outline).
 
 A reorder-buffer write and a read to the same macro cannot both go in one
 cycle, so the write goes and the read repeats in the next cycle. ``rob_write``
@@ -463,9 +494,29 @@ Floorplan
 
 The outline is a 3:2 rectangle sized for a starting utilisation of 53%, macros
 included. The derivation below was made for 48 slots with the plan's cell
-area. At the chosen 32 slots the flow sizes the die from the synthesized area
-(470,946 um2 of cells without ABC buffers and 829,826 um2 of macros) to
-1944.96 x 1296.54 um, with 53.0% at the floorplan (placement run place-04d).
+area. At RTL freeze (32 slots) the synthesized area was 470,946 um2 of cells
+without ABC buffers and 829,826 um2 of macros, 1,300,772 um2 in all. At 53%
+that needs a core of 2,454,287 um2. With the core margins rounded up to whole
+sites (0.48 um) and rows (3.78 um), the 3:2 solution is fixed as follows, and
+the flow no longer recomputes it from each synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die corners
+     - (0, 0) and (1946.88, 1296.54) um
+   * - Core corners
+     - (10.08, 11.34) and (1936.80, 1285.20) um
+   * - Core
+     - 1926.72 x 1273.86 um (337 rows)
+   * - Die area
+     - 2,524,208 um2, within the outline goal of 2,525,000 um2
+   * - Utilisation at the floorplan
+     - 53.0%
+
+The floorplan check holds the database to these corners and to the goal.
 The eight buffer macros stand as two columns of two facing pairs against the
 release strip and the north core edge, 40 um apart, and the codeword column
 stands against the west core edge from the south edge up.
@@ -475,7 +526,7 @@ blocks Metal3 over the whole macro and leaves no Metal4 track across it, so
 a block across the die splits the logic into two bands joined only by the
 gaps beside it, and the first global route overflowed by 30,978 there (run
 record *Floorplan for routing and local channel clocks*). Against the north
-edge the block leaves the logic one band below it, about 590 um high, and a
+edge the block leaves the logic one band below it, about 550 um high, and a
 strip about 250 um wide west of it. The decoder fills the band's west part,
 with the key-equation solver fenced 100 um east of the codeword column during
 global placement, and the table, head and write logic sit beneath the block's
@@ -517,14 +568,37 @@ Buffer block
 
 The buffer block has two adjacent columns of two facing pairs. In each pair
 the lower macro is mirrored (MX, pins up) and the upper one is R0 (pins down),
-so the pin edges face each other across a channel of 80 um. Both macros' pins
+so the pin edges face each other across a channel of 100 um (99.70 um on the
+track grid). Both macros' pins
 for one bit lie at the same x, and the control pins, ``A_CLK`` included, sit
 at the middle of the pin edge (x = 376 to 399 um). One data-in register per
 bit drives both macros of a pair, and one capture flip-flop per bit takes the
 selected macro's output. Pairs are 40 um apart, halos are 10 um, and the
 columns are 40 um apart. The block is 2 x 784.48 + 40 = 1,609 um wide and
-2 x (2 x 118.78 + 80) + 40 = 675 um high. Rows between the backs of the pairs
-are removed, since no pin faces them.
+2 x (2 x 118.78 + 99.70) + 40 = 714.5 um high. Rows between the backs of the
+pairs are removed, since no pin faces them.
+
+The channel is sized from what it must hold. Each pair has 148 pin-edge
+flip-flops (64 capture, 64 data-in, 16 address, 2 enable and 2 write
+registers) and 148 gates in front of them, 3,031 um of row in all. Placed at
+half density in the rows under the pins, they take 8 rows, or 30 um. The
+clock tree's channel leaves (about 19 buffers), up to 80 hold delay cells
+(one per data-in and address register), the ties of the tied macro pins
+(about 52) and repair buffers for the nets that leave the channel need
+another 5 to 6 rows. The halos take 2 x 10 um. A run that moved every pin-edge
+register into 80 um channels after placement overflowed them by 699 in global
+routing (run route-1f), since the other cells stayed there too. The channel is
+therefore at the plan's upper bound of 100 um, which gives 21 rows. The extra
+40 um of block height comes out of the band below the block, whose
+south-east part stood empty in run route-2c.
+
+The pin-edge cells are found by query (the drivers of every macro input, the
+gates and registers behind every macro output, and the gate that feeds each of
+these registers alone) and placed in the channel's middle rows at the x of the
+pins that they serve, before global placement. The channel rows are taken
+away while the placer runs, so no other cell goes there, and given back for
+legalization, repair and the clock tree. Registers of other units that
+legalization still puts in a channel are moved to its nearer end.
 
 Regions
 ~~~~~~~
@@ -551,10 +625,10 @@ The figures are those of the floorplan stage at 32 slots (die 1,946.88 x
      - about 238 x 665 um beside the block
      - ``apb_regs`` and ``stat_counters`` below the ``apb_`` pins
    * - Buffer block
-     - 1,609 x 675 um against the north core edge
+     - 1,609 x 714.5 um against the north core edge
      - 8 macros in four pairs, with the pin-edge registers in the channels
    * - Release strip
-     - 70 x 675 um at the east core edge
+     - 70 x 714.5 um at the east core edge
      - Read-data mux, prefetch FIFO, skid buffer and the ``rel_`` pins
 
 The reach of the loops is now from the band to the lower pairs' pin edges,

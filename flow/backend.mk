@@ -1,38 +1,45 @@
-# Clock tree and global routing of rtxq
+# Clock tree, routing and hand-off views of rtxq
 
 BACKEND_THREADS ?= 4
 BACKEND_OPENROAD = RTXQ_BUILD=$(RTXQ_BUILD) FLOW_THREADS=$(BACKEND_THREADS) openroad -exit -no_init -threads $(BACKEND_THREADS)
-BACKEND_SETUP = $(SETTINGS) flow/scripts/corners.tcl
+
+# Stages after placement also read the two-corner set-up
+BACKEND_SETUP = $(STAGE_SETUP) flow/scripts/corners.tcl
 
 .PHONY: cts groute route final views
 
 # Register trees, macro branch and leaf repair, then timing repair
 cts: $(RTXQ_BUILD)/4_cts.odb
 
-$(RTXQ_BUILD)/4_1_cts.odb: $(RTXQ_BUILD)/3_place.odb flow/scripts/cts.tcl $(BACKEND_SETUP) constraints/func.sdc
+4_1_cts.inputs = flow/scripts/cts.tcl $(BACKEND_SETUP)
+$(RTXQ_BUILD)/4_1_cts.odb: $(RTXQ_BUILD)/3_place.odb $(STAMPS)/4_1_cts.stamp
 	@mkdir -p $(RTXQ_BUILD)/logs $(RTXQ_BUILD)/reports
 	@echo "== register clock trees"
 	$(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/4_1_cts.log flow/scripts/cts.tcl
 
-$(RTXQ_BUILD)/4_2_macros.odb: $(RTXQ_BUILD)/4_1_cts.odb flow/scripts/cts_macros.tcl
+4_2_macros.inputs = flow/scripts/cts_macros.tcl $(BACKEND_SETUP)
+$(RTXQ_BUILD)/4_2_macros.odb: $(RTXQ_BUILD)/4_1_cts.odb $(STAMPS)/4_2_macros.stamp
 	@echo "== macro clock branch and leaf repair"
 	$(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/4_2_macros.log flow/scripts/cts_macros.tcl
 
-$(RTXQ_BUILD)/4_cts.odb: $(RTXQ_BUILD)/4_2_macros.odb flow/scripts/post_cts.tcl
+4_cts.inputs = flow/scripts/post_cts.tcl $(BACKEND_SETUP)
+$(RTXQ_BUILD)/4_cts.odb: $(RTXQ_BUILD)/4_2_macros.odb $(STAMPS)/4_cts.stamp
 	@echo "== timing repair after the clock tree"
 	$(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/4_cts.log flow/scripts/post_cts.tcl
 
 # Global routing with antenna repair
 groute: $(RTXQ_BUILD)/5_1_grt.odb
 
-$(RTXQ_BUILD)/5_1_grt.odb: $(RTXQ_BUILD)/4_cts.odb flow/scripts/global_route.tcl
+5_1_grt.inputs = flow/scripts/global_route.tcl $(BACKEND_SETUP)
+$(RTXQ_BUILD)/5_1_grt.odb: $(RTXQ_BUILD)/4_cts.odb $(STAMPS)/5_1_grt.stamp
 	@echo "== global routing"
 	$(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/5_1_grt.log flow/scripts/global_route.tcl
 
 # Fill, detailed routing and antenna repair
 route: $(RTXQ_BUILD)/5_2_route.odb
 
-$(RTXQ_BUILD)/5_2_route.odb: $(RTXQ_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
+5_2_route.inputs = flow/scripts/detail_route.tcl $(STAGE_SETUP)
+$(RTXQ_BUILD)/5_2_route.odb: $(RTXQ_BUILD)/5_1_grt.odb $(STAMPS)/5_2_route.stamp
 	@echo "== detailed routing"
 	$(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/5_2_route.log flow/scripts/detail_route.tcl
 
@@ -40,22 +47,25 @@ $(RTXQ_BUILD)/5_2_route.odb: $(RTXQ_BUILD)/5_1_grt.odb flow/scripts/detail_route
 # extracted from the round before
 .SECONDARY: $(RTXQ_BUILD)/5_2_route.spef $(RTXQ_BUILD)/5_3_repair.spef
 
-$(RTXQ_BUILD)/%.spef: $(RTXQ_BUILD)/%.odb flow/scripts/extract.tcl
+extract.inputs = flow/scripts/extract.tcl $(SETTINGS)
+$(RTXQ_BUILD)/5_2_route.spef $(RTXQ_BUILD)/5_3_repair.spef: $(RTXQ_BUILD)/%.spef: $(RTXQ_BUILD)/%.odb $(STAMPS)/extract.stamp
 	@echo "== extraction of $*"
 	EXTRACT_STAGE=$* $(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/$*_extract.log flow/scripts/extract.tcl
 
-$(RTXQ_BUILD)/5_3_repair.odb: $(RTXQ_BUILD)/5_2_route.spef flow/scripts/route_repair.tcl
+repair.inputs = flow/scripts/route_repair.tcl $(BACKEND_SETUP)
+$(RTXQ_BUILD)/5_3_repair.odb: $(RTXQ_BUILD)/5_2_route.spef $(STAMPS)/repair.stamp
 	@echo "== timing repair after routing, first round"
 	REPAIR_INPUT=5_2_route REPAIR_OUTPUT=5_3_repair $(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/5_3_repair.log flow/scripts/route_repair.tcl
 
-$(RTXQ_BUILD)/5_4_repair.odb: $(RTXQ_BUILD)/5_3_repair.spef flow/scripts/route_repair.tcl
+$(RTXQ_BUILD)/5_4_repair.odb: $(RTXQ_BUILD)/5_3_repair.spef $(STAMPS)/repair.stamp
 	@echo "== timing repair after routing, second round"
 	REPAIR_INPUT=5_3_repair REPAIR_OUTPUT=5_4_repair $(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/5_4_repair.log flow/scripts/route_repair.tcl
 
 # Final database, netlist, parasitics and layout
 final: $(RTXQ_BUILD)/6_final.gds
 
-$(RTXQ_BUILD)/6_final.odb: $(RTXQ_BUILD)/5_4_repair.odb flow/scripts/final.tcl
+6_final.inputs = flow/scripts/final.tcl $(BACKEND_SETUP)
+$(RTXQ_BUILD)/6_final.odb: $(RTXQ_BUILD)/5_4_repair.odb $(STAMPS)/6_final.stamp
 	@echo "== final database and parasitics"
 	$(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/6_final.log flow/scripts/final.tcl
 
@@ -79,10 +89,52 @@ $(RTXQ_BUILD)/6_final.gds: $(RTXQ_BUILD)/6_final.odb $(RTXQ_BUILD)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RTXQ_BUILD)/logs/6_gds.log
 	@! grep "ERROR\|WARNING.*\(via\|LEF\)" $(RTXQ_BUILD)/logs/6_gds.log | grep -v "matches GDS_ALLOW_EMPTY\|Matches GDS_ALLOW_EMPTY"
 
-# Hand-off views: a timing model for each corner, each in a session of its own, and the abstract
-VIEW_CORNERS = slow typ fast
-views: $(foreach corner,$(VIEW_CORNERS),$(RTXQ_BUILD)/views/rtxq_$(corner).lib)
+# Hand-off views of the final database in any revision's build folder: a
+# timing model for each corner, the LEF abstract and the constraints of each
+# mode. The folder is the stem, so that both revisions use these rules.
+VIEW_FILES = rtxq_slow.lib rtxq_typ.lib rtxq_fast.lib rtxq.lef rtxq_func.sdc rtxq_shift.sdc
+views: $(addprefix $(RTXQ_BUILD)/views/,$(VIEW_FILES))
 
-$(RTXQ_BUILD)/views/rtxq_%.lib: $(RTXQ_BUILD)/6_final.odb flow/scripts/views.tcl
-	@echo "== timing model at $*"
-	VIEW_CORNER=$* $(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/views_$*.log flow/scripts/views.tcl
+# Keep the views that make reaches only through a pattern
+.PRECIOUS: $(addprefix %/views/,$(VIEW_FILES))
+
+# Write each timing model in a session of its own. With several corners
+# loaded, the fast model gets the slow clock-to-output delays.
+views.inputs = flow/scripts/views.tcl $(STAGE_SETUP)
+view_session = VIEW_CORNER=$(1) RTXQ_BUILD=$* FLOW_THREADS=$(BACKEND_THREADS) openroad -exit -no_init -threads $(BACKEND_THREADS) \
+	-log $*/logs/views_$(1).log flow/scripts/views.tcl
+
+%/views/rtxq_slow.lib: %/6_final.odb $(STAMPS)/views.stamp
+	@mkdir -p $*/logs
+	@echo "== timing model and abstract at slow of $*"
+	$(call view_session,slow)
+
+%/views/rtxq_typ.lib: %/6_final.odb $(STAMPS)/views.stamp
+	@mkdir -p $*/logs
+	@echo "== timing model at typ of $*"
+	$(call view_session,typ)
+
+%/views/rtxq_fast.lib: %/6_final.odb $(STAMPS)/views.stamp
+	@mkdir -p $*/logs
+	@echo "== timing model at fast of $*"
+	$(call view_session,fast)
+
+# The session of the slow model writes the abstract after the model
+%/views/rtxq.lef: %/views/rtxq_slow.lib
+	@test -f $@ || { echo "views: $@ was not written with $<"; exit 1; }
+
+# Constraints of each mode as plain SDC, with the reference registers of the
+# port budgets resolved on the final database
+handoff_sdc.inputs = flow/handoff_sdc.tcl constraints/shift.sdc $(STAGE_SETUP)
+sdc_session = SDC_MODE=$(1) RTXQ_BUILD=$* FLOW_THREADS=$(BACKEND_THREADS) openroad -exit -no_init -threads $(BACKEND_THREADS) \
+	-log $*/logs/sdc_$(1).log flow/handoff_sdc.tcl
+
+%/views/rtxq_func.sdc: %/6_final.odb $(STAMPS)/handoff_sdc.stamp
+	@mkdir -p $*/logs
+	@echo "== constraints of mode func of $*"
+	$(call sdc_session,func)
+
+%/views/rtxq_shift.sdc: %/6_final.odb $(STAMPS)/handoff_sdc.stamp
+	@mkdir -p $*/logs
+	@echo "== constraints of mode shift of $*"
+	$(call sdc_session,shift)

@@ -53,6 +53,24 @@ if {$scan_chains ne {clk 7 pclk 1}} {
 puts "== outline"
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set outline [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+foreach value $outline target $die_area {
+    if {![near $value $target 0.001]} {
+        miss "die is $outline, not the fixed outline $die_area"
+        break
+    }
+}
+foreach value $core_box target $core_area {
+    if {![near $value $target 0.001]} {
+        miss "core is $core_box, not the fixed core $core_area"
+        break
+    }
+}
+set die_area_um2 [expr {[microns [$die dx]] * [microns [$die dy]]}]
+if {$die_area_um2 > 2525000.0} {
+    miss [format "die area is %.0f um2, over 2,525,000" $die_area_um2]
+}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {![near $aspect 1.5 0.015]} {
     miss [format "die aspect is %.3f, not 3:2" $aspect]
@@ -126,6 +144,44 @@ foreach inst $reorder {
 }
 if {$lower_count * 2 != [llength $reorder]} {
     miss "$lower_count of [llength $reorder] reorder macros are mirrored, not half"
+}
+
+# Pin-edge cells in their own channel, and no other register there
+if {$stage eq "3_place"} {
+    puts "== channels"
+    set channel_cells [dict create]
+    foreach channel [pair_channels] {
+        lassign $channel lower upper x0 y0 x1 y1
+        set outside 0
+        foreach entry [pin_edge_cells [list $lower $upper]] {
+            set inst [lindex $entry 0]
+            dict set channel_cells [$inst getName] 1
+            lassign [$inst getLocation] x y
+            if {[microns $x] < $x0 || [microns $x] > $x1 || [microns $y] < $y0 || [microns $y] > $y1} {
+                incr outside
+            }
+        }
+        if {$outside} {
+            miss "$outside pin-edge cells of [$lower getName] and [$upper getName] lie outside their channel"
+        }
+    }
+    set foreign 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [dict exists $channel_cells [$inst getName]] ||
+            [string match $channel_unit_pattern [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach channel [pair_channels] {
+            lassign $channel lower upper x0 y0 x1 y1
+            if {[microns $x] >= $x0 && [microns $x] <= $x1 && [microns $y] >= $y0 && [microns $y] <= $y1} {
+                incr foreign
+            }
+        }
+    }
+    if {$foreign} {
+        miss "$foreign registers of other units lie in the pair channels"
+    }
 }
 
 # Keep-outs: no cell row and no cell within the halo of a macro

@@ -9,16 +9,23 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS)
 OPENROAD = RTXQ_BUILD=$(RTXQ_BUILD) openroad -exit -no_init -threads $(FLOW_THREADS)
 
+# Every OpenROAD stage reads the settings and the functional constraints
 SETTINGS = flow/settings.tcl flow/scripts/load.tcl
+STAGE_SETUP = $(SETTINGS) constraints/func.sdc
+
+include flow/stamps.mk
 
 .PHONY: synth floorplan place ci-flow check-design check-floorplan early
 
-# Synthesis
+# Synthesis. The stamp decides, so ORFS's own results are cleared first and
+# never judged by their dates.
 synth: $(RTXQ_BUILD)/1_synth.v
 
-$(RTXQ_BUILD)/1_synth.v: $(wildcard rtl/*.sv) flow/config.mk constraints/func.sdc
+1_synth.inputs = $(wildcard rtl/*.sv) flow/config.mk constraints/func.sdc
+$(RTXQ_BUILD)/1_synth.v: $(STAMPS)/1_synth.stamp
 	@mkdir -p $(RTXQ_BUILD)/logs $(RTXQ_BUILD)/reports
 	@echo "== synthesis"
+	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/rtxq/base/synth_stat.txt $(RTXQ_BUILD)/reports/synth_stat.txt
@@ -26,38 +33,46 @@ $(RTXQ_BUILD)/1_synth.v: $(wildcard rtl/*.sv) flow/config.mk constraints/func.sd
 # Floorplan, pins, scan replacement and power grid
 floorplan: $(RTXQ_BUILD)/2_4_pdn.odb
 
-$(RTXQ_BUILD)/2_1_floorplan.odb: $(RTXQ_BUILD)/1_synth.v flow/scripts/floorplan.tcl $(SETTINGS) constraints/func.sdc
+2_1_floorplan.inputs = flow/scripts/floorplan.tcl $(STAGE_SETUP)
+$(RTXQ_BUILD)/2_1_floorplan.odb: $(RTXQ_BUILD)/1_synth.v $(STAMPS)/2_1_floorplan.stamp
 	@echo "== floorplan"
 	$(OPENROAD) -log $(RTXQ_BUILD)/logs/2_1_floorplan.log flow/scripts/floorplan.tcl
 
-$(RTXQ_BUILD)/2_2_pins.odb: $(RTXQ_BUILD)/2_1_floorplan.odb flow/scripts/pins.tcl
+2_2_pins.inputs = flow/scripts/pins.tcl $(STAGE_SETUP)
+$(RTXQ_BUILD)/2_2_pins.odb: $(RTXQ_BUILD)/2_1_floorplan.odb $(STAMPS)/2_2_pins.stamp
 	@echo "== pins"
 	$(OPENROAD) -log $(RTXQ_BUILD)/logs/2_2_pins.log flow/scripts/pins.tcl
 
-$(RTXQ_BUILD)/2_3_scan.odb: $(RTXQ_BUILD)/2_2_pins.odb flow/scripts/scan_replace.tcl
+2_3_scan.inputs = flow/scripts/scan_replace.tcl $(STAGE_SETUP)
+$(RTXQ_BUILD)/2_3_scan.odb: $(RTXQ_BUILD)/2_2_pins.odb $(STAMPS)/2_3_scan.stamp
 	@echo "== scan replacement"
 	$(OPENROAD) -log $(RTXQ_BUILD)/logs/2_3_scan.log flow/scripts/scan_replace.tcl
 
-$(RTXQ_BUILD)/2_4_pdn.odb: $(RTXQ_BUILD)/2_3_scan.odb flow/scripts/pdn.tcl
+2_4_pdn.inputs = flow/scripts/pdn.tcl $(STAGE_SETUP)
+$(RTXQ_BUILD)/2_4_pdn.odb: $(RTXQ_BUILD)/2_3_scan.odb $(STAMPS)/2_4_pdn.stamp
 	@echo "== power grid"
 	$(OPENROAD) -log $(RTXQ_BUILD)/logs/2_4_pdn.log flow/scripts/pdn.tcl
 
 # Placement, spare cells and scan stitching
 place: $(RTXQ_BUILD)/3_place.odb
 
-$(RTXQ_BUILD)/3_1_global.odb: $(RTXQ_BUILD)/2_4_pdn.odb flow/scripts/global_place.tcl
+3_1_global.inputs = flow/scripts/global_place.tcl $(STAGE_SETUP)
+$(RTXQ_BUILD)/3_1_global.odb: $(RTXQ_BUILD)/2_4_pdn.odb $(STAMPS)/3_1_global.stamp
 	@echo "== global placement"
 	$(OPENROAD) -log $(RTXQ_BUILD)/logs/3_1_global.log flow/scripts/global_place.tcl
 
-$(RTXQ_BUILD)/3_2_spares.odb: $(RTXQ_BUILD)/3_1_global.odb flow/scripts/spares.tcl
+3_2_spares.inputs = flow/scripts/spares.tcl $(STAGE_SETUP)
+$(RTXQ_BUILD)/3_2_spares.odb: $(RTXQ_BUILD)/3_1_global.odb $(STAMPS)/3_2_spares.stamp
 	@echo "== spare cells"
 	$(OPENROAD) -log $(RTXQ_BUILD)/logs/3_2_spares.log flow/scripts/spares.tcl
 
-$(RTXQ_BUILD)/3_3_stitch.odb: $(RTXQ_BUILD)/3_2_spares.odb flow/scripts/scan_stitch.tcl
+3_3_stitch.inputs = flow/scripts/scan_stitch.tcl $(STAGE_SETUP)
+$(RTXQ_BUILD)/3_3_stitch.odb: $(RTXQ_BUILD)/3_2_spares.odb $(STAMPS)/3_3_stitch.stamp
 	@echo "== scan stitching"
 	$(OPENROAD) -log $(RTXQ_BUILD)/logs/3_3_stitch.log flow/scripts/scan_stitch.tcl
 
-$(RTXQ_BUILD)/3_place.odb: $(RTXQ_BUILD)/3_3_stitch.odb flow/scripts/detail_place.tcl
+3_place.inputs = flow/scripts/detail_place.tcl $(STAGE_SETUP)
+$(RTXQ_BUILD)/3_place.odb: $(RTXQ_BUILD)/3_3_stitch.odb $(STAMPS)/3_place.stamp
 	@echo "== detailed placement"
 	$(OPENROAD) -log $(RTXQ_BUILD)/logs/3_place.log flow/scripts/detail_place.tcl
 

@@ -11,12 +11,16 @@ set site_name CoreSite
 # Cells that repair must not use, as listed by the platform
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Floorplan
+# Floorplan. The outline was sized at RTL freeze for a 3:2 die at 53%
+# starting utilisation, with the core margins rounded up to whole sites and
+# rows.
 set core_utilisation 0.53
 set die_aspect 1.5
 set core_margin 10.0
+set die_area {0.0 0.0 1946.88 1296.54}
+set core_area {10.08 11.34 1936.8 1285.2}
 set macro_halo 10.0
-set pair_channel 80.0
+set pair_channel 100.0
 set pair_spacing 40.0
 set column_spacing 40.0
 set release_strip 70.0
@@ -55,6 +59,7 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set pin_pitch_tracks 8
 set pin_length 1.0
+set port_buffer sg13g2_buf_2
 
 # Power grid. At this TopMetal1 pitch any 55 um of the core holds a stripe
 # of each supply, so both cross the 60 um rows of the release strip.
@@ -69,6 +74,8 @@ set core_stripe_rows 8
 
 # Placement
 set place_density 0.62
+set pin_edge_fill 0.5
+set channel_unit_pattern *u_rob_bank.*
 set fence_patterns {*u_rs_decoder.key_equation.*}
 set fence_density 0.50
 set fence_offset 100.0

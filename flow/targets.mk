@@ -6,13 +6,16 @@ TARGETS_THREADS ?= 4
 
 .PHONY: targets
 
-# Check the targets that signoff does not measure. TARGETS_SPEF, or
-# TARGETS_SPEF_SLOW and TARGETS_SPEF_FAST together, replace the estimated
-# parasitics. The database is not a prerequisite, so that the check never
-# rebuilds it.
+# Check the targets that signoff does not measure, on stage $(1), with any
+# further settings in $(2). TARGETS_SPEF, or TARGETS_SPEF_SLOW and
+# TARGETS_SPEF_FAST together, replace the estimated parasitics. The check is
+# run on every call and never through a stamp, and the database is not a
+# prerequisite, so that the check never rebuilds it.
+check_targets = mkdir -p $(TARGETS_OUT) && \
+	RTXQ_BUILD=$(RTXQ_BUILD) TARGETS_STAGE=$(1) TARGETS_OUT=$(TARGETS_OUT) FLOW_THREADS=$(TARGETS_THREADS) $(2) \
+	openroad -exit -no_init -threads $(TARGETS_THREADS) -log $(TARGETS_OUT)/check_targets_$(1).log \
+	flow/scripts/check_targets.tcl
+
 targets:
-	@mkdir -p $(TARGETS_OUT)
 	@echo "== own target checks on $(RTXQ_BUILD)/$(TARGETS_STAGE).odb"
-	RTXQ_BUILD=$(RTXQ_BUILD) TARGETS_STAGE=$(TARGETS_STAGE) TARGETS_OUT=$(TARGETS_OUT) FLOW_THREADS=$(TARGETS_THREADS) \
-		openroad -exit -no_init -threads $(TARGETS_THREADS) -log $(TARGETS_OUT)/check_targets_$(TARGETS_STAGE).log \
-		flow/scripts/check_targets.tcl
+	$(call check_targets,$(TARGETS_STAGE))

@@ -17,19 +17,22 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 model-tools:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found, install the Debian package rumur"; exit 1; }
 
-# Variants
-$(MODEL_BUILD)/message.m: model/message.m
-	@mkdir -p $(MODEL_BUILD)
-	cp $< $@
+# Variants, redone when the content of their model changes
+message.inputs = model/message.m
+pipeline.inputs = model/pipeline.m
 
-$(MODEL_BUILD)/message_eco.m: model/message.m
+$(MODEL_BUILD)/message.m: $(MODEL_BUILD)/stamps/message.stamp
 	@mkdir -p $(MODEL_BUILD)
-	sed -e 's/^  ECO: false;/  ECO: true;/' $< > $@
+	cp model/message.m $@
+
+$(MODEL_BUILD)/message_eco.m: $(MODEL_BUILD)/stamps/message.stamp
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  ECO: false;/  ECO: true;/' model/message.m > $@
 	grep -q '^  ECO: true;' $@
 
-$(MODEL_BUILD)/message_wide.m: model/message.m
+$(MODEL_BUILD)/message_wide.m: $(MODEL_BUILD)/stamps/message.stamp
 	@mkdir -p $(MODEL_BUILD)
-	sed -e 's/^  IDS: 8;/  IDS: 12;/' -e 's/^  HALF: 4;/  HALF: 6;/' -e 's/^  SPAN: 4;/  SPAN: 5;/' -e 's/^  LINE_DEPTH: 2;/  LINE_DEPTH: 1;/' $< > $@
+	sed -e 's/^  IDS: 8;/  IDS: 12;/' -e 's/^  HALF: 4;/  HALF: 6;/' -e 's/^  SPAN: 4;/  SPAN: 5;/' -e 's/^  LINE_DEPTH: 2;/  LINE_DEPTH: 1;/' model/message.m > $@
 	grep -q '^  IDS: 12;' $@
 	grep -q '^  HALF: 6;' $@
 	grep -q '^  SPAN: 5;' $@
@@ -39,13 +42,13 @@ $(MODEL_BUILD)/message_wide_eco.m: $(MODEL_BUILD)/message_wide.m
 	sed -e 's/^  ECO: false;/  ECO: true;/' $< > $@
 	grep -q '^  ECO: true;' $@
 
-$(MODEL_BUILD)/pipeline.m: model/pipeline.m
+$(MODEL_BUILD)/pipeline.m: $(MODEL_BUILD)/stamps/pipeline.stamp
 	@mkdir -p $(MODEL_BUILD)
-	cp $< $@
+	cp model/pipeline.m $@
 
-$(MODEL_BUILD)/pipeline_eco.m: model/pipeline.m
+$(MODEL_BUILD)/pipeline_eco.m: $(MODEL_BUILD)/stamps/pipeline.stamp
 	@mkdir -p $(MODEL_BUILD)
-	sed -e 's/^  ECO: false;/  ECO: true;/' $< > $@
+	sed -e 's/^  ECO: false;/  ECO: true;/' model/pipeline.m > $@
 	grep -q '^  ECO: true;' $@
 
 # Verifiers

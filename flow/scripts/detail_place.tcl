@@ -5,6 +5,33 @@ open_stage 3_3_stitch
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# Move the registers of other units out of the channels, to the nearer
+# channel end. Legalization can put them there once the channel rows are
+# back, and a channel register is clocked from the channel's own tree.
+set moved 0
+foreach channel [pair_channels] {
+    lassign $channel lower upper x0 y0 x1 y1
+    set own [dict create]
+    foreach entry [pin_edge_cells [list $lower $upper]] {
+        dict set own [[lindex $entry 0] getName] 1
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [dict exists $own [$inst getName]] ||
+            [string match $channel_unit_pattern [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[microns $x] < $x0 || [microns $x] > $x1 || [microns $y] < $y0 || [microns $y] > $y1} {
+            continue
+        }
+        set x [expr {[microns $x] - $x0 < $x1 - [microns $x] ? $x0 - $macro_halo - [microns [$master getWidth]] : $x1 + $macro_halo}]
+        $inst setLocation [dbu $x] $y
+        incr moved
+    }
+}
+puts "$moved registers of other units moved out of the channels"
+
 # Legalize, repair slew, capacitance and fanout, and legalize again
 detailed_placement
 estimate_parasitics -placement

@@ -52,27 +52,15 @@ puts $report [format "%-28s %8s %12.0f" "macros" "" $macro_area]
 close $report
 puts "cells $synth_cells ($synth_buffers buffers), $logic_cells without buffers, std area $logic_area um2, macro area $macro_area um2"
 
-# Size a 3:2 die whose core holds the cells and macros at the starting utilisation
-foreach lib [[ord::get_db] getLibs] {
-    if {[$lib findSite $site_name] ne "NULL"} {
-        set site [$lib findSite $site_name]
-    }
-}
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-set core_target [expr {($logic_area + $macro_area) / $core_utilisation}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set margin [expr {($margin_x + $margin_y) / 2.0}]
-set die_height [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $core_target))) / 3.0}]
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-puts [format "die %.2f x %.2f um, core %.2f x %.2f um, utilisation %.1f%%" $die_width $die_height \
-    $core_width $core_height [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
-initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+# Lay out the outline fixed at RTL freeze
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um, utilisation %.1f%%" [expr {$die_x1 - $die_x0}] \
+    [expr {$die_y1 - $die_y0}] $core_width $core_height \
+    [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
+initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 
 # Make tracks on the cells' grid
 foreach layer $track_layers {
@@ -155,7 +143,7 @@ set macro_width [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
 set clock_pin [[$master findMTerm A_CLK] getBBox]
 set pin_offset [expr {[microns [expr {[$clock_pin yMax] - [$clock_pin yMin]}]] / 2.0}]
-set channel [expr {round(($pair_channel + 2.0 * $pin_offset) / $track_pitch_y) * $track_pitch_y - 2.0 * $pin_offset}]
+set channel [expr {floor(($pair_channel + 2.0 * $pin_offset) / $track_pitch_y) * $track_pitch_y - 2.0 * $pin_offset}]
 set pair_height [expr {2.0 * $macro_height + $channel}]
 set pairs_per_column [expr {([llength $pairs] + 1) / 2}]
 set block_height [expr {$pairs_per_column * $pair_height + ($pairs_per_column - 1) * $pair_spacing}]
@@ -200,35 +188,6 @@ foreach inst $codeword {
 
 # Keep cells a halo away from every macro, and drop the short row pieces
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_length
-
-# Remove the row sites inside a box, keeping the row pieces on either side
-# that are not too short to use
-proc remove_rows {x0 y0 x1 y1} {
-    set block [ord::get_db_block]
-    set min_sites [expr {[dbu $::min_row_length] / [[[lindex [$block getRows] 0] getSite] getWidth]}]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
-            continue
-        }
-        set site [$row getSite]
-        set site_width [$site getWidth]
-        set name [$row getName]
-        set orient [$row getOrient]
-        lassign [$row getOrigin] row_x row_y
-        set row_end [$box xMax]
-        odb::dbRow_destroy $row
-        set west_sites [expr {($x0 - $row_x) / $site_width}]
-        if {$west_sites >= $min_sites} {
-            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
-        }
-        set east_x [expr {$row_x + int(ceil(double($x1 - $row_x) / $site_width)) * $site_width}]
-        set east_sites [expr {($row_end - $east_x) / $site_width}]
-        if {$east_sites >= $min_sites} {
-            odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
-        }
-    }
-}
 
 # Remove the rows between the backs of the pairs, where no pin faces, across
 # both columns. They are removed rather than blocked, because global placement

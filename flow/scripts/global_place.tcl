@@ -16,6 +16,66 @@ dict for {layer adjustment} $layer_adjustments {
 # across the die on these nets.
 repair_design -pre_placement
 
+# Place each pair's pin-edge registers and their gates in the middle rows of
+# its channel, each at the pins it serves. The placer otherwise puts some of
+# them in the next channel, and their read data then runs round the macros.
+proc middle_rows {cells y0 y1 length} {
+    set width 0
+    foreach entry $cells {
+        incr width [[[lindex $entry 0] getMaster] getWidth]
+    }
+    set rows [rows_between $y0 $y1]
+    set heights [lsort -unique -integer [lmap row $rows {lindex [$row getOrigin] 1}]]
+    set count [expr {min([llength $heights], int(ceil($width / ($::pin_edge_fill * [dbu $length]))))}]
+    set first [expr {([llength $heights] - $count) / 2}]
+    set kept [lrange $heights $first [expr {$first + $count - 1}]]
+    return [lmap row $rows {expr {[lindex [$row getOrigin] 1] in $kept ? $row : [continue]}}]
+}
+
+set pinned 0
+set channels [pair_channels]
+foreach channel $channels {
+    lassign $channel lower upper x0 y0 x1 y1
+    set cells [pin_edge_cells [list $lower $upper]]
+    set rows [middle_rows $cells $y0 $y1 [expr {$x1 - $x0}]]
+    set width [tcl::mathop::+ {*}[lmap entry $cells {microns [[[lindex $entry 0] getMaster] getWidth]}]]
+    puts [format "%s and %s: %d pin-edge cells, %.0f um of row, in %d rows" [$lower getName] [$upper getName] \
+        [llength $cells] $width [llength $rows]]
+    pack_cells $cells $rows $x0 $x1
+    incr pinned [llength $cells]
+}
+
+# Place the codeword buffers' own registers in the rows just above their
+# pins. Registers that serve all three, such as the write data, are left to
+# the placer.
+set codeword_cells [dict create]
+set served [dict create]
+foreach inst [instances_of $codeword_master] {
+    dict set codeword_cells $inst [pin_edge_cells [list $inst]]
+    foreach entry [dict get $codeword_cells $inst] {
+        dict incr served [[lindex $entry 0] getName]
+    }
+}
+dict for {inst cells} $codeword_cells {
+    set cells [lmap entry $cells {expr {[dict get $served [[lindex $entry 0] getName]] == 1 ? $entry : [continue]}}]
+    set box [$inst getBBox]
+    set y0 [expr {[microns [$box yMax]] + $macro_halo}]
+    pack_cells $cells [middle_rows $cells $y0 [expr {$y0 + $codeword_spacing - 2.0 * $macro_halo}] \
+        [microns [$box getDX]]] [microns [$box xMin]] [microns [$box xMax]]
+    incr pinned [llength $cells]
+}
+puts "$pinned pin-edge cells placed at their pins"
+
+# Keep every other cell out of the channels while the placer runs, by taking
+# their rows away until it is done
+set saved_rows [lmap row [$block getRows] {
+    list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getSiteCount] [$row getSpacing]
+}]
+foreach channel $channels {
+    lassign $channel lower upper x0 y0 x1 y1
+    remove_rows [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+}
+
 # Find the fence members: the registers that match, and every gate whose
 # register, macro and port loads all match
 set member [dict create]
@@ -124,5 +184,20 @@ global_placement -density $place_density -routability_driven -timing_driven
 # repair must be free to put buffers beside their loads.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+
+# Give the channels their rows back, and let legalization and repair move
+# the fixed cells again
+foreach row [$block getRows] {
+    odb::dbRow_destroy $row
+}
+foreach entry $saved_rows {
+    lassign $entry name site x y orient count spacing
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 save_stage 3_1_global

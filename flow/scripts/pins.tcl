@@ -90,4 +90,21 @@ if {[llength $unplaced]} {
     error "ports without a pin: $unplaced"
 }
 
+# Buffer every port that carries a signal at its pin. The clocks are left to
+# the tree, and the scan ports are buffered once the chains are stitched.
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk} ||
+        [string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT" && ![llength [$net getITerms]]} {
+        continue
+    }
+    buffer_port $bterm $port_buffer
+    incr buffered
+}
+puts "$buffered port buffers"
+
 save_stage 2_2_pins

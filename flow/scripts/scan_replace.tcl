@@ -24,8 +24,8 @@ if {[llength $plain]} {
 }
 puts "[llength $scan_flops] scan flip-flops"
 
-# Tie every scan enable to the scan_en port
-set enable_net [[$block findBTerm $scan_enable_port] getNet]
+# Tie every scan enable to the scan_en port, behind its port buffer
+set enable_net [port_net $scan_enable_port]
 foreach inst $scan_flops {
     [$inst findITerm SCE] connect $enable_net
 }

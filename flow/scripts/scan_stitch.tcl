@@ -125,7 +125,7 @@ dict for {port count} $scan_chains {
         set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain_index]
         set gated [odb::dbNet_create $block scan_out_gated_$chain_index]
         [$gate findITerm A] connect $previous
-        [$gate findITerm B] connect [[$block findBTerm $scan_enable_port] getNet]
+        [$gate findITerm B] connect [port_net $scan_enable_port]
         [$gate findITerm X] connect $gated
         $gate setLocation {*}[[lindex $chain end] getLocation]
         $gate setPlacementStatus PLACED
@@ -134,6 +134,11 @@ dict for {port count} $scan_chains {
             set tie [[lindex [$tied getITerms] 0] getInst]
             odb::dbInst_destroy $tie
             odb::dbNet_destroy $tied
+        }
+
+        # Buffer both scan ports at their pins
+        foreach bterm [list $scan_in $scan_out] {
+            [buffer_port $bterm $port_buffer] setPlacementStatus PLACED
         }
 
         puts $listing "chain $chain_index clock $port length [llength $chain] in [$scan_in getName] out [$scan_out getName]"

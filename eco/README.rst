@@ -1,0 +1,85 @@
+ECO revision rtxq_eco
+=====================
+
+The revision ``rtxq_eco`` is ``rtxq`` with one functional change: the head
+is not skipped while a copy with its identifier is arriving (see *Receive
+queue interface*, section "Revision rtxq_eco"). The frozen RTL, testbench and
+flow stay as they are. The change is applied to a copy and to the routed
+database of ``rtxq``.
+
+How the revision is built
+-------------------------
+
+``make signoff-eco`` runs these steps into ``$(RTXQ_ECO_BUILD)``
+(``build/rtxq_eco`` unless you set it), starting from
+``$(RTXQ_BUILD)/6_final.odb``. Each step has a content stamp under
+``$(RTXQ_ECO_BUILD)/stamps``, as the flow's stages do, and the final stage
+uses the input list of the flow's own final stage. The views come from the
+pattern rules of ``flow/backend.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - ``eco-src``
+     - Copies ``rtl/`` and ``tb/``, applies ``eco/rtl.patch`` and, where
+       present, ``eco/tb.patch``, and writes the revision's ``design.json``
+       (``eco/design_json.py``), which points at the patched copy
+   * - ``eco-synth``
+     - Synthesizes the patched RTL with the settings of ``flow/config.mk``
+   * - ``eco_cone.tcl``
+     - ``eco/cone.py`` lists the fan-in cones of the new flip-flop and of the
+       new nets that carry ``keep``, cut at flip-flops and ports, and the
+       flip-flop outputs that the gated nets replace
+   * - ``eco``
+     - ``eco/eco.tcl`` edits the routed database of ``rtxq``, places the new
+       cells and routes the changed nets again
+   * - ``eco-final``, ``eco-views``
+     - The flow's own final stage, GDS and views on the revision
+   * - checks
+     - ``eco/count_cells.sh``, the scan shift simulation, the four-state
+       simulation on the revision's ``design.json``, the own targets and
+       ``signoff run signoff/rtxq_eco.toml``
+
+The netlist edit
+----------------
+
+The patch adds one flip-flop (``arriving``) and gates the six registered
+skip decisions (``skip_ready`` and its five copies) with the compare of
+``hdr_sid`` and ``HEAD``. The gated nets carry ``keep``, so synthesis leaves
+the gate next to the flip-flops, and the ECO only moves the one functional
+load of each flip-flop output to its gated net. Scan inputs and the scan
+output gates stay on the flip-flops.
+
+The new flip-flop is a spare ``sg13g2_sdfrbpq_1``, which already sits on a
+clock leaf of ``head_ctrl`` and in a scan chain, so neither the clock tree
+nor the chains change and the chain file of ``rtxq`` serves the revision.
+The spare keeps its instance name. Logic cells take a spare of the same
+master where one is left, and the rest are new cells named ``eco_*``. A new
+load joins the copy of its signal behind the fewest buffers, because a leaf of
+a repair buffer tree arrives too late for loop 2.
+
+Synthesis maps the compare of ``hdr_sid`` and ``HEAD`` for area, and its
+four-input gates are too slow at the slow corner for loop 2. The script
+splits every new four-input NAND, NOR, AND and OR into three two-input gates
+and then runs ``repair_timing`` at the slow corner with a margin of 1.0 ns,
+with parasitics estimated from the placement. Every cell and net of the
+start database is held with ``dont_touch`` during repair, apart from the nets
+that the edit touched, so repair can only size the new cells and buffer the
+touched nets (for example the outputs of ``hdr_sid`` that gained new loads).
+
+Only new and resized cells move. The script removes the fillers within 12 um
+of each new cell, legalizes the new cells with every other cell locked, fills the rows
+again, takes the wires off every net whose pins changed and routes them
+incrementally. Tie cells of the taken spares are removed once nothing reads
+them.
+
+Limits of the ECO
+-----------------
+
+``eco/count_cells.sh`` compares the two databases. It counts cells added,
+moved or resized (fillers left out), fails above 250, and fails when any
+shape of a supply net differs. To see it fail, give it a database with more
+changes, or lower ``cell_limit``. The sign-off configuration plants the
+second case as the fault ``eco_cell_limit``.

@@ -1,0 +1,544 @@
+# ECO of rtxq on its routed database
+
+source [file join [file dirname [info script]] .. flow scripts load.tcl]
+set start_db $::env(ECO_START)
+set cone_file $::env(ECO_CONE)
+set fanout_limit 8
+set filler_window 12.0
+set sizing_passes 2000
+set sizing_margin 1.0
+
+puts "== opening $start_db"
+read_libraries
+read_db $start_db
+set ::clock_tree_built 1
+read_constraints
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $cone_file
+
+# Note every cell's place and master at the start
+set start [dict create]
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Route incrementally on the flow's layers from here on
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Helpers for the netlist edit
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc signal_loads {net} {
+    return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+# The net of a signal that a new load joins: the copy behind the fewest
+# buffers that can take one more load, and of those the nearest. Depth
+# comes first, because a leaf of a buffer tree arrives nanoseconds late.
+proc nearest_copy {net x y} {
+    set best ""
+    set best_key {}
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry current depth
+        set driver ""
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                set next [[output_of [$iterm getInst]] getNet]
+                if {$next ne "NULL"} {
+                    lappend nets [list $next [expr {$depth + 1}]]
+                }
+            }
+        }
+        if {[signal_loads $current] >= $::fanout_limit || $driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set key [list $depth [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+            ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $current
+            set best_key $key
+        }
+    }
+    if {$best eq ""} {
+        error "every copy of [$net getName] is at the fanout limit"
+    }
+    return $best
+}
+
+# The database escapes the brackets of names that come from Verilog
+proc odb_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# Output net of a register, found by instance name or else by net name
+proc register_net {flop net_name} {
+    global block flop_map
+    if {[dict exists $flop_map $flop]} {
+        return [[[dict get $flop_map $flop] findITerm Q] getNet]
+    }
+    set inst [$block findInst [odb_name $flop]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+        return [[$inst findITerm Q] getNet]
+    }
+    set net [$block findNet [odb_name $net_name]]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                return $net
+            }
+        }
+    }
+    error "register $flop ($net_name) is not in the database"
+}
+
+# The database net for one connection of the patched netlist
+proc eco_net {kind args} {
+    global block eco_nets
+    switch $kind {
+        net {
+            set name [lindex $args 0]
+            if {![dict exists $eco_nets $name]} {
+                set new_name [odb_name [expr {[string match _*_ $name] ? "eco_net$name" : $name}]]
+                if {[$block findNet $new_name] ne "NULL"} {
+                    error "net $new_name is in the database already"
+                }
+                dict set eco_nets $name [odb::dbNet_create $block $new_name]
+            }
+            return [dict get $eco_nets $name]
+        }
+        register {
+            return [register_net {*}$args]
+        }
+        existing {
+            set net [$block findNet [odb_name [lindex $args 0]]]
+            if {$net eq "NULL"} {
+                error "net [lindex $args 0] is not in the database"
+            }
+            return $net
+        }
+        port {
+            set bterm [$block findBTerm [lindex $args 0]]
+            if {$bterm eq "NULL"} {
+                error "port [lindex $args 0] is not in the database"
+            }
+            return [$bterm getNet]
+        }
+        default {
+            error "connection $kind $args is not handled"
+        }
+    }
+}
+
+# Take a spare cell of a master, freeing its inputs from their ties
+proc take_spare {master_name} {
+    global spare_cells spares_taken
+    foreach inst $spare_cells {
+        if {[[$inst getMaster] getName] ne $master_name ||
+            [dict exists $spares_taken [$inst getName]]} {
+            continue
+        }
+        if {![[$inst getMaster] isSequential] && [[output_of $inst] getNet] ne "NULL"} {
+            continue
+        }
+        dict set spares_taken [$inst getName] 1
+        if {![[$inst getMaster] isSequential]} {
+            unset_dont_touch [get_cells [$inst getName]]
+        }
+        return $inst
+    }
+    return ""
+}
+
+# Connect a pin to another net, noting both nets for routing
+set touched [dict create]
+proc move_pin {iterm net} {
+    global touched
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+}
+
+# Centre of the cells that already drive or read the pins of a new cell
+proc connection_centre {pins} {
+    global block
+    set xs {}
+    set ys {}
+    foreach {pin connection} $pins {
+        if {[lindex $connection 0] ni {register existing}} {
+            continue
+        }
+        set net [eco_net {*}$connection]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    return [list $xs $ys]
+}
+
+# Take the spare flip-flops for the new registers
+set spare_cells [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
+puts "[llength $spare_cells] spare cells and ties"
+set flop_map [dict create]
+set eco_nets [dict create]
+set spares_taken [dict create]
+set added {}
+set reused {}
+foreach entry $eco_flops {
+    lassign $entry name master pins
+    set scan_master [dict get $scan_twins $master]
+    set spare [take_spare $scan_master]
+    if {$spare eq ""} {
+        error "no spare $scan_master is left for $name"
+    }
+    dict set flop_map $name $spare
+    lappend reused $spare
+    puts "register $name on spare [$spare getName]"
+}
+
+# Place every new cell at the centre of its fixed connections, the spare
+# flip-flops included, and take a spare of its master where one is left
+set bank_x {}
+set bank_y {}
+foreach spare $reused {
+    lassign [$spare getLocation] x y
+    lappend bank_x $x
+    lappend bank_y $y
+}
+set cells [dict create]
+foreach entry $eco_cells {
+    lassign $entry name master pins
+    lassign [connection_centre $pins] xs ys
+    set xs [concat $xs $bank_x]
+    set ys [concat $ys $bank_y]
+    set x [expr {round([tcl::mathop::+ 0 {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ 0 {*}$ys] / double([llength $ys]))}]
+    set inst [take_spare $master]
+    if {$inst ne ""} {
+        lappend reused $inst
+    } else {
+        set inst [odb::dbInst_create $block [$db findMaster $master] "eco[regsub -all {[^0-9A-Za-z]+} $name _]"]
+        if {$inst eq "NULL"} {
+            error "cannot create a $master for $name"
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend added $inst
+    }
+    dict set cells $name [list $inst $pins $x $y]
+}
+puts "[llength $added] cells added, [llength $reused] spare cells taken"
+
+# Connect the cells. A register or existing net connects at its copy nearest
+# to the cell.
+proc connect_cell {inst pins} {
+    global block
+    lassign [$inst getLocation] x y
+    foreach {pin connection} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "[$inst getName] has no pin $pin"
+        }
+        set kind [lindex $connection 0]
+        if {$kind eq "port" && [lindex $connection 1] eq "clk"} {
+            # Keep the spare flip-flop on its clock leaf
+            continue
+        }
+        set net [eco_net {*}$connection]
+        if {$kind in {register existing} && [$iterm isInputSignal]} {
+            set net [nearest_copy $net $x $y]
+        }
+        if {[$iterm getNet] eq $net} {
+            continue
+        }
+        move_pin $iterm $net
+    }
+}
+
+foreach entry $eco_flops {
+    lassign $entry name master pins
+    set spare [dict get $flop_map $name]
+    connect_cell $spare $pins
+    set q_net [[$spare findITerm Q] getNet]
+    set wanted [odb_name [lindex [dict get $pins Q] 2]]
+    if {[$block findNet $wanted] eq "NULL"} {
+        $q_net rename $wanted
+    }
+}
+dict for {name entry} $cells {
+    lassign $entry inst pins
+    connect_cell $inst $pins
+}
+
+# Move the loads of each replaced register output to the gated net. Scan
+# paths stay on the register.
+set moved_loads 0
+foreach {flop root} $eco_substitutions {
+    set net [register_net $flop ""]
+    set target [eco_net net $root]
+    set cone_insts [lmap entry [dict values $cells] {lindex $entry 0}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD" ||
+            [string match scan_out_gate_* [$inst getName]] || $inst in $cone_insts} {
+            continue
+        }
+        move_pin $iterm $target
+        incr moved_loads
+        puts "  [$inst getName]/[[$iterm getMTerm] getName] moves from [$net getName] to [$target getName]"
+    }
+}
+puts "$moved_loads loads moved to the gated nets"
+
+# Remove the cells that drive nothing any more, ties of the taken spares
+# included, until none is left
+set removed {}
+set sweeping 1
+while {$sweeping} {
+    set sweeping 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || ![dict exists $start $name]} {
+            continue
+        }
+        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {![llength $outputs]} {
+            continue
+        }
+        set live 0
+        set had_net 0
+        foreach iterm $outputs {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                set had_net 1
+                if {[signal_loads $net] || [llength [$net getBTerms]]} {
+                    set live 1
+                }
+            }
+        }
+        if {$live || !$had_net || [string match spare_* $name] && ![string match spare_tie_* $name]} {
+            continue
+        }
+        foreach iterm $outputs {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                $iterm disconnect
+                dict unset touched [$net getName]
+                odb::dbNet_destroy $net
+            }
+        }
+        lappend removed $name
+        odb::dbInst_destroy $inst
+        set sweeping 1
+    }
+}
+puts "[llength $removed] dead cells removed: $removed"
+
+# Check the fanout of every net that the edit touched
+dict for {name net} $touched {
+    if {[$block findNet $name] eq "NULL"} {
+        dict unset touched $name
+        continue
+    }
+    if {[signal_loads $net] > $fanout_limit} {
+        error "net $name has [signal_loads $net] loads, over the limit of $fanout_limit"
+    }
+}
+global_connect
+
+# Split the four-input gates of the new logic into two-input gates. No size
+# of the four-input cells is fast enough at the slow corner for loop 2.
+set split_rules {
+    nand4 {nand2 nand2 or2 Y}
+    nor4 {nor2 nor2 and2 Y}
+    and4 {nand2 nand2 nor2 X}
+    or4 {nor2 nor2 nand2 X}
+}
+set split 0
+foreach inst $added {
+    if {![regexp {^sg13g2_([a-z0-9]+)_[0-9]+$} [[$inst getMaster] getName] -> function] ||
+        ![dict exists $split_rules $function]} {
+        continue
+    }
+    lassign [dict get $split_rules $function] first second last output
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set inputs [lmap pin {A B C D} {[$inst findITerm $pin] getNet}]
+    set output_net [[$inst findITerm $output] getNet]
+    odb::dbInst_destroy $inst
+    set left [odb::dbNet_create $block ${name}_left]
+    set right [odb::dbNet_create $block ${name}_right]
+    set parts [list \
+        a $first [list A [lindex $inputs 0] B [lindex $inputs 1] Y $left] \
+        b $second [list A [lindex $inputs 2] B [lindex $inputs 3] Y $right] \
+        c $last [list A $left B $right [expr {$last in {and2 or2} ? "X" : "Y"}] $output_net]]
+    foreach {part function pins} $parts {
+        set part_inst [odb::dbInst_create $block [$db findMaster sg13g2_${function}_1] ${name}_$part]
+        $part_inst setLocation $x $y
+        $part_inst setPlacementStatus PLACED
+        foreach {pin net} $pins {
+            move_pin [$part_inst findITerm $pin] $net
+        }
+    }
+    incr split
+}
+puts "$split four-input gates split"
+
+# Size the new logic at the slow corner. Every cell and net of the start
+# database is held, apart from the nets that the edit touched, so that repair
+# can only size the new cells and buffer the touched nets. The placed cells
+# are estimated, which is close enough for the short new nets.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held $net
+    }
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch [expr {[dict exists $start [$inst getName]] && $inst ni $reused || [[$inst getMaster] isSequential]}]
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch [expr {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"}]
+}
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $sizing_margin -max_passes $sizing_passes -verbose
+set new_nets [lmap name [dict keys $touched] {expr {[$block findNet $name] ne "NULL" ? [get_nets $name] : [continue]}}]
+report_checks -path_delay max -through $new_nets -format full -digits 3 -fields {cap fanout}
+unset_case_analysis [get_ports scan_en]
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+foreach object $held {
+    $object setDoNotTouch 1
+}
+
+# Collect the cells that repair added or resized, and their nets. Repair
+# can remove a buffer, so the touched nets are looked up again by name.
+set touched [dict filter $touched script {name net} {expr {[$block findNet $name] ne "NULL"}}]
+set added [lmap inst [$block getInsts] {
+    set name [$inst getName]
+    expr {![dict exists $start $name] && [[$inst getMaster] getType] ne "CORE_SPACER" ||
+          [dict exists $start $name] && [lindex [dict get $start $name] 1] ne [[$inst getMaster] getName] ? $inst : [continue]}
+}]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "[llength $added] cells added or resized in all"
+
+# Make room for the new cells: take out the fillers around them, legalize the
+# new cells alone and fill the rows again
+set window [dbu $filler_window]
+set fillers_removed 0
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        if {abs($other_x - $x) < $window && abs($other_y - $y) < $window} {
+            odb::dbInst_destroy $other
+            incr fillers_removed
+        }
+    }
+}
+puts "$fillers_removed fillers removed around the new cells"
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+filler_placement -prefix ECO_FILLER_ $filler_cells
+check_placement -verbose
+write_db $build_dir/eco_1_patch.odb
+
+# Take the wires off every net whose pins changed or moved, and route them again
+set rerouted 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "$rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Repair the antennas of the rerouted nets, as in the flow
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas -report_file $report_dir/eco_antennas_$round.txt]
+    puts "antenna round $round: $violations nets in violation"
+    if {$violations == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement -prefix ECO_FILLER_ $filler_cells
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+global_connect
+
+# Stop on what the router could not finish
+set markers [drt::detailed_route_num_drvs]
+if {![design_is_routed]} {
+    error "nets left unrouted"
+}
+puts "router violations $markers"
+if {$markers > 0} {
+    write_db $build_dir/eco_route-violations.odb
+    error "detailed routing left $markers violations, saved as eco_route-violations.odb"
+}
+
+# Save under the name that the flow's final stage reads
+save_stage 5_4_repair

@@ -99,10 +99,21 @@ Python 3. Only SIGNOFF PASS from `signoff` signs the design off.
 | `make bench` | The testbench on the RTL |
 | `make place` | Synthesis, floorplan, pins, scan replacement, power grid and placement into `build/rtxq` |
 | `make cts`, `make groute`, `make route`, `make final` | Clock trees, global and detailed routing, repair, final database and GDS |
-| `make views` | Timing models at slow, typical and fast and the LEF abstract |
-| `make signoff` | Scan shift simulation, four-state check, own targets and the whole sign-off |
+| `make views` | Timing models at slow, typical and fast, the LEF abstract and the SDC of each mode, from the final database |
+| `make signoff` | For `rtxq`: scan shift simulation, four-state check, own targets and the whole sign-off; then `make signoff-eco` for `rtxq_eco`. Every check runs, and the target fails at the end if any failed |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions in `build/handoff/rtxq` and `build/handoff/rtxq_eco` |
+| `make release` | The hand-off, then `signoff run --release` on both configurations |
 | `make xcheck` | Four-state simulation of the control outputs after reset |
 | `make model` | The Murphi models (outside CI) |
+
+A stage is redone when the content of its own input files changes (scripts,
+settings, constraints, RTL) or when the stage before it was redone, and not
+for a file's date. Each stage keeps the hashes of its inputs in
+`build/rtxq/stamps/`, so a new checkout with its build folder kept redoes
+nothing, and an empty build folder rebuilds everything. `make -n` refreshes
+the stamps and names the files that changed. The installed tools, the kit
+and settings given through `RTXQ_SETTINGS` are not part of the stamps: use a
+new build folder (`RTXQ_BUILD=...`) after changing them.
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files.
