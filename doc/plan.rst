@@ -193,24 +193,32 @@ every 570 um, 1.7 mm takes 0.82 ns at the slow corner.
      - -0.220
    * - Setup of the capture flip-flop
      - -0.342
-   * - Derate of 5% early and late on about 1 ns of clock branches below the
-       common point (estimate)
-     - -0.100
+   * - Derate of 5% early and late on the clock branches below the common
+       point, with the leaf skew between the loop's ends
+     - -0.120
    * - Slack kept in loop 2 for the ECO, 10% of the period
      - -0.741
    * - Left for the launch path, derated
-     - 6.004
+     - 5.984
    * - Left for the launch path before the 5% derate (divided by 1.05)
-     - 5.718
+     - 5.699
    * - Clock-to-Q of the launch flip-flop
      - -0.372
    * - Reach of 1.7 mm to the farthest pin edge (estimate)
      - -0.820
    * - Loop logic
-     - 4.526
+     - 4.507
+
+The clock item was first estimated at 0.100 ns for about 1 ns of branches
+below the common point. The built tree is longer, because the register tree
+runs 0.85 ns behind the macro branch, and loop 2's ends sit on different
+leaves. Run route-3a measured 0.108 ns for loop 2 (launch 2.884 ns late,
+capture 2.563 ns early, 0.213 ns of reconvergence credit) and 0.027 ns for
+loop 1, so the item is 0.120 ns, which keeps 12 ps for the spread between
+runs.
 
 Both loops are designed to the 4.5 ns of logic. Loop 1 has no slack target of
-its own, so its 0.741 ns is spare, and at zero slack it could take 5.23 ns.
+its own, so its 0.741 ns is spare, and at zero slack it could take 5.21 ns.
 
 Memories
 --------

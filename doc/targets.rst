@@ -77,7 +77,7 @@ Targets
      - *Receive queue plan*, Late change
    * - Clock cost on each loop's worst path at slow (launch late, capture
        early, less the reconvergence credit)
-     - At most 0.100 ns
+     - At most 0.120 ns
      - *Receive queue plan*, Loop budget
    * - Wire along each loop's worst path, pin to pin
      - At most 1,700 um

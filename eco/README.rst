@@ -58,20 +58,24 @@ nor the chains change and the chain file of ``rtxq`` serves the revision.
 The spare keeps its instance name. Logic cells take a spare of the same
 master where one is left, and the rest are new cells named ``eco_*``. A new
 load joins the copy of its signal behind the fewest buffers, because a leaf of
-a repair buffer tree arrives too late for loop 2.
+a repair buffer tree arrives too late for loop 2. The reset pin of the new
+flip-flop joins the nearest copy of the reset instead, because the root of
+the reset tree is far from ``head_ctrl`` and the long wire would miss the
+slew limit.
 
 Synthesis maps the compare of ``hdr_sid`` and ``HEAD`` for area, and its
 four-input gates are too slow at the slow corner for loop 2. The script
-splits every new four-input NAND, NOR, AND and OR into three two-input gates
-and then runs ``repair_timing`` at the slow corner with a margin of 1.0 ns,
-with parasitics estimated from the placement. Every cell and net of the
-start database is held with ``dont_touch`` during repair, apart from the nets
-that the edit touched, so repair can only size the new cells and buffer the
+splits every new four-input NAND, NOR, AND and OR into three two-input gates,
+legalizes the new cells and then runs ``repair_timing`` at the slow corner
+with a margin of 1.0 ns, with parasitics estimated from the placement. The
+cells that repair added or resized are legalized once more. Every cell and
+net of the start database is held with ``dont_touch`` during repair, apart
+from the nets that the edit touched and the taken spares, so repair can only size the new cells and buffer the
 touched nets (for example the outputs of ``hdr_sid`` that gained new loads).
 
 Only new and resized cells move. The script removes the fillers within 12 um
-of each new cell, legalizes the new cells with every other cell locked, fills the rows
-again, takes the wires off every net whose pins changed and routes them
+of each new cell, legalizes the new cells with every other cell locked, fills
+the rows again, takes the wires off every net whose pins changed and routes them
 incrementally. Tie cells of the taken spares are removed once nothing reads
 them.
 
@@ -83,3 +87,18 @@ moved or resized (fillers left out), fails above 250, and fails when any
 shape of a supply net differs. To see it fail, give it a database with more
 changes, or lower ``cell_limit``. The sign-off configuration plants the
 second case as the fault ``eco_cell_limit``.
+
+A taken spare that repair sizes up moves in legalization, so the ``[frozen]``
+table of ``signoff/rtxq_eco.toml`` lists the spare logic cells beside the
+tie cells.
+
+Known misses
+------------
+
+Sizing alone does not close the compare. The placement estimate that repair
+uses sees less wire than the router lays between ``hdr_sid`` in
+``dtu_checker`` and the new logic in ``head_ctrl``, and ``sg13g2_xnor2_1`` has
+no stronger size. After routing, the paths from ``hdr_sid`` and ``HEAD``
+through ``head_wait`` miss the own targets of both loops. Read the loop
+figures in the final stage's summary (``6_final_summary.txt``) and in the own
+targets table.

@@ -51,8 +51,10 @@ proc output_of {inst} {
 
 # The net of a signal that a new load joins: the copy behind the fewest
 # buffers that can take one more load, and of those the nearest. Depth
-# comes first, because a leaf of a buffer tree arrives nanoseconds late.
-proc nearest_copy {net x y} {
+# comes first, because a leaf of a buffer tree arrives nanoseconds late. A
+# reset pin takes the nearest copy instead, since the root of the reset tree
+# is far away and its slew, not its delay, would miss.
+proc nearest_copy {net x y {order depth}} {
     set best ""
     set best_key {}
     set nets [list [list $net 0]]
@@ -75,6 +77,9 @@ proc nearest_copy {net x y} {
         }
         lassign [$driver getLocation] driver_x driver_y
         set key [list $depth [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        if {$order eq "distance"} {
+            set key [lreverse $key]
+        }
         if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
             ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
             set best $current
@@ -275,7 +280,7 @@ proc connect_cell {inst pins} {
         }
         set net [eco_net {*}$connection]
         if {$kind in {register existing} && [$iterm isInputSignal]} {
-            set net [nearest_copy $net $x $y]
+            set net [nearest_copy $net $x $y [expr {$pin in {RESET_B SET_B} ? "distance" : "depth"}]]
         }
         if {[$iterm getNet] eq $net} {
             continue
@@ -414,10 +419,57 @@ foreach inst $added {
 }
 puts "$split four-input gates split"
 
+# Cells that are new or have another master than at the start
+proc changed_cells {} {
+    global block start
+    return [lmap inst [$block getInsts] {
+        set name [$inst getName]
+        expr {![dict exists $start $name] && [[$inst getMaster] getType] ne "CORE_SPACER" ||
+              [dict exists $start $name] && [lindex [dict get $start $name] 1] ne [[$inst getMaster] getName] ? $inst : [continue]}
+    }]
+}
+
+# Make room for some cells: take out the fillers around them and legalize
+# them with every other cell locked
+proc legalize {cells} {
+    global block filler_window
+    set window [dbu $filler_window]
+    set fillers_removed 0
+    set moving [dict create]
+    foreach inst $cells {
+        dict set moving [$inst getName] 1
+        lassign [$inst getLocation] x y
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+                continue
+            }
+            lassign [$other getLocation] other_x other_y
+            if {abs($other_x - $x) < $window && abs($other_y - $y) < $window} {
+                odb::dbInst_destroy $other
+                incr fillers_removed
+            }
+        }
+    }
+    puts "$fillers_removed fillers removed around [llength $cells] cells"
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Legalize the new cells first, so that sizing sees their real wires
+legalize [changed_cells]
+
 # Size the new logic at the slow corner. Every cell and net of the start
 # database is held, apart from the nets that the edit touched, so that repair
-# can only size the new cells and buffer the touched nets. The placed cells
-# are estimated, which is close enough for the short new nets.
+# can only size the new cells and buffer the touched nets.
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
@@ -455,11 +507,7 @@ foreach object $held {
 # Collect the cells that repair added or resized, and their nets. Repair
 # can remove a buffer, so the touched nets are looked up again by name.
 set touched [dict filter $touched script {name net} {expr {[$block findNet $name] ne "NULL"}}]
-set added [lmap inst [$block getInsts] {
-    set name [$inst getName]
-    expr {![dict exists $start $name] && [[$inst getMaster] getType] ne "CORE_SPACER" ||
-          [dict exists $start $name] && [lindex [dict get $start $name] 1] ne [[$inst getMaster] getName] ? $inst : [continue]}
-}]
+set added [changed_cells]
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -470,35 +518,8 @@ foreach inst $added {
 }
 puts "[llength $added] cells added or resized in all"
 
-# Make room for the new cells: take out the fillers around them, legalize the
-# new cells alone and fill the rows again
-set window [dbu $filler_window]
-set fillers_removed 0
-foreach inst $added {
-    lassign [$inst getLocation] x y
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] getType] ne "CORE_SPACER"} {
-            continue
-        }
-        lassign [$other getLocation] other_x other_y
-        if {abs($other_x - $x) < $window && abs($other_y - $y) < $window} {
-            odb::dbInst_destroy $other
-            incr fillers_removed
-        }
-    }
-}
-puts "$fillers_removed fillers removed around the new cells"
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+# Legalize the new and resized cells again and fill the rows
+legalize $added
 filler_placement -prefix ECO_FILLER_ $filler_cells
 check_placement -verbose
 write_db $build_dir/eco_1_patch.odb

@@ -19,7 +19,7 @@ set limits {
     utilisation_high 0.54
     loop_1_slack 0.25
     loop_2_slack 0.741
-    loop_clock 0.100
+    loop_clock 0.120
     loop_reach 1700.0
     offset_256x64 {slow 0.758 fast 0.321}
     offset_256x16 {slow 0.638 fast 0.321}

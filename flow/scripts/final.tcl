@@ -9,6 +9,22 @@ set block [ord::get_db_block]
 global_connect
 check_placement -verbose
 
+# Name each output port's net after the port. Behind a port buffer the
+# logic's net still has the port's name, and the netlist would then drive
+# the port from both nets.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getName] eq $name} {
+        continue
+    }
+    set namesake [$block findNet $name]
+    if {$namesake ne "NULL"} {
+        $namesake rename "[regsub -all {[][]} $name _]_logic"
+    }
+    $net rename $name
+}
+
 # Write the database, DEF and netlists before extraction, which drops the
 # router's patches
 write_db $build_dir/6_final.odb

@@ -3,9 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/xcheck
+design=${1:-design.json}
+out=${XCHECK_BUILD:-build/xcheck}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
+[ -f "$design" ] || { echo "xcheck: FAIL no design file $design"; exit 1; }
 
 # Take the clock gate cell and its latch primitive from the kit at run time,
 # since Icarus cannot read the specify blocks of the other cells
@@ -16,7 +18,7 @@ if ! grep -q "module sg13g2_slgcp_1" "$out/cells.v" || ! grep -q "primitive ihp_
     exit 1
 fi
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 
 echo "xcheck: compiling"
 iverilog -g2012 -DFUNCTIONAL -o "$out/sim" -s rtxq_xcheck_tb \

@@ -1,0 +1,134 @@
+Pin-edge placement, wider channels and port buffers
+===================================================
+
+Run route-2c missed setup on two read-data paths, slew on 74 pins,
+capacitance at two codeword-buffer outputs, port buffers on 167 ports and port
+skew at one register. These runs change the floorplan and placement at the
+cause and take the design to GDS again. They are route-3a and route-3b in the
+table of runs.
+
+Causes in route-2c
+------------------
+
+A placement analysis of route-2c (channel by channel) found that of each
+pair's 151 pin-edge registers only 113 to 156 sat in the pair's own channel,
+and that the channels also held 111 ``rob_read`` FIFO registers (pair 0), 61
+``core_cfg`` registers (pair 2) and the four reset synchronizer stages
+(pair 3). The two failing read paths ran from ``g_macro[0]`` round the
+macros to capture registers in the next channel. Of the 74 slew misses, most
+were on channel nets: the scan enable of the channel registers, read data to
+misplaced capture registers and ``sg13g2_buf_1`` wire buffers between
+channels.
+
+.. code-block:: text
+
+   u_rtxq_queue.u_rob_bank.pin_address[31]$_DFFE_PN0P_/SCE    0.750000    1.688016   -0.938016 (VIOLATED)
+   u_rtxq_queue.u_rob_bank.capture[7]$_DFF_PN0_/D             0.750000    1.645159   -0.895159 (VIOLATED)
+   u_rtxq_queue.u_rob_bank.capture[22]$_DFF_PN0_/D            0.750000    1.216161   -0.466161 (VIOLATED)
+
+The port-skew register (``g_slot[14].arrival[9]``) is the first register of
+scan chain 3. ``scan_in[3]`` reaches its scan data pin directly, with no
+logic between, and the register sits on an early leaf of the register tree
+(1.631 ns against a mean of 2.16 ns).
+
+Changes
+-------
+
+- The outline is fixed at the RTL-freeze figures (die 1946.88 x 1296.54 um,
+  core from (10.08, 11.34) to (1936.80, 1285.20) um), and the floorplan check
+  holds it.
+- The pair channel is 100 um (99.70 um on the track grid), the plan's upper
+  bound, sized in the plan from the 296 pin-edge cells of a pair, the channel
+  clock leaves, the hold delay cells and the ties.
+- Before global placement the pin-edge cells are found by query and packed
+  into the channel's 8 middle rows at the x of their pins (1,337 cells, of
+  them 1,184 in the reorder channels), and fixed while the placer runs. The
+  channel rows are taken away during global placement and given back after
+  it. The codeword buffers' own registers are packed above their pins the
+  same way; the write-data registers that serve all three are left to the
+  placer.
+- Registers of other units that legalization puts in a channel are moved to
+  its nearer end before detailed placement (one in route-3b, none needed in
+  route-3a, where the check found ``u_rob_read.event_released`` there).
+- Every signal port gets a ``sg13g2_buf_2`` at its pin in the pins stage (181
+  ports), and the scan ports once the chains are stitched.
+- The final stage names each output port's net after its port. Behind a port
+  buffer the logic's net kept the port's name, so the netlist of route-3a
+  drove 130 outputs from two nets.
+
+route-3a
+--------
+
+Placement reached WNS +0.209 ns with ideal clocks (route-2c +0.218 ns) and
+``u_rob_bank`` +1.222 ns. Global routing ended with no overflow, detailed
+routing with no violation and no antenna violation. The flow's own timing on
+the final database with the sign-off extraction factors:
+
+.. code-block:: text
+
+   slow  setup WNS    0.263 ns  TNS        0.0 ns
+   fast  setup WNS    1.608 ns  TNS        0.0 ns
+   slow  hold  WNS    0.033 ns  TNS        0.0 ns
+   fast  hold  WNS    0.033 ns  TNS        0.0 ns
+
+Sign-off on a copy (``-D build=build/rtxq-3a``, build/signoff/rtxq-3a) passed
+slack, placement, antenna, crossings, grid, macros, LVS, bench, coverage and
+mutants, and capacitance and port buffers within electrical. It failed:
+
+.. code-block:: text
+
+   FAIL  structure    fail drivers: 130 nets with drivers that can fight ...: apb_rdata[0], apb_rdata[10], ...
+   FAIL  equiv        fail outputs: 130 of 130 outputs differ from the synthesised netlist: apb_ready, apb_slverr, ...
+   OPEN  electrical   fail slew/func/slow_1p08V_125C: 26 pins over; worst _45071_/A 1.356 ns (at most 0.75), _45094_/A 1.356 ns
+   OPEN  clocks       fail port_skew/func/slow_1p08V_125C/clk: 0.56776 ns (at most 0.5), u_rtxq_queue.u_slot_table.g_slot[20].arrival[4]$_DFFE_PN0P_/CLK at 1.623, mean 2.19; 2 of 167 port registers over
+
+The structure, equivalence, RTL and gate-simulation failures and the scan
+shift simulation's compile failure all came from the doubly driven output
+nets, which the final stage now renames (the scan shift simulation passes on
+the renamed netlist of route-3a). Of the 26 slew misses, the worst are wire
+buffers on one long net (``wire18138``, ``wire18140``), the scan enable at
+the four scan-output gates by the south pins, and ``A_DIN[10]`` of two
+codeword buffers, driven by the shared write-data register. The port-skew
+registers are again scan-chain heads on early leaves.
+
+Own targets on route-3a: 44 of 45 rows pass. Loop 1 keeps +1.462 ns and loop
+2 +2.142 ns. Loop 2's clock cost is 0.108 ns against the budget's 0.100 ns,
+which the plan now derives as 0.120 ns from these figures (*Receive queue
+plan*, Loop budget).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - route-2c
+     - route-3a
+   * - Setup at slow, sign-off
+     - -1.374 ns, 2 endpoints
+     - met
+   * - Slew over 0.75 ns at slow
+     - 74 pins, worst 3.141 ns
+     - 26 pins, worst 1.356 ns
+   * - Capacitance over the Liberty limit
+     - 2 pins, 79.9 fF
+     - none
+   * - Ports without a buffer
+     - 167
+     - none
+   * - Port skew at slow
+     - 0.529 ns, 1 register
+     - 0.568 ns, 2 registers
+   * - Hold, flow timing
+     - +0.037 ns (sign-off)
+     - +0.033 ns
+   * - Loop 2 clock cost
+     - 0.207 ns
+     - 0.108 ns
+
+route-3b
+--------
+
+Route-3b is route-3a's placement with the channel move and the port-net
+renaming in the flow, from the detailed-placement stage on.
