@@ -83,7 +83,7 @@ $(HANDOFF)/%/manifest.txt: $$(call handoff_inputs,$$(revision_build.$$*))
 release: handoff
 	@status=0; \
 	echo "== release bars of rtxq"; $(SIGNOFF) run $(CONFIG) --release -D build=$(RTXQ_BUILD) || status=1; \
-	echo "== release bars of rtxq_eco"; $(SIGNOFF) run $(ECO_CONFIG) --release -D build=$(RTXQ_ECO_BUILD) || status=1; \
+	echo "== release bars of rtxq_eco"; $(SIGNOFF) run $(ECO_CONFIG) --release -D build=$(RTXQ_ECO_BUILD) -D base=$(RTXQ_BUILD) || status=1; \
 	exit $$status
 
 help:

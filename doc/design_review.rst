@@ -119,7 +119,8 @@ run (``+test=NAME``) or the flow step that covers the case.
      - Serious
      - In ``rtxq_eco`` the arriving identifier is held from its search until
        its verdict is visible and compared with ``HEAD`` in every cycle.
-     - Bench run retransmit on ``rtxq_eco`` (the ECO is not built yet)
+     - Bench run retransmit of the patched bench on ``rtxq_eco`` (R2-2 case,
+       two back-to-back 512-byte copies with a later good DTU expired)
    * - R2-3
      - The slot clock gates were closed when a bound expired on a quiet
        input, so the expired bit was never set and the head was not skipped.

@@ -102,5 +102,5 @@ signoff-eco: $(RTXQ_ECO_BUILD)/6_final.gds $(RTXQ_ECO_BUILD)/scan_chains.txt $(R
 	echo "== own targets on $(RTXQ_ECO_BUILD)/6_final.odb"; \
 	$(call check_targets,6_final,RTXQ_BUILD=$(RTXQ_ECO_BUILD) TARGETS_FLOORPLAN=$(RTXQ_BUILD)/2_1_floorplan.odb \
 		TARGETS_SPEF_SLOW=$(RTXQ_ECO_BUILD)/6_final.slow.spef TARGETS_SPEF_FAST=$(RTXQ_ECO_BUILD)/6_final.fast.spef) || status=1; \
-	echo "== sign-off of rtxq_eco"; $(SIGNOFF) run $(ECO_CONFIG) -D build=$(RTXQ_ECO_BUILD) || status=1; \
+	echo "== sign-off of rtxq_eco"; $(SIGNOFF) run $(ECO_CONFIG) -D build=$(RTXQ_ECO_BUILD) -D base=$(RTXQ_BUILD) || status=1; \
 	exit $$status

@@ -209,3 +209,40 @@ or routing, at the fast corner, or in the shift mode. The plan keeps 10% of
 the period (0.74 ns) of loop 2 as slack at sign-off for the ECO. The final
 placement has 1.422 ns, but the revision before step 7 had only 0.708 ns, so
 this margin is to be checked again after routing.
+
+Loops on the routed database
+----------------------------
+
+The own target check times both loops on the final database at the slow
+corner with the sign-off extraction (capacitance x 1.12) and propagated
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Loop 1 slack (at least 0.25 ns)
+     - Loop 2 slack (at least 0.741 ns)
+     - Loop 2 clock cost (at most 0.120 ns)
+   * - route-2c (rtxq)
+     - +1.032 ns
+     - +2.436 ns
+     - 0.207 ns
+   * - route-3a (rtxq)
+     - +1.462 ns
+     - +2.142 ns
+     - 0.108 ns
+   * - route-3b (rtxq, run of record)
+     - +1.031 ns
+     - +2.203 ns
+     - 0.123 ns
+   * - ECO run 5 on route-2c (rtxq_eco)
+     - -0.054 ns
+     - -0.343 ns
+     - not measured
+
+The revision rtxq_eco adds a 12-bit compare of the arriving identifier with
+``HEAD`` to loop 2 and to the skip decision. On route-2c's database the new
+gates were placed near the spare cells by ``head_ctrl`` and reached the
+identifier and the head registers over long wires, so both loops missed.
+The revision has not yet been timed on route-3b's database.

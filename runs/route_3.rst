@@ -132,3 +132,41 @@ route-3b
 
 Route-3b is route-3a's placement with the channel move and the port-net
 renaming in the flow, from the detailed-placement stage on.
+Placement, clock tree and global routing are as in route-3a (no overflow),
+and detailed routing ended with no violation. The flow's own timing on the
+final database:
+
+.. code-block:: text
+
+   slow  setup WNS    0.014 ns  TNS        0.0 ns
+   fast  setup WNS    1.458 ns  TNS        0.0 ns
+   slow  hold  WNS    0.048 ns  TNS        0.0 ns
+   fast  hold  WNS    0.037 ns  TNS        0.0 ns
+
+The whole sign-off (``signoff run signoff/rtxq.toml -D build=build/rtxq-3b
+--record``, build/signoff/rtxq) is the run of record. The renaming cleared
+structure, equivalence and the netlist checks. Three classes stay open:
+
+.. code-block:: text
+
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.047729 ns (at least 0), rel_ready to u_rtxq_queue.u_rob_read.skid_data[15]$_DFFE_PN0P_/D; 19 of 9765 endpoints miss, by 0.4004 ns in all
+   OPEN  electrical   fail slew/func/slow_1p08V_125C: 21 pins over; worst u_rtxq_queue.u_rob_bank.pin_write[7]$_DFF_PN0_/D 1.489 ns (at most 0.75)
+   OPEN  clocks       fail port_skew/func/slow_1p08V_125C/clk: 0.80779 ns (at most 0.5), u_rtxq_queue.u_rob_read.event_released$_DFF_PN0_/CLK at 2.998, mean 2.19; 4 of 167 port registers over
+
+The setup miss is on the ``rel_ready`` port paths into the skid registers,
+which have 35% of the period. The flow's repair met them by +0.014 ns, and
+sign-off's timing of the same parasitics reads 0.06 ns worse there. The port
+skew rose because the channel move put ``event_released``, a port register,
+at a channel end on a late leaf of the tree (2.998 ns). Route-3a, where it
+stayed in the channel, read 0.568 ns.
+
+The scan shift simulation (8 chains, 4,525 flip-flops) and the four-state
+check pass on route-3b. The own target check passes 44 of 45 rows and misses
+loop 2's clock cost by 3 ps (0.123 ns against 0.120 ns); loop 1 keeps
++1.031 ns and loop 2 +2.203 ns.
+
+Not done, each a next step with its cause: the port registers are not yet
+balanced on the tree (the scan-chain heads and the moved register), the
+remaining slew nets are not split by side, and the registers moved out of a
+channel are not yet placed towards their own loads. The timing views, the
+hand-off and the ECO were not run on route-3b before the release run.

@@ -37,3 +37,5 @@ route-1f,2026-12-24,ee5bc1a scripts with every pin-edge register moved to its pi
 route-2a,2026-12-24,route-1e and later stage edits,6_final (signoff so1),-0.581,-8.41,0.021,0,0,646160,38435,7 sign-off checks failed: scan_out not gated; 801 slew misses; nominal extraction
 route-2b,2026-12-24,route-2a with gated scan outputs and corner extraction,6_final (signoff so2),0.136,0.0,0.015,0,0,651899,38691,28 checks pass; antenna 8 nets; 112 slew misses
 route-2c,2026-12-24,ee5bc1a (macro branch by hand),6_final (signoff rtxq),-1.374,-1.563,0.037,0,0,653104,38743,27 checks pass; slack 2 endpoints; electrical; port skew 0.529
+route-3a,2026-12-24,"working state of e996abd (pin-edge placement, 100 um channels, port buffers), without the port-net renaming",6_final (signoff rtxq-3a),0.263,0.0,0.033,0,0,646329,39485,"setup met in sign-off; netlist drove 130 outputs from two nets (structure, equiv, gatesim failed); 26 slew pins; port skew 0.568"
+route-3b,2026-12-24,"f7e5279 flow, from route-3a's stitched placement",6_final (signoff rtxq),-0.048,-0.400,0.037,0,0,646329,39578,"sign-off setup -0.048 at 19 rel_ready endpoints; 21 slew pins; port skew 0.808 at the moved register; loop 2 clock 0.123"

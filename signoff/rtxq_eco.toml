@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 build = "build/rtxq_eco"
+base = "build/rtxq"
 
 [files]
 synth = "$build/1_synth.v"
@@ -96,7 +97,7 @@ workload = "test=workload"
 
 # Routed database of rtxq, which the ECO stage starts from
 [frozen]
-start = "build/rtxq/6_final.odb"
+start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 except = ["spare_tie_*", "spare_inv_*", "spare_nand2_*", "spare_nor2_*"]
@@ -106,6 +107,6 @@ reason = "the ECO takes spare logic cells and sizes some of them up, which moves
 [[fault]]
 name = "eco_cell_limit"
 build = "sed -i 's/^cell_limit=250$/cell_limit=20/' eco/count_cells.sh"
-command = "eco/count_cells.sh build/rtxq/6_final.odb $build/6_final.odb $build/count-fault"
+command = "eco/count_cells.sh $base/6_final.odb $build/6_final.odb $build/count-fault"
 says = "eco count: FAIL"
 needs = ["build/rtxq/6_final.odb", "$build/6_final.odb"]

@@ -6,84 +6,97 @@ Reed-Solomon codeword from the deinterleaver, checks each DTU's CRC, holds the
 DTUs in an SRAM reorder buffer, releases the good ones in sequence order to the
 Ethernet bridge, and tells the transmit framer once per upstream symbol which
 recent DTUs it holds. An APB slave on its own clock holds the configuration and
-the event counters. A second revision, `rtxq_eco`, will be the same block after
-one functional ECO on its routed database.
+the event counters. A second revision, `rtxq_eco`, is the same block after
+one functional ECO on its routed database (not yet signed off).
 
 ![Routed rtxq](doc/images/rtxq_routed.png)
 
-The picture is the routed design of run route-2c (SLOTS = 32): eight
+The picture is the routed design of run route-3b (SLOTS = 32): eight
 reorder-buffer macros in two columns of two facing pairs against the north
-edge and the release strip, the three codeword buffers at the west edge, and
+edge and the release strip, with each pair's pin-edge registers in the middle
+rows of its 100 um channel, the three codeword buffers at the west edge, and
 the decoder, table, head and request logic in the band below.
 
 ## Targets and results
 
-Figures come from commit `ee5bc1a` (the flow of run route-2c) and the full
-`signoff run signoff/rtxq.toml --record` on its final database, both modes,
-slow (1.08 V, 125 C), typical and fast corners, extracted parasitics, 5% OCV.
-The design is **not signed off**: the verdict is SIGNOFF FAIL, with slack,
-clocks and electrical open (see below).
+Figures come from commit `f7e5279` (the flow of run route-3b) and the full
+`signoff run signoff/rtxq.toml -D build=build/rtxq-3b --record` on its final
+database, both modes, slow (1.08 V, 125 C), typical and fast corners,
+extracted parasitics, 5% OCV, and from the project's own scripts on the same
+database. The design is **not signed off**: the verdict is SIGNOFF OPEN for
+`rtxq`, with slack, electrical and clocks open (see below), and `rtxq_eco`
+has not passed its sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | setup -1.374 ns on 2 of 9,764 endpoints, all else met | route-2c, sign-off |
-| Hold | met at fast and slow, 50 ps uncertainty | +0.037 ns | route-2c, sign-off |
-| Loop 1 (search to allocation) | single cycle, 0.25 ns kept for the late change | +1.032 ns | route-2c, own targets |
-| Loop 2 (head retire) | 10% of the period (0.741 ns) | +2.436 ns | route-2c, own targets |
-| Macro clock offset | 0.758 ns slow, 0.321 ns fast (A_DIN) | lowest 0.938 ns slow, 0.373 ns fast | route-2c, own targets |
-| Clock tree | fanout 8, clock-pin slew | worst clock-pin slew 0.071 ns; clk latency 1.53 to 2.51 ns at slow | route-2c |
-| Port skew | 0.5 ns | 0.529 ns at one port register (open) | route-2c, sign-off |
-| Slew, capacitance, port buffers | SDC 0.75 ns, Liberty | 74 pins over slew, 2 over capacitance, 167 ports unbuffered (open) | route-2c, sign-off |
+| Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | setup -0.048 ns on 19 of 9,765 endpoints (`rel_ready` to the skid registers), all else met | route-3b, sign-off |
+| Hold | met at fast and slow, 50 ps uncertainty | met (flow +0.037 ns at fast) | route-3b, sign-off |
+| Loop 1 (search to allocation) | single cycle, 0.25 ns kept for the late change | +1.031 ns | route-3b, own targets |
+| Loop 2 (head retire) | 10% of the period (0.741 ns) | +2.203 ns | route-3b, own targets |
+| Loop 2 clock cost | 0.120 ns (plan's loop budget) | 0.123 ns (open) | route-3b, own targets |
+| Macro clock offset | 0.758 ns slow, 0.321 ns fast (A_DIN) | lowest 1.041 ns slow, 0.421 ns fast | route-3b, own targets |
+| Port skew | 0.5 ns | 0.808 ns at 4 of 167 port registers (open) | route-3b, sign-off |
+| Slew, capacitance, port buffers | SDC 0.75 ns, Liberty | 21 pins over slew (open); capacitance and port buffers met | route-3b, sign-off |
 | Sustained rate | `bench_bytes_per_kcycle` >= 1000 | 1000 | bench run workload |
 | Verdict to the request port | at most 5 cycles after the last decoded byte | 3 cycles by design, checked on every DTU | bench runs |
-| Size | about 31,000 placed cells | 38,622 synthesized (30,614 without ABC buffers), 38,743 placed | route-2c, sign-off |
-| Outline | 3:2, starting utilisation 53% | die 1946.88 x 1296.54 um, 53.07% at the floorplan, 60.4% placed | route-2c |
-| Static IR drop | 3% a rail | 0.17% at 37.2 mW (workload, typical) | route-2c, sign-off |
-| DRC, LVS, antennas, routing | clean | clean | route-2c, sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% (one exclusion) | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | sign-off mutants |
-| Scan shift, four-state check | every chain shifts; no control output unknown | PASS (8 chains, 4,525 flops); PASS | `make signoff` scripts |
+| Size | planned about 38,700 placed cells at 32 slots (the specification's 31,000 is not reachable in the slot range) | 38,622 synthesized (30,614 without ABC buffers), 39,578 placed | route-3b |
+| Outline | die area at most 2,525,000 um2, 3:2, 53% at the start | 1946.88 x 1296.54 um (2,524,208 um2), 53.07% at the floorplan | route-3b, floorplan check |
+| Static IR drop, power | 3% a rail | see sign-off record | route-3b, sign-off |
+| DRC, LVS, antennas, routing | clean | see sign-off record | route-3b, sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% (one exclusion) | route-3b, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20); survivors 8 and 27 are equivalent (doc/models.rst) | route-3b, sign-off |
+| Scan shift, four-state check | every chain shifts; no control output unknown | PASS (8 chains, 4,525 flops); PASS | route-3b, own scripts |
 
 The design is flat, so the flat-timing script that a hierarchy needs does not
 apply. The SDC sets no clock-path slew limit, so no clock-tree slew script is
 needed.
 
+### Revision rtxq_eco
+
+The ECO stage (`make eco-final`) ran on route-3b's final database. The
+patched bench passes 12 of 12 runs on the revision's RTL.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added or moved | at most 250 | see `make signoff-eco` record | ECO on route-3b |
+| Setup at slow, flow timing | met | -0.075 ns | ECO on route-3b |
+| Loop 1 | 0.25 ns | +0.143 ns (open) | ECO on route-3b, flow timing |
+| Loop 2 | 0.741 ns | -0.075 ns (open) | ECO on route-3b, flow timing |
+
 ## RTL freeze
 
 RTL freeze is declared at commit `4852724` (the RTL has not changed since
 commit `ae1f136`). The synthesized area is 470,946 um2 of cells without ABC
-buffers and 829,826 um2 of macros, and at 53% the 3:2 outline is a core of
-1926.72 x 1273.86 um in a die of 1946.88 x 1296.54 um (2,524,208 um2). After
-freeze an RTL change needs a reason from a report, a review or a failing test.
+buffers and 829,826 um2 of macros. The outline derived from it is now fixed in
+the flow settings: die corners (0, 0) and (1946.88, 1296.54) um, core corners
+(10.08, 11.34) and (1936.80, 1285.20) um (*Receive queue plan*, Floorplan).
+After freeze an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, design review (DR-1 to DR-10, R2-1 to R2-4, R3-1 to R3-6),
-  integration notes, protocol models and the reference model.
-- RTL at SLOTS = 32, the testbench (twelve runs), coverage, mutants, the
-  four-state check and the scan shift simulation.
-- The flow to GDS: floorplan with the buffer block at the north edge, scan,
-  power grid, placement, clock trees with a hand-laid macro branch and local
-  channel trees, repair at global route and after routing, detailed routing,
-  antenna repair, fill and stream-out, and `make signoff`.
-- Sign-off checks that pass on route-2c: design, size, structure, placement,
-  macros, grid, routing, antenna, DRC, LVS, equivalence, RTL match, gate
-  simulation, crossings, corners, parasitics, SDC, constraints, exceptions,
-  bench, coverage, mutants, power and IR.
+- Specification, design review, integration notes, protocol models and the
+  reference model (brought to the drain-end rule, with a bench case on it).
+- RTL at SLOTS = 32, the testbench (twelve runs), coverage, mutants (survivors
+  8 and 27 are equivalent, with reasons), the four-state check and the scan
+  shift simulation.
+- The flow to GDS, with the outline fixed, pin-edge cells placed at their pins
+  in 100 um channels, a buffer at every port, and stages redone by the content
+  of their inputs. Setup on the read-data paths, capacitance and port buffers
+  are met (route-3a, route-3b).
 
 Open, each a row in `signoff/pending`:
 
-- Setup on two read-data paths of pair 0 (-1.374 ns): their capture
-  registers lie in the next channel and the wires run round the macros.
-- Slew on 74 pins, capacitance at two codeword-buffer outputs, and 167 ports
-  without a port buffer (the flow inserts none yet).
-- Port skew of 0.529 ns at one port register against 0.5 ns.
-- The own target check of loop 2's clock cost (0.207 ns against the 0.100 ns
-  budget).
-- The locked cell limit is twice the planned size.
-- The `rtxq_eco` revision is not built.
+- Setup at 19 `rel_ready` endpoints (-0.048 ns).
+- Slew on 21 pins.
+- Port skew of 0.808 ns at four port registers (scan-chain heads on early
+  leaves, and a register moved to a channel end on a late one).
+- Loop 2's clock cost (0.123 ns against 0.120 ns, own target).
+- `rtxq_eco`: both loops and setup miss after the ECO; its sign-off does not
+  pass. The hand-off (`make handoff`) and the release (`make release`) have
+  not been run.
 
 ## Using it
 
