@@ -225,6 +225,14 @@ row fails::
 
    table and head centroid in the band below the buffer block -298.763 um                <= -400.000      FAIL
 
+On the final database of run route-3b, with the same parasitics, 44 of 45
+rows pass: lowest macro offset 1.041 ns at slow and 0.421 ns at fast, loop 1
++1.031 ns with a clock cost of 0.030 ns, loop 2 +2.203 ns, and channel room
+40,816 um2 and more in each 100 um channel. Loop 2's
+clock cost is 0.123 ns against the 0.120 ns that the plan now derives from
+route-3a's measured 0.108 ns, and stays an open item. The runs before
+route-3b were judged against the earlier 0.100 ns.
+
 Seeing the checks fail
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -24,13 +24,13 @@ Figures come from commit `f7e5279` (the flow of run route-3b) and the full
 database, both modes, slow (1.08 V, 125 C), typical and fast corners,
 extracted parasitics, 5% OCV, and from the project's own scripts on the same
 database. The design is **not signed off**: the verdict is SIGNOFF OPEN for
-`rtxq`, with slack, electrical and clocks open (see below), and `rtxq_eco`
-has not passed its sign-off.
+`rtxq` (27 checks pass; slack, electrical and clocks are open, see below),
+and `rtxq_eco` has not passed its sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | setup -0.048 ns on 19 of 9,765 endpoints (`rel_ready` to the skid registers), all else met | route-3b, sign-off |
-| Hold | met at fast and slow, 50 ps uncertainty | met (flow +0.037 ns at fast) | route-3b, sign-off |
+| Hold | met at fast and slow, 50 ps uncertainty | +0.037 ns (fast), +0.048 ns (slow), both modes | route-3b, sign-off |
 | Loop 1 (search to allocation) | single cycle, 0.25 ns kept for the late change | +1.031 ns | route-3b, own targets |
 | Loop 2 (head retire) | 10% of the period (0.741 ns) | +2.203 ns | route-3b, own targets |
 | Loop 2 clock cost | 0.120 ns (plan's loop budget) | 0.123 ns (open) | route-3b, own targets |
@@ -41,8 +41,8 @@ has not passed its sign-off.
 | Verdict to the request port | at most 5 cycles after the last decoded byte | 3 cycles by design, checked on every DTU | bench runs |
 | Size | planned about 38,700 placed cells at 32 slots (the specification's 31,000 is not reachable in the slot range) | 38,622 synthesized (30,614 without ABC buffers), 39,578 placed | route-3b |
 | Outline | die area at most 2,525,000 um2, 3:2, 53% at the start | 1946.88 x 1296.54 um (2,524,208 um2), 53.07% at the floorplan | route-3b, floorplan check |
-| Static IR drop, power | 3% a rail | see sign-off record | route-3b, sign-off |
-| DRC, LVS, antennas, routing | clean | see sign-off record | route-3b, sign-off |
+| Static IR drop | 3% a rail | 0.15% at 38.7 mW (workload, typical) | route-3b, sign-off |
+| DRC, LVS, antennas, routing | clean | clean (the SRAMs are black boxes; density was not checked) | route-3b, sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% (one exclusion) | route-3b, sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20); survivors 8 and 27 are equivalent (doc/models.rst) | route-3b, sign-off |
 | Scan shift, four-state check | every chain shifts; no control output unknown | PASS (8 chains, 4,525 flops); PASS | route-3b, own scripts |
