@@ -166,13 +166,14 @@ if {$stage eq "3_place"} {
         }
     }
     set foreign 0
+    set channels [pair_channels]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [dict exists $channel_cells [$inst getName]] ||
             [string match $channel_unit_pattern [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] x y
-        foreach channel [pair_channels] {
+        foreach channel $channels {
             lassign $channel lower upper x0 y0 x1 y1
             if {[microns $x] >= $x0 && [microns $x] <= $x1 && [microns $y] >= $y0 && [microns $y] <= $y1} {
                 incr foreign
