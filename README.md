@@ -53,15 +53,22 @@ needed.
 
 ### Revision rtxq_eco
 
-The ECO stage (`make eco-final`) ran on route-3b's final database. The
-patched bench passes 12 of 12 runs on the revision's RTL.
+The ECO stage (`make eco-final`) ran on route-3b's final database, and
+`make signoff-eco` judged it (build/signoff/rtxq_eco). The patched bench
+passes 12 of 12 runs on the revision's RTL and on its final netlist. The
+revision is not signed off: setup, electrical and clocks are open and frozen
+failed, because two of its four spare-cell exceptions matched no change. The
+exception list now names the spares as a whole; that change has not been
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added or moved | at most 250 | see `make signoff-eco` record | ECO on route-3b |
-| Setup at slow, flow timing | met | -0.075 ns | ECO on route-3b |
-| Loop 1 | 0.25 ns | +0.143 ns (open) | ECO on route-3b, flow timing |
-| Loop 2 | 0.741 ns | -0.075 ns (open) | ECO on route-3b, flow timing |
+| Cells added or moved | at most 250 | 75 (73 added, 2 moved; 2 resized, 2 removed), supply shapes unchanged | ECO on route-3b, own count |
+| Equivalence with the patched RTL | proved | proved | ECO on route-3b, sign-off |
+| Setup at slow | met | -0.075 ns at 20 endpoints (open) | ECO on route-3b, sign-off |
+| Loop 1 | 0.25 ns | +0.143 ns (open) | ECO on route-3b, own targets |
+| Loop 2 | 0.741 ns | -0.075 ns (open) | ECO on route-3b, own targets |
+| Scan shift, four-state check | pass | PASS, PASS | ECO on route-3b, own scripts |
 
 ## RTL freeze
 
