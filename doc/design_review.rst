@@ -118,7 +118,11 @@ run (``+test=NAME``) or the flow step that covers the case.
        became the head.
      - Serious
      - In ``rtxq_eco`` the arriving identifier is held from its search until
-       its verdict is visible and compared with ``HEAD`` in every cycle.
+       its verdict is visible and compared with ``HEAD`` in every cycle. The
+       compare is formed a cycle ahead into the flip-flop ``head_wait``, and
+       the assertion ``wait_formed_ahead`` checks it against the compare of
+       ``hdr_sid`` and ``HEAD`` in every cycle but the one after a head load,
+       in which no skip can come.
      - Bench run retransmit of the patched bench on ``rtxq_eco`` (R2-2 case,
        two back-to-back 512-byte copies with a later good DTU expired)
    * - R2-3
@@ -178,8 +182,10 @@ run (``+test=NAME``) or the flow step that covers the case.
      - The ECO adds a 12-bit compare on ``hdr_sid`` and ``HEAD`` at the start
        of loop 1, whose extra load costs up to 0.2 ns of clock-to-Q.
      - Moderate
-     - Loop 1 must keep at least 0.25 ns at sign-off of ``rtxq``.
-     - ``make signoff`` (targets), ECO run
+     - Loop 1 must keep at least 0.25 ns at sign-off of ``rtxq``. The
+       revision forms the compare a cycle ahead into the flip-flop
+       ``head_wait`` (runs/loops.rst), so neither loop carries it.
+     - ``make signoff`` (targets of both revisions), ECO run
    * - R3-6
      - The data flow, buffer block and regions text still described the
        block at mid height with six pairs.

@@ -730,6 +730,14 @@ and ``hdr_sid`` equals ``HEAD``. The 12-bit compare runs beside the existing
 head compares, so loop 2 gains one gate, which the 0.741 ns of slack kept in
 loop 2 covers.
 
+As built, the compare is formed a cycle ahead and held in a second flip-flop
+(``head_wait``), which gates the skip: on route-3i the compare in the
+same cycle took ten gate levels from the head registers to the skip
+registers 400 um away, and loop 2 kept only 0.59 ns against 0.741 ns. The
+identifier of the next cycle is compared with ``HEAD`` and ``HEAD + 1``, and
+the head's advance picks one result at the end (runs/loops.rst,
+eco/README.rst).
+
 The layout is prepared for the change from the first placement. A bank of
 about 40 spare cells is placed in and beside ``head_ctrl``: 8 scan flip-flops
 and a mix of NAND2, NOR2, AOI21, MUX2 and inverters with their inputs tied.

@@ -53,38 +53,81 @@ pattern rules of ``flow/backend.mk``.
 The netlist edit
 ----------------
 
-The patch adds one flip-flop (``arriving``) and gates the six registered
-skip decisions (``skip_ready`` and its five copies) with the compare of
-``hdr_sid`` and ``HEAD``. The gated nets carry ``keep``, so synthesis leaves
-the gate next to the flip-flops, and the ECO only moves the one functional
-load of each flip-flop output to its gated net. Scan inputs and the scan
-output gates stay on the flip-flops.
+The patch adds two flip-flops in ``head_ctrl`` and gates the six registered
+skip decisions (``skip_ready`` and its five copies) with one of them. The
+gated nets carry ``keep``, so synthesis leaves the gate next to the
+flip-flops, and the ECO only moves the one functional load of each flip-flop
+output to its gated net. Scan inputs and the scan output gates stay on the
+flip-flops.
 
-The new flip-flop is a spare ``sg13g2_sdfrbpq_1``, which already sits on a
-clock leaf of ``head_ctrl`` and in a scan chain, so neither the clock tree
-nor the chains change and the chain file of ``rtxq`` serves the revision.
-The spare keeps its instance name. Logic cells take a spare of the same
-master where one is left, and the rest are new cells named ``eco_*``. A new
-load joins the copy of its signal behind the fewest buffers, because a leaf of
-a repair buffer tree arrives too late for loop 2. The reset pin of the new
-flip-flop joins the nearest copy of the reset instead, because the root of
+- ``arriving`` is set in the search cycle (``hdr_valid``) and cleared by the
+  verdict (``vrd_valid``) and when ENABLE falls, as before.
+- ``head_wait`` holds the wait decision, formed a cycle ahead: the identifier
+  of the next cycle (``hdr_next_sid``: the arriving identifier in the cycle
+  before a header search, else ``hdr_sid``) is compared with ``HEAD`` and
+  with ``HEAD + 1``, and the advance of the head picks one of the two results
+  at the end. The 12-bit compare is then no part of loop 2, which only gains
+  the gate after ``head_wait``. In the cycle after a head load the flip-flop
+  compares with the head before the load; no skip can come in that cycle
+  (assertion ``no_step_after_load``), so the gate has nothing to hold. The
+  assertion ``wait_formed_ahead`` checks ``head_wait`` against the compare of
+  ``hdr_sid`` and ``HEAD`` in every other cycle of every bench run.
+
+``dtu_checker`` gives the header search and the identifier of the next cycle
+as two new outputs. ``eco/cone.py`` copies their logic from the registers
+(the decoder's byte and flags, the byte count, ``sid_high`` and ``hdr_sid``)
+and stops at every net that the routed design has under the same name. A
+trial that read the D inputs of ``hdr_valid`` and ``hdr_sid`` instead, to
+save the copy, missed by 0.21 ns into ``head_wait`` with the extracted
+wires: in ``rtxq`` those inputs arrive late (about 7.0 ns at slow, behind a
+hold delay cell and the enable's buffer tree), since nothing there needed
+them sooner.
+
+The two new flip-flops are spare ``sg13g2_sdfrbpq_1`` cells, which already
+sit on clock leaves of ``head_ctrl`` and in scan chains, so neither the clock
+tree nor the chains change and the chain file of ``rtxq`` serves the
+revision. Each takes the untaken spare on the earliest clock leaf (clock
+wires estimated from the placement): ``head_wait`` launches into loop 2,
+whose other registers are clocked about 0.2 ns earlier than the late leaves
+of the spare bank. The spares keep their instance names, and their output
+nets take the registers' names. Logic cells take a spare of the same master
+where one is left, and the rest are new cells named ``eco_*``.
+
+A new load joins, of the copies of its signal that can take one more load
+(fanout limit 8), the one whose signal would arrive first: its arrival at slow
+with the wires estimated from the placement plus 0.6 ns a millimetre to the
+new cell. A leaf of a repair buffer tree arrives too late for loop 2, and the
+copy of ``cfg_active`` behind the fewest buffers lay 1,000 um from the new
+logic. Where every copy is at the fanout limit, a new buffer
+(``eco_split_*``) takes the new load and the old load nearest to it. A new
+net that synthesis had buffered (the cone leaves buffers out) gets a buffer
+(``eco_fanout_*``) for each group of eight loads. The reset pins of the new
+flip-flops join the nearest copy of the reset instead, because the root of
 the reset tree is far from ``head_ctrl`` and the long wire would miss the
 slew limit.
 
 Each new cell takes its place from the drivers of the existing nets that it
 reads, the loads that move to a net that it drives, the taken spare
-flip-flop and the other new cells on its nets, in twelve passes; a spare of
-its master is taken only within 100 um of that place. Synthesis maps the
-compare of ``hdr_sid`` and ``HEAD`` for area, and its four-input gates are
-too slow at the slow corner for loop 2. The script splits every new
-four-input NAND, NOR, AND and OR into three two-input gates, legalizes the
-new cells and then runs ``repair_timing`` at the slow corner with a margin of
-1.8 ns, with parasitics estimated from the placement, and with every
-endpoint that no new cell reaches set false for that session. The
-cells that repair added or resized are legalized once more. Every cell and
-net of the start database is held with ``dont_touch`` during repair, apart
-from the nets that the edit touched and the taken spares, so repair can only size the new cells and buffer the
-touched nets (for example the outputs of ``hdr_sid`` that gained new loads).
+flip-flops and the other new cells on its nets, in twelve passes, and then
+twice more with, for each signal that it reads, the copy nearest to the place
+of the round before; a spare of its master is taken only within 100 um of
+that place. The script splits every new four-input NAND, NOR, AND and OR into
+three two-input gates (on route-3i they were too slow at the slow corner when
+the compare was still in loop 2), legalizes the new cells and then runs
+``repair_timing`` at the slow corner with a margin of 1.4 ns, with
+parasitics estimated from the placement, and with every endpoint that no new
+cell reaches set false for that session. The cells that repair added or
+resized are legalized once more. Every cell and net of the start database is
+held with ``dont_touch`` during repair, apart from the nets that the edit
+touched and the taken spares, so repair can only size the new cells and
+buffer the touched nets (for example the outputs of ``hdr_sid`` that gained
+new loads).
+
+``eco/eco_repair.tcl`` then sizes the revision's cells with the extracted
+wires (``repair_timing`` with sizing alone: buffering stopped there with
+RSZ-0074 on a net of ``rtxq`` that had gained a load, and a pin swap with
+ODB-0372 on an input held with ``dont_touch``), buffers each of the
+revision's nets that misses the slew limit, and repairs hold.
 
 Only new and resized cells move. The script removes the fillers within 12 um
 of each new cell, legalizes the new cells with every other cell locked, fills

@@ -93,7 +93,16 @@ if not roots and not new_flops:
 print(f"cone: {len(new_flops)} new flip-flops, {len(roots)} new kept nets")
 
 
-# Walk each root's fan-in up to flip-flops, ports, constants and other roots
+# A net that the routed design has under the same name. The walk stops there:
+# the ECO reads the net where it is, and after the substitutions the logic
+# that drives it computes the patched function.
+def is_existing(bit):
+    return bit not in roots and any(label in old_names for hidden, label in bit_names.get(bit, [])
+                                    if not hidden and not re.fullmatch(r"_\d+_", label))
+
+
+# Walk each root's fan-in up to flip-flops, ports, constants, other roots and
+# nets of the routed design
 def walk(start_bits):
     found = []
     boundary = set()
@@ -104,7 +113,7 @@ def walk(start_bits):
         if bit in seen:
             continue
         seen.add(bit)
-        if bit in port_bits:
+        if bit in port_bits or (is_existing(bit) and bit not in start_bits):
             boundary.add(bit)
             continue
         if bit not in driver:

@@ -6,7 +6,7 @@ set cone_file $::env(ECO_CONE)
 set fanout_limit 8
 set filler_window 12.0
 set sizing_passes 2000
-set sizing_margin 1.8
+set sizing_margin 1.4
 set spare_reach 100.0
 
 puts "== opening $start_db"
@@ -50,14 +50,35 @@ proc output_of {inst} {
     error "[$inst getName] has no output"
 }
 
-# The net of a signal that a new load joins: the copy behind the fewest
-# buffers that can take one more load, and of those the nearest. Depth
-# comes first, because a leaf of a buffer tree arrives nanoseconds late. A
-# reset pin takes the nearest copy instead, since the root of the reset tree
-# is far away and its slew, not its delay, would miss.
-proc nearest_copy {net x y {order depth}} {
+# The net of a signal that a new load joins: of the copies that can take one
+# more load, the one whose signal would arrive first, counting its arrival at
+# slow with the wires estimated from the placement and the wire to the load
+# at wire_delay ns an um. A leaf of a buffer tree arrives nanoseconds late,
+# and on route-3i the copy behind the fewest buffers of the configuration's
+# active flag lay 1,000 um from the new logic, which missed by 0.59 ns
+# through that wire. A reset pin takes the nearest copy instead, since the
+# root of the reset tree is far away and its slew, not its delay, would miss.
+set wire_delay 0.0006
+proc copy_arrival {driver} {
+    set pin [get_pins [$driver getName]/[[[output_of $driver] getMTerm] getName]]
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+# Lexical order of two keys of numbers
+proc key_less {a b} {
+    foreach x $a y $b {
+        if {$x != $y} {
+            return [expr {$x < $y}]
+        }
+    }
+    return 0
+}
+
+proc nearest_copy {net x y {order arrival}} {
     set best ""
     set best_key {}
+    set shallowest ""
+    set shallowest_key {}
     set nets [list [list $net 0]]
     while {[llength $nets]} {
         set nets [lassign $nets entry]
@@ -73,24 +94,67 @@ proc nearest_copy {net x y {order depth}} {
                 }
             }
         }
-        if {[signal_loads $current] >= $::fanout_limit || $driver eq ""} {
+        if {$driver eq ""} {
             continue
         }
         lassign [$driver getLocation] driver_x driver_y
-        set key [list $depth [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-        if {$order eq "distance"} {
-            set key [lreverse $key]
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        set shallow_key [list $depth $distance]
+        if {$shallowest eq "" || [key_less $shallow_key $shallowest_key]} {
+            set shallowest $current
+            set shallowest_key $shallow_key
         }
-        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
-            ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+        if {[signal_loads $current] >= $::fanout_limit} {
+            continue
+        }
+        if {$order eq "distance"} {
+            set key [list $distance $depth]
+        } else {
+            set key [list [expr {[copy_arrival $driver] + [microns $distance] * $::wire_delay}] $depth]
+        }
+        if {$best eq "" || [key_less $key $best_key]} {
             set best $current
             set best_key $key
         }
     }
     if {$best eq ""} {
-        error "every copy of [$net getName] is at the fanout limit"
+        set best [split_copy $shallowest $x $y]
     }
     return $best
+}
+
+# Every copy of a signal is at the fanout limit: put a new buffer on the
+# shallowest copy, at the place of the new load, and move the load of that
+# copy nearest to the place onto the buffer, so that the copy keeps its
+# fanout and the buffer's net takes the new load. On route-3i the decoder's
+# first-byte flag, which the header search of the next cycle reads, had no
+# copy with a free load.
+set split_buffers 0
+proc split_copy {net x y} {
+    global block db added split_buffers
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $iterm
+            set nearest_distance $distance
+        }
+    }
+    set name eco_split_[incr split_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    set out [odb::dbNet_create $block ${name}_net]
+    move_pin [$buffer findITerm A] $net
+    move_pin [$buffer findITerm X] $out
+    move_pin $nearest $out
+    puts "  [[$nearest getInst] getName] moves behind $name, since every copy of [$net getName] is at the fanout limit"
+    return $out
 }
 
 # The database escapes the brackets of names that come from Verilog
@@ -198,7 +262,7 @@ proc move_pin {iterm net} {
 }
 
 # Centre of the cells that already drive or read the pins of a new cell
-proc connection_centre {pins} {
+proc connection_centre {pins {reference ""}} {
     global block
     set xs {}
     set ys {}
@@ -206,16 +270,52 @@ proc connection_centre {pins} {
         if {[lindex $connection 0] ni {register existing}} {
             continue
         }
-        set net [eco_net {*}$connection]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend xs $x
-                lappend ys $y
+        set places [copy_places [eco_net {*}$connection]]
+        if {$reference ne ""} {
+            # the copy nearest to the reference point
+            lassign $reference rx ry
+            set nearest ""
+            foreach place $places {
+                lassign $place x y
+                set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $place
+                    set nearest_distance $distance
+                }
             }
+            set places [list $nearest]
+        }
+        if {$reference eq ""} {
+            set places [lrange $places 0 0]
+        }
+        foreach place $places {
+            lassign $place x y
+            lappend xs $x
+            lappend ys $y
         }
     }
     return [list $xs $ys]
+}
+
+# Places of the drivers of a signal and of every buffer behind it, the
+# signal's own driver first
+proc copy_places {net} {
+    set places {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend places [[$iterm getInst] getLocation]
+            } elseif {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                set next [[output_of [$iterm getInst]] getNet]
+                if {$next ne "NULL"} {
+                    lappend nets $next
+                }
+            }
+        }
+    }
+    return $places
 }
 
 # Take the spare flip-flops for the new registers
@@ -226,6 +326,40 @@ set eco_nets [dict create]
 set spares_taken [dict create]
 set added {}
 set reused {}
+
+# A new register takes the spare flip-flop on the earliest clock leaf. The
+# wait decision of the revision launches into loop 2, whose other registers
+# are clocked earlier than the late leaves of the spare bank (2.31 against
+# 2.51 ns at slow on route-3i), so an early leaf keeps the loop's clock cost
+# down. The clock wires are estimated from the placement for this.
+proc clock_arrival {inst} {
+    set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string match "*(clock prop)*" [$path tag]]} {
+            set latest [expr {$latest eq "" ? [$path arrival] : max($latest, [$path arrival])}]
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        error "no clock arrives at [$inst getName]"
+    }
+    return $latest
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set spare_flops {}
+set spare_others {}
+foreach inst $spare_cells {
+    if {[[$inst getMaster] isSequential]} {
+        lappend spare_flops [list [clock_arrival $inst] $inst]
+    } else {
+        lappend spare_others $inst
+    }
+}
+set spare_cells [concat [lmap entry [lsort -real -index 0 $spare_flops] {lindex $entry 1}] $spare_others]
 foreach entry $eco_flops {
     lassign $entry name master pins
     set scan_master [dict get $scan_twins $master]
@@ -235,7 +369,7 @@ foreach entry $eco_flops {
     }
     dict set flop_map $name $spare
     lappend reused $spare
-    puts "register $name on spare [$spare getName]"
+    puts "register $name on spare [$spare getName], clock at [format %.3f [expr {[clock_arrival $spare] * 1e9}]] ns"
 }
 
 # Place every new cell where its connections pull it: the drivers of the
@@ -276,28 +410,43 @@ foreach entry $eco_cells {
     dict set fixed $name [lmap x $xs y $ys {list $x $y}]
 }
 set positions [dict create]
-for {set pass 0} {$pass < 12} {incr pass} {
-    foreach entry $eco_cells {
-        lassign $entry name master pins
-        set points [dict get $fixed $name]
-        foreach {pin connection} $pins {
-            if {[lindex $connection 0] ne "net"} {
-                continue
-            }
-            set net [lindex $connection 1]
-            if {[dict exists $net_points $net]} {
-                lappend points {*}[dict get $net_points $net]
-            }
-            foreach other [dict get $net_cells $net] {
-                if {$other ne $name && [dict exists $positions $other]} {
-                    lappend points [dict get $positions $other]
-                }
+# Three rounds: the first from the signals' own drivers, the next two from
+# the copy of each signal nearest to the place that the round before found.
+# On route-3i the configuration's active flag, whose own driver lies 1,300 um
+# west of head control, pulled the new logic half way there.
+for {set round 0} {$round < 3} {incr round} {
+    if {$round > 0} {
+        foreach entry $eco_cells {
+            lassign $entry name master pins
+            if {[dict exists $positions $name]} {
+                lassign [connection_centre $pins [dict get $positions $name]] xs ys
+                dict set fixed $name [lmap x $xs y $ys {list $x $y}]
             }
         }
-        if {[llength $points]} {
-            set x [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
-            set y [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-            dict set positions $name [list $x $y]
+    }
+    for {set pass 0} {$pass < 12} {incr pass} {
+        foreach entry $eco_cells {
+            lassign $entry name master pins
+            set points [dict get $fixed $name]
+            foreach {pin connection} $pins {
+                if {[lindex $connection 0] ne "net"} {
+                    continue
+                }
+                set net [lindex $connection 1]
+                if {[dict exists $net_points $net]} {
+                    lappend points {*}[dict get $net_points $net]
+                }
+                foreach other [dict get $net_cells $net] {
+                    if {$other ne $name && [dict exists $positions $other]} {
+                        lappend points [dict get $positions $other]
+                    }
+                }
+            }
+            if {[llength $points]} {
+                set x [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+                set y [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+                dict set positions $name [list $x $y]
+            }
         }
     }
 }
@@ -344,7 +493,7 @@ proc connect_cell {inst pins} {
         }
         set net [eco_net {*}$connection]
         if {$kind in {register existing} && [$iterm isInputSignal]} {
-            set net [nearest_copy $net $x $y [expr {$pin in {RESET_B SET_B} ? "distance" : "depth"}]]
+            set net [nearest_copy $net $x $y [expr {$pin in {RESET_B SET_B} ? "distance" : "arrival"}]]
         }
         if {[$iterm getNet] eq $net} {
             continue
@@ -433,15 +582,45 @@ while {$sweeping} {
 }
 puts "[llength $removed] dead cells removed: $removed"
 
-# Check the fanout of every net that the edit touched
+# Check the fanout of every net that the edit touched. A net of the new
+# logic over the limit gets a buffer for each group of loads, in the order of
+# their x place, because synthesis buffered it and the cone leaves buffers
+# out (on route-3i the header search of the next cycle selects twelve bits).
+set fanout_buffers 0
 dict for {name net} $touched {
     if {[$block findNet $name] eq "NULL"} {
         dict unset touched $name
         continue
     }
-    if {[signal_loads $net] > $fanout_limit} {
-        error "net $name has [signal_loads $net] loads, over the limit of $fanout_limit"
+    set load_count [signal_loads $net]
+    if {$load_count <= $fanout_limit} {
+        continue
     }
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq "" || ($driver ni $added && $driver ni $reused) || $load_count > $fanout_limit * $fanout_limit} {
+        error "net $name has $load_count loads, over the limit of $fanout_limit"
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [list [lindex [[$iterm getInst] getLocation] 0] $iterm] : [continue]}}]
+    set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout_limit} {
+        set group [lrange $loads $first [expr {$first + $fanout_limit - 1}]]
+        set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+        set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+        set buffer_name eco_fanout_[incr fanout_buffers]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $buffer_name]
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+        set out [odb::dbNet_create $block ${buffer_name}_net]
+        dict set touched [$out getName] $out
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $out
+        }
+    }
+    puts "  net $name: $load_count loads behind [expr {($load_count + $fanout_limit - 1) / $fanout_limit}] buffers"
 }
 global_connect
 

@@ -99,9 +99,15 @@ foreach net [$block getNets] {
     }
 }
 
-# Buffer removal is left out: on a routed database it crashed in
-# estimateSlewsAfterBufferRemoval (signal 11, route-3b trial)
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal -verbose
+# Sizing only. Buffer removal crashed on a routed database in
+# estimateSlewsAfterBufferRemoval (signal 11, route-3b trial). On route-3i
+# with the registered wait, buffering stopped with RSZ-0074 on a net of rtxq
+# that had gained a load (its global route no longer reached all of its pins
+# after the incremental route of the ECO stage), and a pin swap with ODB-0372
+# on an input held with dont_touch. Nets of the revision that miss the slew
+# limit get buffers below.
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes \
+    -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
 
 # Give each of the revision's nets that misses the slew limit with the
 # extracted wires a buffer halfway from its driver to its loads and one
@@ -144,6 +150,38 @@ dict for {name net} $slow_nets {
     insert_buffer -buffer_cell $strong_buffer -load_pins $halfway -location [list [microns $x0] [microns $y0]] \
         -buffer_name eco_slew_buffer -net_name eco_slew_net
     puts $report "net $name misses the slew limit: $strong_buffer beside its driver and halfway to its $n loads at $location"
+}
+# A net of rtxq that gained loads of the revision and whose transition now
+# comes within 0.1 ns of the limit gets a buffer beside its driver for those
+# loads alone. On route-3i the register retire, a sg13g2_sdfrbpq_1, reached
+# two taken spares 330 um away, and its 8 pins read 0.78 ns at sign-off.
+set fed_slew_limit 0.65
+set fed_nets [dict create]
+foreach inst $own {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [dict exists $own_names [[$driver getInst] getName]]} {
+            continue
+        }
+        dict lappend fed_nets [$net getName] $iterm
+    }
+}
+dict for {name iterms} $fed_nets {
+    set net [[lindex $iterms 0] getNet]
+    set driver [$net getFirstOutput]
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[get_property $driver_pin slew_max] <= $fed_slew_limit} {
+        continue
+    }
+    set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [[$driver getInst] getLocation] x0 y0
+    insert_buffer -buffer_cell $strong_buffer -load_pins $loads -location [list [microns $x0] [microns $y0]] \
+        -buffer_name eco_fed_buffer -net_name eco_fed_net
+    puts $report "net $name of rtxq at [format %.3f [get_property $driver_pin slew_max]] ns: $strong_buffer beside its driver for [llength $loads] loads of the revision"
 }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -verbose

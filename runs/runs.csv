@@ -46,3 +46,7 @@ route-3f,2026-12-24,"a959acd flow, from route-3d's detailed placement",6_final (
 route-3g,2026-12-24,"1de924b flow, from route-3f's detailed route",6_final,0.240,0.0,0.037,0,0,n/a,n/a,"no leaf found for the event register (same result as route-3f)"
 route-3h,2026-12-24,"9dc0d4a flow, from route-3g's detailed route",6_final,0.240,0.0,0.037,0,0,n/a,n/a,"leaf search read out-of-date arrivals and found none (same result as route-3f)"
 route-3i,2026-12-24,"950d5a3 flow, from route-3h's detailed route",6_final (signoff rtxq),0.134,0.0,0.038,0,0,658050,n/a,"SIGNOFF PASS; event register and 16 release registers hung on channel leaves near the mean; own targets 45 of 45"
+rel-1,2026-12-24,"773c103, clean clone, make signoff",6_final (signoff rtxq and rtxq_eco),0.152,0.0,0.042,0,0,658050,n/a,"SIGNOFF PASS rtxq 31 (equal to route-3i: same slack, hold and power); old ECO: targets 4 of 45 failed, SIGNOFF PASS 32; rtxq release bars SIGNOFF PASS"
+eco-5a,2026-12-24,"registered wait, D inputs of hdr_sid read as they are",eco_1_route,-0.214,n/a,n/a,0,0,n/a,n/a,"head_wait D missed with extracted wires: hdr_sid D arrives about 7.0 ns behind a hold cell and the enable tree"
+eco-5b,2026-12-24,"four compares with the late selects last",eco_cone,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"abandoned: synthesis restructured the kept compares, 177 cone cells, one compare tied low"
+eco-5c,2026-12-24,"registered wait, next identifier copied from registers",6_final (signoff rtxq_eco),0.151,0.0,0.042,0,0,659390,n/a,"targets 45 of 45 (loop 2 +0.916 ns, clock cost 0.000); 158 cells added; first try failed slew on the register retire (0.78 ns), fixed by a buffer beside its driver"

@@ -295,10 +295,14 @@ foreach loop {"loop 1" "loop 2"} {
 
         # Add the retire and skip decisions, which head control forms a cycle
         # ahead, at both ends of loop 2, and the flag of the read under way
-        # at its end
+        # at its end. The spare flip-flops of head control join loop 2 at
+        # both ends too: the revision rtxq_eco takes two of them, one for its
+        # wait decision, which gates the skip, and an untaken spare has no
+        # functional path.
         if {$loop eq "loop 2"} {
-            lappend starts *u_head_ctrl.retire* *u_head_ctrl.skip_ready*
-            lappend ends *u_head_ctrl.retire* *u_head_ctrl.skip_ready* *u_head_ctrl.read_current*
+            set spare_flops "spare_[string map {sg13g2_ {}} $spare_flop_master]_*"
+            lappend starts *u_head_ctrl.retire* *u_head_ctrl.skip_ready* $spare_flops
+            lappend ends *u_head_ctrl.retire* *u_head_ctrl.skip_ready* *u_head_ctrl.read_current* $spare_flops
         }
 
         # Find the registers by pattern
