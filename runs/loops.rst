@@ -252,6 +252,10 @@ clocks.
      - -0.054 ns
      - -0.343 ns
      - not measured
+   * - ECO eco-5c on route-3i (rtxq_eco), wait formed a cycle ahead
+     - +1.322 ns
+     - +0.916 ns
+     - 0.000 ns
 
 The revision rtxq_eco adds a 12-bit compare of the arriving identifier with
 ``HEAD`` to loop 2 and to the skip decision. On route-2c's database the new
@@ -267,3 +271,22 @@ and the gate with the skip register), about 1.9 ns at slow, and sizing
 alone does not take it below that. Next step: a shallower compare (one XOR
 level and a three-level tree) or a compare registered a cycle ahead against
 HEAD and HEAD + 1.
+
+The wait formed a cycle ahead (eco-5c)
+--------------------------------------
+
+The revision now holds the wait decision in a flip-flop (``head_wait``, a
+spare on a leaf at 2.33 ns at slow) and forms it from the identifier of the
+next cycle, compared with ``HEAD`` and ``HEAD + 1``; the head's advance picks
+one result at the end. Loop 2 then carries one gate after ``head_wait``
+instead of the compare. The own target check adds the spare flip-flops of
+head control at both ends of loop 2, so ``head_wait`` is timed as a loop
+register. Its worst path in eco-5c runs from ``head_wait`` through the
+advance back into its own D input (+0.916 ns, no clock cost, reach 1,620 um);
+loop 1's worst path is rtxq's own again (``hdr_sid`` to a table register,
++1.322 ns, reach 1,556 um). The first try, which read the D inputs of
+``hdr_sid`` as they are, missed by 0.214 ns into ``head_wait`` on the
+extracted wires (eco-5a): those inputs arrive at about 7.0 ns at slow in
+``rtxq``. Copying their logic from the registers gave +0.152 ns there before
+the repair on extracted wires.
+

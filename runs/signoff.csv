@@ -14,16 +14,16 @@ rtxq,synth_cells,38622
 rtxq,timed_endpoints,28828
 rtxq,wire_length_um,2.91958e+06
 rtxq_eco,bench_bytes_per_kcycle,1000
-rtxq_eco,cell_area_um2,658963
+rtxq_eco,cell_area_um2,659436
 rtxq_eco,core_area_um2,2.45437e+06
 rtxq_eco,die_area_um2,2.52421e+06
-rtxq_eco,excepted_endpoints,9580
+rtxq_eco,excepted_endpoints,9582
 rtxq_eco,exceptions,16
-rtxq_eco,hold_slack_ns,0.042235
+rtxq_eco,hold_slack_ns,0.041742
 rtxq_eco,max_delays_ns,67.407
 rtxq_eco,period_ns,7.407
-rtxq_eco,power_mw,38.778
-rtxq_eco,setup_slack_ns,0.151438
-rtxq_eco,synth_cells,38597
-rtxq_eco,timed_endpoints,28832
-rtxq_eco,wire_length_um,2.9319e+06
+rtxq_eco,power_mw,38.8113
+rtxq_eco,setup_slack_ns,0.150546
+rtxq_eco,synth_cells,38584
+rtxq_eco,timed_endpoints,28836
+rtxq_eco,wire_length_um,2.9413e+06
