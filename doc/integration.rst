@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The receive queue ``rtxq`` is delivered as a hard block for the chip. It
-contains 11 SRAM macros (32 slots) and about 38,700 placed standard cells on
-a die of 1946.88 by 1296.54 um, the outline fixed at RTL freeze. Signals are
-routed on Metal1 to Metal5 and the power grid reaches TopMetal1.
-TopMetal2 is free over the whole block. The ports, registers and cycle rules
-are specified in *Receive queue interface*.
+The receive queue ``rtxq`` is delivered as a hard block for the chip. In run
+rel-1 it contains 11 SRAM macros (32 slots) and 39,726 placed standard cells,
+fill cells aside, on a die of 1946.88 by 1296.54 um, the outline fixed at RTL
+freeze. Signals are routed on Metal1 to Metal5 and the power grid reaches
+TopMetal1. TopMetal2 is free over the whole block. The ports, registers and
+cycle rules are specified in *Receive queue interface*.
 
 Pins
 ----
@@ -14,7 +14,7 @@ Pins
 Each interface has its own edge, facing the unit that it connects to. Every
 signal pin is a 0.2 by 1.0 um rectangle at the die edge, on Metal4 at the
 north and south edges and on Metal3 at the west and east edges. The table
-gives the positions of run route-2c, read from its final database (x along
+gives the positions of run rel-1, read from its final database (x along
 the north and south edges, y along the west and east edges, in um from the
 lower left corner of the die).
 
@@ -39,7 +39,7 @@ lower left corner of the die).
        ``rel_first``, ``rel_last``, ``rel_sid[11:0]``
      - 52
      - Metal3
-     - y 861.84 to 1033.20
+     - y 842.10 to 1013.46
      - 3.36
    * - South
      - ``rst_n``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``,
@@ -58,7 +58,7 @@ lower left corner of the die).
      - x 30.24 to 227.04
      - 2.40
 
-The buffer macros fill the north edge east of about x = 258 um, so the APB
+The buffer macros fill the north edge east of x = 257.28 um, so the APB
 pins stand closer together over the strip west of them. The LEF abstract
 gives the exact shape of every pin.
 
@@ -135,33 +135,40 @@ because the bridge sits across the die, beyond the AFE interface.
      - ``pclk``
      - 50%, 10.000 ns
      - 50%, 10.000 ns
-   * - Clock, reset and test pins, mode ``func``
-     - ``clk``, ``pclk``
-     - 65% of their clock
-     - 65% of their clock
-   * - Every port, mode ``shift``
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, mode ``func``
+     - ``clk``, ``pclk`` (chain 7)
+     - 65%, 4.815 ns (``clk``), 13.000 ns (``pclk``)
+     - 65%, 4.815 ns (``clk``), 13.000 ns (``pclk``)
+   * - Every other port, mode ``shift``
      - ``clk``, ``pclk``
      - 65%, 26.000 ns
      - 65%, 26.000 ns
+
+The resets ``rst_n`` and ``presetn`` have no input delay, because they are
+asserted asynchronously. Each is bounded instead by a maximum delay of one
+``clk`` period from its pin (7.407 ns in mode ``func``, 40 ns in mode
+``shift``), without clock latency and without a hold check.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
 vertical TopMetal1 stripes of its grid, 2.2 um wide, running the full height
-of the die. Each supply has 38 stripes at a pitch of 50.4 um, and the two
-alternate 25.2 um apart: ``VSS`` from x = 21.58 um to 1886.38 um and ``VDD``
-from x = 46.78 um to 1911.58 um (left edges). Connect them from the chip's
-TopMetal2 grid through TopVia2 wherever it crosses them. TopMetal2 is free
-over the whole block. The LEF abstract blocks Metal1 to TopMetal1 over the
-whole die, so the chip must route no signal through the block below
-TopMetal2. The macros' array supply is tied to ``VDD`` inside the block.
+of the die. In the final database of run rel-1 each supply has 38 stripes at a
+pitch of 50.4 um, and the two alternate 25.2 um apart: ``VSS`` from x = 21.58
+um to 1886.38 um and ``VDD`` from x = 46.78 um to 1911.58 um (left edges).
+Connect them from the chip's TopMetal2 grid through TopVia2 wherever it
+crosses them. TopMetal2 is free over the whole block. The LEF abstract blocks
+Metal1 to TopMetal1 over the whole die, so the chip must route no signal
+through the block below TopMetal2. The macros' array supply is tied to ``VDD``
+inside the block.
 
 The static IR drop inside the block is held to 3% on each rail, from the
-TopMetal1 pins to the cells, at the power of the workload run. Sign-off of
-run route-2c read 0.17% at 37.2 mW (typical corner), with ideal supplies on
-the TopMetal1 pins. The chip's own grid drop adds to this, so the chip's
-budget for its grid is its total limit less these 3%.
+TopMetal1 pins to the cells, at the power of the workload run. Sign-off of run
+rel-1 read 0.149% (1.79 mV) on ``VDD`` and 0.0875% (1.05 mV) on ``VSS`` at
+38.77 mW (typical corner), with ideal supplies on the TopMetal1 pins. The
+chip's own grid drop adds to this, so the chip's budget for its grid is its
+total limit less these 3%.
 
 Scan
 ----
@@ -211,15 +218,17 @@ The SDC files are written by OpenSTA from the constraints in
 project. Each port delay refers to the clock pin of the port register
 nearest the mean clock arrival (``-reference_pin``), so the files serve for
 flat timing with the netlist and the parasitics. Values are in ns and pF, the
-units of the kit's Liberty. For run route-2c they equal the constraints that
-sign-off timed at the slow corner, apart from the unit of ``set_load``.
+units of the kit's Liberty. For run rel-1 they equal the constraints that
+sign-off timed at the slow corner, apart from the unit of ``set_load`` and a
+``set_load`` of 10 fF on the supply ports ``VDD`` and ``VSS``, which only the
+views carry. This holds for both revisions, each against its own sign-off.
 
 The timing models give the ports' setup, hold and clock-to-output times
 with the clock insertion delay included, and leave out the input drivers,
-because your own drivers take their place. Sign-off of run route-2c measured
-a mean clock arrival at the registers of 2.160 ns (``clk``) and 0.547 ns
-(``pclk``) at slow, 1.347 ns and 0.348 ns at typical, and 0.894 ns and
-0.235 ns at fast.
+because your own drivers take their place. The clock check of the sign-off
+of run rel-1 measured a mean clock arrival at the port registers of 2.158 ns
+(``clk``) and 0.514 ns (``pclk``) at slow, 1.350 ns and 0.326 ns at typical,
+and 0.898 ns and 0.220 ns at fast, the same in both modes.
 
 Figures that rest on the SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,13 +237,18 @@ The SRAMs are timed and powered only through the kit's Liberty models of
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
 ``RM_IHPSG13_1P_256x16_c2_bm_bist`` (slow, typical and fast, revision
 1.0.4). DRC and LVS treat them as black boxes. The following figures of run
-route-2c therefore rest on those models and are estimates to that extent:
+rel-1 therefore rest on those models and are estimates to that extent:
 
-- the read paths from ``A_DOUT`` to the capture registers, where the worst
-  setup slack (-1.374 ns at slow) lies,
-- the hold of the macro inputs and the macro clock offset (lowest 0.938 ns
-  at slow and 0.373 ns at fast),
-- the macros' 3.4 mW of the 37.2 mW workload power.
+- the read paths from ``A_DOUT`` to the capture registers, with a worst
+  setup slack of +2.184 ns at slow,
+- the hold of the macro inputs (worst +0.446 ns at slow and +0.161 ns at
+  fast) and the macro clock offset (lowest 1.010 ns at slow and 0.421 ns at
+  fast, both at the third codeword buffer),
+- the macros' 3.39 mW of the 38.77 mW workload power.
+
+The worst setup slack of the block in run rel-1, +0.152 ns at slow, lies on
+the path from ``rel_ready`` to the skid registers of the release port. No
+macro is on that path, so it does not rest on the SRAM models.
 
 No port of the block reaches a macro without a register in between, so the
 timing models of the block's ports do not depend on the SRAM models.
@@ -259,9 +273,47 @@ changed rule is stated in *Receive queue interface* (Revision rtxq_eco).
        a retransmitted copy of the head DTU is arriving at that point, the
        head waits for the copy's verdict instead of being skipped.
 
-The figures in these notes are those of ``rtxq`` in run route-2c. The
-views of ``rtxq_eco`` come from its own build folder, and its pins, outline
-and grid are those of ``rtxq``.
+The figures in these notes are those of ``rtxq`` in run rel-1. The views
+of ``rtxq_eco`` come from its own build folder, and its pins, outline and
+grid are those of ``rtxq``. The figures of ``rtxq_eco`` below come from its
+own build in run rel-1. Its setup, hold and power are from its sign-off, its
+macro offsets and insertion delays from its own targets table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure, run rel-1
+     - ``rtxq``
+     - ``rtxq_eco``
+   * - Worst setup slack at slow
+     - +0.152 ns
+     - +0.151 ns
+   * - Worst hold slack (fast)
+     - +0.042 ns
+     - +0.042 ns
+   * - Workload power (typical)
+     - 38.77 mW
+     - 38.81 mW
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.149%, 0.0875%
+     - not read
+   * - Macros' share of the workload power
+     - 3.39 mW
+     - not read
+   * - Lowest macro clock offset at slow and fast
+     - 1.010 ns, 0.421 ns
+     - 1.011 ns, 0.421 ns
+   * - Mean ``clk`` insertion delay at slow and fast, all 4427 sinks
+     - 2.158 ns, 0.873 ns
+     - 2.160 ns, 0.874 ns
+   * - Mean ``pclk`` insertion delay at slow and fast, all 98 sinks
+     - 0.514 ns, 0.217 ns
+     - 0.514 ns, 0.217 ns
+
+No finished sign-off report of ``rtxq_eco`` was read for these notes, so its
+static IR drop, its macro power and its mean clock arrival at the port
+registers are not given.
 
 The ECO changes at most 250 cells around ``head_ctrl`` and leaves the
 outline, the pins, the macros, the clock tree and the power grid as they are,

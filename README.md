@@ -7,7 +7,7 @@ DTUs in an SRAM reorder buffer, releases the good ones in sequence order to the
 Ethernet bridge, and tells the transmit framer once per upstream symbol which
 recent DTUs it holds. An APB slave on its own clock holds the configuration and
 the event counters. A second revision, `rtxq_eco`, is the same block after
-one functional ECO on its routed database (its sign-off passes; its own loop targets do not).
+one functional ECO on its routed database. Both revisions are signed off.
 
 ![Routed rtxq](doc/images/rtxq_routed.png)
 
@@ -19,14 +19,18 @@ the decoder, table, head and request logic in the band below.
 
 ## Targets and results
 
-Figures for `rtxq` come from commit `950d5a3` (the flow of run route-3i;
-later commits change documentation, the revision's files and
-`signoff/pending` only) and the full
-`signoff run signoff/rtxq.toml -D build=build/rtxq-3i --record` on its final
-database (build/signoff/rtxq), both modes, slow (1.08 V, 125 C), typical and
-fast corners, extracted parasitics, 5% OCV, and from the project's own
-scripts on the same database (`make signoff-rtxq`, whose sign-off step was
-run again by hand with `--record`). `rtxq` is **signed off**: SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and record not applicable to this run).
+Figures come from run rel-1: `make signoff` in a clean clone of commit
+`773c103` with an empty build folder, which rebuilt `rtxq` from the RTL to GDS
+(62 minutes from an empty build folder to GDS, with 8 threads through
+placement and 4 after it, and 2 h 22 min for the whole target) and gave
+SIGNOFF PASS, 31 checks, with every own script passing.
+Its database equals route-3i's, the run of record before it (same netlist,
+slack, hold and power), so the route-3i rows below hold for rel-1. The clone
+was then brought to `fc20c13` (the revision's new ECO and its record), and
+`make -j2 signoff-rtxq signoff-eco` redid no stage of `rtxq` and ran every
+check of both revisions again (see Release 1.0 below for its result). The
+checks are both modes at slow (1.08 V, 125 C), typical and fast, extracted
+parasitics and 5% OCV. `rtxq` is **signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,26 +58,37 @@ needed.
 
 ### Revision rtxq_eco
 
-The ECO stage ran on route-3i's final database (`make eco-final eco-views`
-into build/rtxq_eco-3i), then `make signoff-eco` with `--record`
-(build/signoff/rtxq_eco). Its sign-off passes: SIGNOFF PASS for `rtxq_eco`,
-31 checks (among them equivalence with the patched RTL, frozen, bench and
-gate-level runs of the patched bench, DRC and LVS; setup +0.151 ns, hold
-+0.042 ns). `make signoff-eco` still fails, because the project's own target
-check fails 4 of 45 rows on the revision's loops, so the revision is **not
-signed off** as a whole.
+The ECO stage ran on rel-1's final database of `rtxq` (`make eco-final
+eco-views` in the clone at `301708d`), and
+`signoff run signoff/rtxq_eco.toml --record` gave SIGNOFF PASS, 31 checks
+(among them equivalence with the patched RTL, frozen, the patched bench on the
+RTL and the netlist, DRC and LVS). The own targets and the cell count come
+from `make signoff-eco` on the same build (eco-5c on route-3i gave the same
+netlist). The revision is **signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added or moved | at most 250 | 96 (93 added, 1 moved, 3 resized, 0 removed), supply shapes unchanged | ECO on route-3i, own count |
-| Equivalence with the patched RTL | proved | proved | ECO on route-3i, sign-off |
-| Frozen placement, clock tree, ports, pins, outline | unchanged but for the spares | unchanged (frozen passes) | ECO on route-3i, sign-off |
-| Setup at slow | met | +0.151 ns | ECO on route-3i, sign-off |
-| Slew | 0.75 ns | met (0 pins over) | ECO on route-3i, sign-off |
-| Loop 1 | 0.25 ns | +0.694 ns | ECO on route-3i, own targets |
-| Loop 2 | 0.741 ns | +0.590 ns (open) | ECO on route-3i, own targets |
-| Loop 2 clock cost, loop reach | 0.120 ns, 1,700 um | 0.266 ns; 1,758 and 1,768 um (open) | ECO on route-3i, own targets |
-| Scan shift, four-state check | pass | PASS (8 chains, 4,525 flops), PASS | ECO on route-3i, own scripts |
+| Cells added or moved | at most 250 | 158 (158 added, 0 moved, 0 resized, 1 tie cell removed), supply shapes unchanged | rel-1, own count |
+| Equivalence with the patched RTL | proved | proved | rel-1, sign-off |
+| Frozen placement, clock tree, ports, pins, outline | unchanged but for the spares | unchanged (frozen passes) | rel-1, sign-off |
+| Setup at slow | met | +0.151 ns | rel-1, sign-off |
+| Hold | met | +0.042 ns | rel-1, sign-off |
+| Slew | 0.75 ns | met (0 pins over) | rel-1, sign-off |
+| Loop 1 | 0.25 ns | +1.322 ns, reach 1,556 um | rel-1, own targets |
+| Loop 2 | 0.741 ns | +0.916 ns (`head_wait` through the advance back to itself), reach 1,620 um | rel-1, own targets |
+| Loop 2 clock cost | 0.120 ns | 0.000 ns | rel-1, own targets |
+| Scan shift, four-state check | pass | PASS (8 chains, 4,525 flops), PASS (3,618 core cycles) | rel-1, own scripts |
+
+The revision forms the wait a cycle ahead into a spare flip-flop
+(`head_wait`), so the 12-bit compare of the arriving identifier with `HEAD`
+is no part of loop 2 (runs/loops.rst, eco/README.rst).
+
+## Release 1.0
+
+Release 1.0 is commit `fc20c13`: `make release` in the rel-1 clone at that
+commit wrote the hand-off of both revisions and gave SIGNOFF PASS with
+`--release` for `rtxq` (31 checks) and `rtxq_eco` (32 checks). The runs,
+commands and manifests are in runs/release.rst.
 
 ## RTL freeze
 
@@ -89,8 +104,9 @@ test.
 
 Closed:
 
-- Specification, design review, integration notes, protocol models and the
-  reference model (brought to the drain-end rule, with a bench case on it).
+- Specification, design review, integration notes (figures of rel-1),
+  protocol models and the reference model (brought to the drain-end rule,
+  with a bench case on it).
 - RTL at SLOTS = 32, the testbench (twelve runs), coverage, mutants (survivors
   8 and 27 are equivalent, with reasons), the four-state check and the scan
   shift simulation.
@@ -99,33 +115,34 @@ Closed:
   their inputs, port budgets timed from the extracted clock, slow nets given
   a stronger drive on the routed database, hold delay cells kept off the
   stems of setup-critical port paths, and port registers balanced on the
-  clock tree (runs/route_3.rst). `rtxq` on route-3i: SIGNOFF PASS with the own scripts passing (45 of 45 targets, scan shift, four-state check). Setup, slew and port skew, open after route-3b, were closed in route-3f to route-3i.
-- `rtxq_eco`: the patch, its bench cases, the ECO stage with a repair on
-  extracted wires, the own cell count (96 cells added or moved, limit 250),
-  and its sign-off (SIGNOFF PASS, 31 checks, recorded).
+  clock tree (runs/route_3.rst).
+- `make signoff` from a clean checkout (rel-1): SIGNOFF PASS for `rtxq` with
+  its own scripts passing, in 2 h 22 min from an empty build folder.
+- `rtxq_eco`: the patch, its bench cases, the ECO stage with the wait formed a
+  cycle ahead, the own cell count (158 cells added, limit 250), its own
+  targets (45 of 45) and its sign-off (SIGNOFF PASS, 31 checks, recorded).
+- A rerun of `make -j2 signoff-rtxq signoff-eco` in the same clone after a
+  commit that changed only the record and documents (`fc20c13`) redid no
+  stage and took 25 min 44 s: SIGNOFF PASS for `rtxq` (31 checks) and for
+  `rtxq_eco` (32 checks), every own script passing.
+- `signoff/pending` is empty.
 
-Open, each a row in `signoff/pending`:
+Open and noticed:
 
-- `rtxq_eco` loop 2 keeps +0.590 ns against 0.741 ns (own target `eco-loops`):
-  the compare takes ten gate levels (runs/loops.rst).
-- The same check's rows for loop 2's clock cost (0.266 ns against 0.120 ns)
-  and for the reach of both loops' worst paths (1,758 and 1,768 um against
-  1,700 um).
-
-Not done:
-
-- Release 1.0: `make handoff` ran on route-3i and its revision (manifests in
-  runs/release.rst). The release bars of `rtxq` pass
-  (`signoff run signoff/rtxq.toml --release`, SIGNOFF PASS, 31 checks).
-  Those of `rtxq_eco` pass too (SIGNOFF PASS, 32 checks), but its own loop
-  targets miss (above). `make release` itself, which runs both, was not run
-  as one command.
-- No `make signoff` from a clean checkout was run. Route-3i's build was
-  assembled from earlier runs whose stage inputs have the same content as
-  this commit's (the content stamps show nothing to redo), not rebuilt from
-  an empty build folder.
-- `flow/scripts/cts_macros.tcl` is still over 500 lines; no timed rerun of
-  `make signoff` after a documentation-only commit was done.
+- In `rtxq_eco` the control mutant 91 (`slot_table.sv`, `dtu_at_head` with the
+  head stepping in the search cycle) survives. `rtxq`'s bench run retransmit
+  (seed 2) kills it, but the revision's wait changes that run's traffic. The
+  mutant check still passes (its rate is above the bar), and the revision's
+  bench needs a directed case for it.
+- `flow/scripts/cts_macros.tcl` is still over 500 lines. It is an input of
+  the clock-tree stage, so splitting it would redo `rtxq` from that stage.
+- `eco/eco_repair.tcl` repeats the incremental reroute of
+  `flow/scripts/route_repair.tcl` (the `duplicates` tool lists the pair).
+  Sharing it would change an input of `rtxq`'s routed stages.
+- The SDC views carry a 10 fF `set_load` on the supply ports `VDD` and `VSS`
+  that the sign-off constraints lack.
+- The SRAMs' fast Liberty view is the kit's 1.32 V, -55 C one (the kit ships
+  no -40 C view), while the cells' fast corner is 1.32 V, -40 C.
 
 ## Using it
 
