@@ -473,14 +473,19 @@ copy.
    * - Drain skip with the copy of H searched in the skip cycle
      - (``stall``) the head waits for copies searched up to and including
        the drain's first skip cycle and is skipped for a later one
+   * - Copy of H + 1 searched in the skip cycle S of H, with H + 1
+       missing and a good H + 2 expiring in its place
+     - ``req_base`` is H after S - 1 and H + 1 after S to S + 2, one skip,
+       H not released, H + 1 and H + 2 released
 
 Every case except the copy of H + 2, where both revisions behave alike, fails
-when the patched testbench is run on the ``rtxq`` RTL.
+when the patched testbench is run on the ``rtxq`` RTL. The case of the copy
+of H + 1 in the skip cycle was not run on the ``rtxq`` RTL.
 
 In the mutant draw of ``rtxq_eco``, ``search_offset == 12'd1`` in
-``dtu_at_head`` of ``rtl/slot_table.sv`` with its constant changed to 0 cannot
-be caught. It differs only for a DTU that is searched in a cycle in which the
-head advances and whose identifier is that head. In the revision the head
-cannot be skipped in that cycle, so it advances by a retire, and then the
-searched DTU hits a good slot, is dropped as a duplicate and holds no slot,
-which makes ``dtu_at_head`` unused.
+``dtu_at_head`` of ``rtl/slot_table.sv`` with its constant changed to 0 is
+caught by the case of the copy of H + 1 in the skip cycle, the one point of
+the retransmit run at which a DTU is searched at offset 1 while the head
+steps. Without that case
+it survived, because the revision's wait changes the traffic of the
+``retransmit`` run that catches it in ``rtxq``.

@@ -75,7 +75,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
      id = id_add(id, 2 + missing);
    endtask
  
-@@ -1671,32 +1665,312 @@
+@@ -1671,32 +1665,337 @@
        if (value != 0 && edge_offset == 1000)
          edge_offset = offset;
      end
@@ -130,6 +130,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
 +  localparam int COPY_GOOD = 1;
 +  localparam int COPY_BAD = 2;
 +  localparam int COPY_OTHER = 3;
++  localparam int COPY_NEXT = 4;
 +
 +  int eco_skip_at;
 +  int eco_counters [5] = '{COUNTER_WINDOW, COUNTER_OVERWRITE, COUNTER_LATE, COUNTER_SKIP, COUNTER_RELEASED};
@@ -137,19 +138,27 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
 +  // Send H bad and H + 1 good from the same phase of the expiry scan, so
 +  // that H + 1's expiry skips H in the same cycle after H + 1's search
 +  // (eco_skip_at) unless a copy of H is arriving. A copy of H, or of H + 2
-+  // for COPY_OTHER, is searched delay cycles after H + 1's search.
++  // for COPY_OTHER, is searched delay cycles after H + 1's search. For
++  // COPY_NEXT, H + 2 takes the place of H + 1, which is missing until its
++  // copy, so H + 2's expiry skips H in that same cycle.
 +  task automatic eco_start(int head, int kind, int delay, output int next_index, output int copy_index);
++    int copy_id;
 +    while (cycle % SLOTS != 0)
 +      @(posedge clk);
 +    @(negedge clk);
 +    base_seen.delete();
 +    send(head, PLAN_BAD);
-+    send(id_add(head, 1));
++    send(id_add(head, (kind == COPY_NEXT) ? 2 : 1));
 +    next_index = records.size() - 1;
 +    copy_index = -1;
 +    if (kind != COPY_NONE) begin
++      case (kind)
++        COPY_OTHER: copy_id = id_add(head, 2);
++        COPY_NEXT: copy_id = id_add(head, 1);
++        default: copy_id = head;
++      endcase
 +      push_idle(delay - cfg_q * cfg_n);
-+      send((kind == COPY_OTHER) ? id_add(head, 2) : head, (kind == COPY_BAD) ? PLAN_CRC : PLAN_CLEAN);
++      send(copy_id, (kind == COPY_BAD) ? PLAN_CRC : PLAN_CLEAN);
 +      copy_index = records.size() - 1;
 +    end
 +    while (records[next_index].search_cycle == 0)
@@ -292,6 +301,22 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
 +    expect_released(what, id_add(id, 2), 1'b1);
 +    $display("bench: %s checked", what);
 +    id = id_add(id, 3);
++
++    // Search a copy of H + 1 in the cycle that skips H
++    // The copy is placed against the head after the skip, so it is the new
++    // head and holds the skip of H + 1 that follows until its verdict.
++    what = "ECO copy of H + 1 searched in the skip cycle";
++    eco_period(id, COPY_NEXT, eco_skip_at, eco_skip_at - 1, eco_skip_at + 2, 1'b0, delta, next_search, copy_search,
++               copy_verdict);
++    expect_base(what, next_search + eco_skip_at - 1, id);
++    for (int c = 0; c <= 2; c++)
++      expect_base(what, next_search + eco_skip_at + c, id_add(id, 1));
++    expect_counts(what, delta, 1, 0, 0);
++    expect_released(what, id, 1'b0);
++    expect_released(what, id_add(id, 1), 1'b1);
++    expect_released(what, id_add(id, 2), 1'b1);
++    $display("bench: %s checked", what);
++    id = id_add(id, 3);
 +    symbol_rate = 10;
 +  endtask
 +
@@ -404,7 +429,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
    endtask
  
    task automatic run_retransmit();
-@@ -1804,6 +2078,9 @@
+@@ -1804,6 +2103,9 @@
      // Sweep the search again with a second skip in the next cycle
      collision_sweep(1'b1, 1, id);
  
@@ -414,7 +439,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
      // Fill the window under a stalled bridge
      settle(5000, "after the sweeps");
      sample_head(head, bit0);
-@@ -1827,6 +2104,11 @@
+@@ -1827,6 +2129,11 @@
      count_max[COUNTER_SKIP] = count_min[COUNTER_SKIP];
      count_max[COUNTER_LATE] = count_min[COUNTER_LATE];
      check_counters("full window after the sweeps");
@@ -426,7 +451,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
    endtask
  
    // ENABLE falls near the last data byte of a failed codeword. The core
-@@ -2083,23 +2365,20 @@
+@@ -2083,23 +2390,20 @@
      check_counters("configuration taken under a held release");
    endtask
  
@@ -457,7 +482,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
  
      // Start synchronized with an empty table
      for (int i = 0; i < 102; i++) begin
-@@ -2108,70 +2387,48 @@
+@@ -2108,70 +2412,48 @@
        maybe_held[id_add(id, i)] = 1'b0;
      end
      send(id);
@@ -545,7 +570,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
      disable_queue();
      setup_queue(128, 8, 1, 400, 0);
      model_sure = 1'b0;
-@@ -2183,71 +2440,27 @@
+@@ -2183,71 +2465,27 @@
      count_max[COUNTER_DUP] = UNBOUNDED;
      count_max[COUNTER_OVERWRITE] = UNBOUNDED;
  
@@ -634,7 +659,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
  
      // Take the counters as they stand
      for (int i = 0; i < 12; i++) begin
-@@ -2402,7 +2615,7 @@
+@@ -2402,7 +2640,7 @@
        fail("stall: DTUs after the drain were not released");
      check_counters("drain stopped by the record");
  

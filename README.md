@@ -129,11 +129,19 @@ Closed:
 
 Open and noticed:
 
-- In `rtxq_eco` the control mutant 91 (`slot_table.sv`, `dtu_at_head` with the
-  head stepping in the search cycle) survives. `rtxq`'s bench run retransmit
-  (seed 2) kills it, but the revision's wait changes that run's traffic. The
-  mutant check still passes (its rate is above the bar), and the revision's
-  bench needs a directed case for it.
+- The revision's bench gained, after release 1.0, a case with a copy of H + 1
+  searched in the skip cycle of H (`eco/tb.patch`, commit after `b71952b`).
+  In the release run the revision's control mutant 91 (`slot_table.sv`,
+  `dtu_at_head` with the head stepping in the search cycle) survived, since
+  the revision's wait changed the traffic of the `retransmit` run that
+  catches it in `rtxq`, and doc/models.rst wrongly called it uncatchable.
+  With the case, `signoff run signoff/rtxq_eco.toml --only design,bench`
+  passes (16 of 16, 1000 bytes a kilocycle) and `--only mutants` catches 28
+  of 30 and 20 of 20 (91 caught, survivors 8 and 27 as before), both on the
+  revision's RTL. The case was seen to fail on the mutant. It has not yet run
+  on the revision's netlist (gatesim), in a full `make signoff`, or on the
+  `rtxq` RTL, and the revision's record and release bars were not run again
+  with it.
 - `flow/scripts/cts_macros.tcl` is still over 500 lines. It is an input of
   the clock-tree stage, so splitting it would redo `rtxq` from that stage.
 - `eco/eco_repair.tcl` repeats the incremental reroute of
