@@ -28,7 +28,8 @@ Its database equals route-3i's, the run of record before it (same netlist,
 slack, hold and power), so the route-3i rows below hold for rel-1. The clone
 was then brought to `fc20c13` (the revision's new ECO and its record), and
 `make -j2 signoff-rtxq signoff-eco` redid no stage of `rtxq` and ran every
-check of both revisions again (see Release 1.0 below for its result). The
+check of both revisions again, with SIGNOFF PASS for `rtxq` (31 checks) and
+`rtxq_eco` (32 checks) in 25 min 44 s. The
 checks are both modes at slow (1.08 V, 125 C), typical and fast, extracted
 parasitics and 5% OCV. `rtxq` is **signed off**.
 
