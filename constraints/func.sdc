@@ -24,7 +24,11 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
-set_load 0.010 [get_ports *]
+set_load 0.010 [all_outputs]
+# The load on each input stands for the wire from the outside driver to the
+# pin. all_inputs and all_outputs leave out the supply ports, which the
+# routed database has and the netlist does not.
+set_load 0.010 [all_inputs]
 set_max_fanout 8 [current_design]
 # Limit transitions to 0.75 ns, about a tenth of the core period. The
 # Liberty limit of 2.5 ns is only the last point of its tables, and under it

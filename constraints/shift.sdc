@@ -24,7 +24,11 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
-set_load 0.010 [get_ports *]
+set_load 0.010 [all_outputs]
+# The load on each input stands for the wire from the outside driver to the
+# pin. all_inputs and all_outputs leave out the supply ports, which the
+# routed database has and the netlist does not.
+set_load 0.010 [all_inputs]
 set_max_fanout 8 [current_design]
 # Same transition limit as in functional mode, which sets it
 set_max_transition 0.75 [current_design]
