@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] corners.tcl]
 open_corners 4_1_cts
 set block [ord::get_db_block]
 
-# Split the loads of a net into groups no wider than span (half-perimeter,
-# um) and no larger than count, cutting at the median across the longer side
+# Split loads into groups no wider than span (half-perimeter, um) and no
+# larger than count, cutting at the median across the longer side
 proc load_groups {loads span count} {
     set xs {}
     set ys {}
@@ -27,142 +27,30 @@ proc load_groups {loads span count} {
     return [concat [load_groups $first $span $count] [load_groups $second $span $count]]
 }
 
-# Give every group of a clock net's loads but the one nearest the driving
-# buffer a copy of that buffer, fed from the same net, so that the groups keep
-# one buffer level and the same latency. Where that net comes from a clock
-# gate or a port, which are too weak for more loads, every group gets a buffer
-# of its own below the driver instead. A copy is placed at the centre of its
-# group on a leaf, and beside the buffer higher in the tree.
-proc split_clock_net {net span count leaf} {
-    set loads {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
+# Mean location of a group of pins, in dbu
+proc group_centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
     }
-    if {$driver eq "" || [llength $loads] < 2} {
-        return 0
-    }
-
-    # Group the loads. Registers on a trunk net, one that also feeds buffers,
-    # get buffers of their own, since the trunk may run far from them.
-    set buffers {}
-    set sinks {}
-    foreach iterm $loads {
-        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            lappend buffers $iterm
-        } else {
-            lappend sinks $iterm
-        }
-    }
-    if {[llength $buffers] && [llength $sinks]} {
-        set groups [load_groups $buffers 1e9 $count]
-        set kept [llength $groups]
-        set groups [concat $groups [load_groups $sinks $span $count]]
-    } else {
-        set groups [load_groups $loads $span $count]
-        set kept [llength $groups]
-    }
-    if {[llength $groups] == 1} {
-        return 0
-    }
-    set buffer [$driver getInst]
-    set master [$buffer getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-        error "clock net [$net getName] needs splitting but is driven by [$buffer getName] ([$master getName])"
-    }
-
-    # Choose where the new buffers hang
-    set feed [[$buffer findITerm A] getNet]
-    set feed_loads 0
-    set strong_feed 0
-    foreach iterm [$feed getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr feed_loads
-        } elseif {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set strong_feed 1
-        }
-    }
-    if {!$strong_feed || $feed_loads + [llength $groups] - 1 > 8} {
-        set feed $net
-    }
-
-    # Find the centre of every group and the group nearest the buffer, which
-    # stays on it
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set nearest 0
-    set best ""
-    set centres {}
-    foreach group $groups {
-        set x 0
-        set y 0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found load_x load_y
-            incr x $load_x
-            incr y $load_y
-        }
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-        if {[llength $centres] < $kept && ($best eq "" || $distance < $best)} {
-            set best $distance
-            set nearest [llength $centres]
-        }
-        lappend centres [list $x $y]
-    }
-    if {$feed eq $net} {
-        set nearest -1
-    }
-
-    # Add the buffers and move the groups onto them
-    set block [ord::get_db_block]
-    set index -1
-    set added 0
-    foreach group $groups centre $centres {
-        if {[incr index] == $nearest} {
-            continue
-        }
-        set number [incr ::clock_split_count]
-        set copy [odb::dbInst_create $block $master clkbuf_split_$number]
-        set output [odb::dbNet_create $block clknet_split_$number]
-        $output setSigType CLOCK
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $output
-        }
-        [$copy findITerm A] connect $feed
-        [$copy findITerm X] connect $output
-        if {$leaf} {
-            $copy setLocation {*}$centre
-        } else {
-            $copy setLocation $buffer_x $buffer_y
-        }
-        $copy setPlacementStatus PLACED
-        incr added
-    }
-    return $added
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# Hang the macros on a branch of their own, which starts beside the root of
-# the register tree and has no clock gate, so that the macros are clocked
-# earlier than the registers that drive and capture them. The branch is laid
-# by hand, because the channels open only at their ends and at the gap
-# between the columns: a trunk climbs the gap with a repeater at least every
-# trunk_step um, a buffer at each pair's A_CLK drives both macros, and each
-# codeword buffer gets a buffer beside its A_CLK, fed along the band.
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-set port_net [[$block findBTerm clk] getNet]
-set register_root [lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
-set macro_buffer_count 0
-
-proc add_clock_buffer {name master feed x y} {
+# Create a buffer and the clock net that it will drive
+proc create_clock_buffer {master_name name net_name} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block $net_name]
     $net setSigType CLOCK
+    return [list $buffer $net]
+}
+
+# Add a buffer of the macro branch at x and y in um and return its net
+proc add_clock_buffer {name master_name feed x y} {
+    lassign [create_clock_buffer $master_name $name [string map {clkbuf_ clknet_} $name]] buffer net
     [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $net
     $buffer setLocation [dbu $x] [dbu $y]
@@ -190,27 +78,166 @@ proc repeat_along {feed prefix x0 y0 x1 y1} {
     return $feed
 }
 
+# Insert a delay buffer ahead of a tree root, at x and y in dbu
+proc add_delay_buffer {root name x y} {
+    set feed [[$root findITerm A] getNet]
+    lassign [create_clock_buffer $::channel_delay_buffer clkbuf_$name clknet_$name] buffer net
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $net
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Mean clock arrival at slow over a list of clock pins, in ns
+proc mean_arrival {pins} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin $pins {
+        set arrivals [clock_arrivals $pin]
+        if {[dict exists $arrivals clk slow]} {
+            lappend times [dict get $arrivals clk slow]
+        }
+    }
+    if {![llength $times]} {
+        error "no clock arrival found at [llength $pins] pins"
+    }
+    return [mean $times]
+}
+
+# Split a clock net into groups of loads, each on a copy of its buffer. The
+# copies share the buffer's feed, so that every group keeps the same latency,
+# unless that feed comes from a clock gate or a port, which are too weak for
+# more loads, or would pass 8 loads. Then the copies hang below the buffer.
+proc split_clock_net {net span count leaf} {
+    # Find the driver and the loads
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+        return
+    }
+
+    # Group the loads. Registers on a trunk net are grouped apart from its
+    # buffers, because the trunk may run far from them.
+    set buffers {}
+    set sinks {}
+    foreach iterm $loads {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $buffers] && [llength $sinks]} {
+        set groups [load_groups $buffers 1e9 $count]
+        set kept [llength $groups]
+        set groups [concat $groups [load_groups $sinks $span $count]]
+    } else {
+        set groups [load_groups $loads $span $count]
+        set kept [llength $groups]
+    }
+    if {[llength $groups] == 1} {
+        return
+    }
+    set buffer [$driver getInst]
+    set master_name [[$buffer getMaster] getName]
+    if {![string match sg13g2_buf_* $master_name]} {
+        error "clock net [$net getName] needs splitting but is driven by [$buffer getName] ($master_name)"
+    }
+
+    # Choose the feed of the copies
+    set feed [[$buffer findITerm A] getNet]
+    set feed_loads 0
+    set strong_feed 0
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr feed_loads
+        } elseif {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set strong_feed 1
+        }
+    }
+    if {!$strong_feed || $feed_loads + [llength $groups] - 1 > 8} {
+        set feed $net
+    }
+
+    # Leave the group nearest the buffer on it (on a trunk, a group of
+    # buffers), unless the copies hang below it
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set centres [lmap group $groups {group_centre $group}]
+    set nearest -1
+    if {$feed ne $net} {
+        set best ""
+        for {set i 0} {$i < $kept} {incr i} {
+            lassign [lindex $centres $i] x y
+            set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $i
+            }
+        }
+    }
+
+    # Move the other groups onto copies, placed at the group on a leaf and
+    # beside the buffer higher up
+    set index -1
+    foreach group $groups centre $centres {
+        if {[incr index] == $nearest} {
+            continue
+        }
+        set number [incr ::clock_split_count]
+        lassign [create_clock_buffer $master_name clkbuf_split_$number clknet_split_$number] copy output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$copy findITerm A] connect $feed
+        [$copy findITerm X] connect $output
+        if {$leaf} {
+            $copy setLocation {*}$centre
+        } else {
+            $copy setLocation $buffer_x $buffer_y
+        }
+        $copy setPlacementStatus PLACED
+    }
+}
+
+# Start the macro branch beside the register tree's root. It has no clock
+# gate, so the macros are clocked ahead of the registers that drive and
+# capture them. It is laid by hand, because the channels open only at their
+# ends and at the gap between the macro columns.
+set port_net [[$block findBTerm clk] getNet]
+set register_root [lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
 lassign [$register_root getLocation] root_x root_y
 set root_x [microns $root_x]
 set root_y [microns $root_y]
-set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] macro_clkbuf_root]
-set macro_net [odb::dbNet_create $block macro_clk]
-$macro_net setSigType CLOCK
+lassign [create_clock_buffer sg13g2_buf_16 macro_clkbuf_root macro_clk] macro_root macro_net
 [$macro_root findITerm A] connect $port_net
 [$macro_root findITerm X] connect $macro_net
 $macro_root setLocation [dbu $root_x] [dbu $root_y]
 $macro_root setPlacementStatus PLACED
+set macro_buffer_count 0
 
-# Trunk up the gap between the macro columns, with a row buffer at each row
-# of channels and a buffer at each pair's A_CLK
-set west_edges [lsort -unique -real [lmap channel [pair_channels] {lindex $channel 2}]]
-set east_edges [lsort -unique -real [lmap channel [pair_channels] {lindex $channel 4}]]
+# Find the gap between the columns and the rows of channels
+set channels [pair_channels]
+set west_edges [lsort -unique -real [lmap channel $channels {lindex $channel 2}]]
+set east_edges [lsort -unique -real [lmap channel $channels {lindex $channel 4}]]
 set gap_x [expr {([lindex $east_edges 0] + [lindex $west_edges end]) / 2.0}]
 set rows [dict create]
-foreach channel [pair_channels] {
+foreach channel $channels {
     lassign $channel lower upper x0 y0 x1 y1
     dict lappend rows [format %.3f [expr {($y0 + $y1) / 2.0}]] $channel
 }
+
+# Climb the gap, with a row buffer at each row and a pair buffer at each A_CLK
 set feed $macro_net
 set from_x $root_x
 set from_y $root_y
@@ -231,8 +258,8 @@ foreach row_y [lsort -real [dict keys $rows]] {
     incr row_index
 }
 
-# Codeword buffers: along the band to the column, then a buffer beside each
-# A_CLK
+# Run along the codeword band to the column, with a tap there and a leaf
+# buffer beside each A_CLK
 set codeword [instances_of $codeword_master]
 set column_x [expr {max(0.0, [tcl::mathfunc::max {*}[lmap inst $codeword {microns [[$inst getBBox] xMax]}]]) + 2.0 * $macro_halo}]
 set feed $macro_net
@@ -249,6 +276,9 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b get
     set from_x $column_x
     set from_y $pin_y
 }
+
+# Check that every macro is on the branch
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 foreach inst $macros {
     if {[[$inst findITerm A_CLK] getNet] eq "NULL"} {
         error "[$inst getName] is left off the macro branch"
@@ -256,119 +286,83 @@ foreach inst $macros {
 }
 puts "macro branch of $macro_buffer_count buffers, trunk in the gap at x = [format %.1f $gap_x] um"
 
+# Collect the registers that the register tree left unclocked
+set unclocked {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        lassign [$inst getLocation] x y
+        lappend unclocked [list $iterm [microns $x] [microns $y]]
+    }
+}
+
+# Clock the registers of each channel from its pair buffer, through a root
+# at the channel's centre and a local tree of at most 8 loads a net
 set clock_leaf_span 250.0
-
-# Build a small tree over a list of clock loads, at most 8 loads a net and
-# leaves no wider than span, and return the input pins left for the root
-proc build_local_tree {loads span prefix} {
-    set block [ord::get_db_block]
-    set count 0
-    while {[llength $loads] > 8} {
-        set inputs {}
-        foreach group [load_groups $loads $span 8] {
-            set x 0
-            set y 0
-            foreach iterm $group {
-                lassign [$iterm getAvgXY] found load_x load_y
-                incr x $load_x
-                incr y $load_y
-            }
-            set name ${prefix}_[incr count]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::channel_buffer] clkbuf_$name]
-            set net [odb::dbNet_create $block clknet_$name]
-            $net setSigType CLOCK
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $net
-            }
-            [$buffer findITerm X] connect $net
-            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-            $buffer setPlacementStatus PLACED
-            lappend inputs [$buffer findITerm A]
-        }
-        set loads $inputs
-        set span 1e9
-    }
-    return $loads
-}
-
-# Latest clock arrival at slow over a list of clock pins, in ns
-proc latest_arrival {pins} {
-    sta::worst_slack_cmd max
-    set times {}
-    foreach pin $pins {
-        lappend times [dict get [clock_arrivals $pin] clk slow]
-    }
-    return [tcl::mathfunc::max {*}$times]
-}
-
-# Mean clock arrival at slow over a list of clock pins, in ns
-proc mean_arrival {pins} {
-    sta::worst_slack_cmd max
-    set times {}
-    foreach pin $pins {
-        set arrivals [clock_arrivals $pin]
-        if {[dict exists $arrivals clk slow]} {
-            lappend times [dict get $arrivals clk slow]
-        }
-    }
-    if {![llength $times]} {
-        error "no clock arrival found at [llength $pins] pins"
-    }
-    return [mean $times]
-}
-
-# Clock the registers of each channel from the macro branch of its pair. A
-# local tree in the channel and a chain of buffers ahead of it bring their
-# mean arrival to that of the register tree, so the macros stay early
-# against their own registers by the branch's offset.
 set channel_trees {}
 set index 0
-foreach channel [pair_channels] {
+foreach channel $channels {
     lassign $channel lower upper x0 y0 x1 y1
     set sinks {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock]} {
-            continue
-        }
-        set iterm [$inst findITerm CLK]
-        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
-            lassign [$inst getLocation] x y
-            if {[microns $x] >= $x0 && [microns $x] <= $x1 && [microns $y] >= $y0 && [microns $y] <= $y1} {
-                lappend sinks $iterm
-            }
+    foreach entry $unclocked {
+        lassign $entry iterm x y
+        if {[$iterm getNet] eq "NULL" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            lappend sinks $iterm
         }
     }
+
+    # Add the root
     set feed [[$lower findITerm A_CLK] getNet]
-    set root [odb::dbInst_create $block [[ord::get_db] findMaster $channel_buffer] clkbuf_channel_${index}_root]
-    set root_net [odb::dbNet_create $block clknet_channel_${index}_root]
-    $root_net setSigType CLOCK
+    lassign [create_clock_buffer $channel_buffer clkbuf_channel_${index}_root clknet_channel_${index}_root] root root_net
     [$root findITerm A] connect $feed
     [$root findITerm X] connect $root_net
     lassign [[$lower findITerm A_CLK] getAvgXY] found pin_x pin_y
     set centre_y [dbu [expr {($y0 + $y1) / 2.0}]]
     $root setLocation $pin_x $centre_y
     $root setPlacementStatus PLACED
-    foreach iterm [build_local_tree $sinks $clock_leaf_span channel_$index] {
+
+    # Build the tree level by level, leaves no wider than the span
+    set loads $sinks
+    set span $clock_leaf_span
+    set count 0
+    while {[llength $loads] > 8} {
+        set inputs {}
+        foreach group [load_groups $loads $span 8] {
+            set name channel_${index}_[incr count]
+            lassign [create_clock_buffer $channel_buffer clkbuf_$name clknet_$name] buffer net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm X] connect $net
+            $buffer setLocation {*}[group_centre $group]
+            $buffer setPlacementStatus PLACED
+            lappend inputs [$buffer findITerm A]
+        }
+        set loads $inputs
+        set span 1e9
+    }
+    foreach iterm $loads {
         $iterm connect $root_net
     }
     lappend channel_trees [list $index $root $sinks $pin_x $centre_y]
     puts "channel $index: [llength $sinks] registers from [$feed getName]"
     incr index
 }
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock]} {
-        set iterm [$inst findITerm CLK]
-        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
-            error "[$inst getName] lies off every channel and has no clock"
-        }
+
+# Check that no register is left unclocked
+foreach entry $unclocked {
+    set iterm [lindex $entry 0]
+    if {[$iterm getNet] eq "NULL"} {
+        error "[[$iterm getInst] getName] lies off every channel and has no clock"
     }
 }
 
-# Balance each channel against the register tree with buffers ahead of its
-# root, estimating the delay of one buffer from each round
+# Measure the register tree over every 20th register outside the channels
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set channel_pins [dict create]
@@ -391,12 +385,15 @@ set target [mean_arrival $sample]
 puts [format "register tree mean arrival at slow %.3f ns over %d registers" $target [llength $sample]]
 
 # Delay the register tree behind the latest macro by the planned offset, with
-# buffers between the clock port and the tree's root
+# buffers ahead of its root. Each round takes the delay of one buffer from the
+# round before.
 set macro_pins [lmap inst $macros {sta::find_pin [[$inst findITerm A_CLK] getName]}]
 set step 0.10
 set chain 0
 for {set round 0} {$round < 6} {incr round} {
-    set offset [expr {$target - [latest_arrival $macro_pins]}]
+    sta::worst_slack_cmd max
+    set latest [tcl::mathfunc::max {*}[lmap pin $macro_pins {dict get [clock_arrivals $pin] clk slow}]]
+    set offset [expr {$target - $latest}]
     set missing [expr {$macro_clock_offset - $offset}]
     puts [format "macro clock offset at slow %.3f ns against %.3f ns" $offset $macro_clock_offset]
     if {$missing < $step / 2.0} {
@@ -404,18 +401,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set added [expr {max(1, round($missing / $step))}]
     for {set i 0} {$i < $added} {incr i} {
-        set feed [[$register_root findITerm A] getNet]
-        set name register_delay_[incr chain]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $channel_delay_buffer] clkbuf_$name]
-        set net [odb::dbNet_create $block clknet_$name]
-        $net setSigType CLOCK
-        [$register_root findITerm A] disconnect
-        [$register_root findITerm A] connect $net
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm X] connect $net
-        $buffer setLocation {*}[$register_root getLocation]
-        $buffer setPlacementStatus PLACED
-        set register_root $buffer
+        set register_root [add_delay_buffer $register_root register_delay_[incr chain] {*}[$register_root getLocation]]
     }
     estimate_parasitics -placement
     set before $target
@@ -423,43 +409,37 @@ for {set round 0} {$round < 6} {incr round} {
     set step [expr {max(0.02, ($target - $before) / $added)}]
 }
 puts [format "%d buffers ahead of the register tree, mean arrival %.3f ns" $chain $target]
+
+# Bring each channel's mean arrival to the register tree's with buffers ahead
+# of its root, so the macros stay early against their own registers. The
+# step carries over from one channel to the next.
 set step 0.10
 foreach tree $channel_trees {
     lassign $tree index root sinks pin_x pin_y
     set pins [lmap iterm $sinks {sta::find_pin [$iterm getName]}]
     set chain 0
+    set arrival [mean_arrival $pins]
     for {set round 0} {$round < 6} {incr round} {
-        set arrival [mean_arrival $pins]
         set missing [expr {$target - $arrival}]
         if {$missing < $step / 2.0} {
             break
         }
         set added [expr {max(1, round($missing / $step))}]
         for {set i 0} {$i < $added} {incr i} {
-            set feed [[$root findITerm A] getNet]
-            set name channel_${index}_delay_[incr chain]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $channel_delay_buffer] clkbuf_$name]
-            set net [odb::dbNet_create $block clknet_$name]
-            $net setSigType CLOCK
-            [$root findITerm A] disconnect
-            [$root findITerm A] connect $net
-            [$buffer findITerm A] connect $feed
-            [$buffer findITerm X] connect $net
-            $buffer setLocation $pin_x $pin_y
-            $buffer setPlacementStatus PLACED
-            set root $buffer
+            set root [add_delay_buffer $root channel_${index}_delay_[incr chain] $pin_x $pin_y]
         }
         estimate_parasitics -placement
-        set step [expr {max(0.02, ([mean_arrival $pins] - $arrival) / $added)}]
+        set before $arrival
+        set arrival [mean_arrival $pins]
+        set step [expr {max(0.02, ($arrival - $before) / $added)}]
     }
-    puts [format "channel %d: %d buffers ahead of the root, mean arrival %.3f ns against %.3f ns" $index $chain \
-        [mean_arrival $pins] $target]
+    puts [format "channel %d: %d buffers ahead of the root, mean arrival %.3f ns against %.3f ns" $index $chain $arrival $target]
 }
 
-# Split clock nets whose loads spread too far for the slew or exceed the
-# fanout limit. CTS clusters no net of fewer than 200 sinks, so the slot and
-# counter gates and pclk get leaves that reach across the die. The macro
-# branch is left as built, since its leaves set the macro clock offset.
+# Split clock nets whose loads spread too far for the slew or pass the fanout
+# limit. The tree builder clusters no net of fewer than 200 sinks, so the slot
+# and counter gates and pclk get leaves that reach across the die. Nets on
+# macro pins are left as built, because they set the macro clock offset.
 set clock_split_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -482,8 +462,8 @@ foreach net [$block getNets] {
 }
 puts "$clock_split_count buffers added to split wide or overloaded clock nets"
 
-# Keep two sinks free on every leaf that clocks head control or a spare
-# flip-flop, for the flip-flops of the late change
+# Keep two sinks free on every leaf of head control or a spare flip-flop, for
+# the flip-flops of the late change
 set head_leaves {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
