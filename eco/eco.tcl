@@ -1,14 +1,9 @@
 # ECO of rtxq on its routed database
 
 source [file join [file dirname [info script]] .. flow scripts load.tcl]
-set start_db $::env(ECO_START)
-set cone_file $::env(ECO_CONE)
-set fanout_limit 8
-set filler_window 12.0
-set sizing_passes 2000
-set sizing_margin 1.4
-set spare_reach 100.0
 
+# Open the routed database
+set start_db $::env(ECO_START)
 puts "== opening $start_db"
 read_libraries
 read_db $start_db
@@ -17,30 +12,22 @@ read_constraints
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-source $cone_file
+source $::env(ECO_CONE)
 
-# Note every cell's place and master at the start
+# Note every cell's master
 set start [dict create]
 foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set start [$inst getName] [[$inst getMaster] getName]
 }
 
-# Route incrementally on the flow's layers from here on
+# Start the incremental route
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
-# Helpers for the netlist edit
-proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
-proc signal_loads {net} {
-    return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-}
-
+# Define the netlist helpers
 proc output_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -50,119 +37,115 @@ proc output_of {inst} {
     error "[$inst getName] has no output"
 }
 
-# The net of a signal that a new load joins: of the copies that can take one
-# more load, the one whose signal would arrive first, counting its arrival at
-# slow with the wires estimated from the placement and the wire to the load
-# at wire_delay ns an um. A leaf of a buffer tree arrives nanoseconds late,
-# and on route-3i the copy behind the fewest buffers of the configuration's
-# active flag lay 1,000 um from the new logic, which missed by 0.59 ns
-# through that wire. A reset pin takes the nearest copy instead, since the
-# root of the reset tree is far away and its slew, not its delay, would miss.
-set wire_delay 0.0006
-proc copy_arrival {driver} {
-    set pin [get_pins [$driver getName]/[[[output_of $driver] getMTerm] getName]]
-    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+proc signal_loads {net} {
+    return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
 }
 
-# Lexical order of two keys of numbers
-proc key_less {a b} {
-    foreach x $a y $b {
-        if {$x != $y} {
-            return [expr {$x < $y}]
-        }
-    }
-    return 0
-}
-
-proc nearest_copy {net x y {order arrival}} {
-    set best ""
-    set best_key {}
-    set shallowest ""
-    set shallowest_key {}
-    set nets [list [list $net 0]]
-    while {[llength $nets]} {
-        set nets [lassign $nets entry]
-        lassign $entry current depth
-        set driver ""
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-                set next [[output_of [$iterm getInst]] getNet]
-                if {$next ne "NULL"} {
-                    lappend nets [list $next [expr {$depth + 1}]]
-                }
-            }
-        }
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        set shallow_key [list $depth $distance]
-        if {$shallowest eq "" || [key_less $shallow_key $shallowest_key]} {
-            set shallowest $current
-            set shallowest_key $shallow_key
-        }
-        if {[signal_loads $current] >= $::fanout_limit} {
-            continue
-        }
-        if {$order eq "distance"} {
-            set key [list $distance $depth]
-        } else {
-            set key [list [expr {[copy_arrival $driver] + [microns $distance] * $::wire_delay}] $depth]
-        }
-        if {$best eq "" || [key_less $key $best_key]} {
-            set best $current
-            set best_key $key
-        }
-    }
-    if {$best eq ""} {
-        set best [split_copy $shallowest $x $y]
-    }
-    return $best
-}
-
-# Every copy of a signal is at the fanout limit: put a new buffer on the
-# shallowest copy, at the place of the new load, and move the load of that
-# copy nearest to the place onto the buffer, so that the copy keeps its
-# fanout and the buffer's net takes the new load. On route-3i the decoder's
-# first-byte flag, which the header search of the next cycle reads, had no
-# copy with a free load.
-set split_buffers 0
-proc split_copy {net x y} {
-    global block db added split_buffers
-    set nearest ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $iterm
-            set nearest_distance $distance
-        }
-    }
-    set name eco_split_[incr split_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend added $buffer
-    set out [odb::dbNet_create $block ${name}_net]
-    move_pin [$buffer findITerm A] $net
-    move_pin [$buffer findITerm X] $out
-    move_pin $nearest $out
-    puts "  [[$nearest getInst] getName] moves behind $name, since every copy of [$net getName] is at the fanout limit"
-    return $out
-}
-
-# The database escapes the brackets of names that come from Verilog
+# Escape the brackets of Verilog names as the database does
 proc odb_name {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
-# Output net of a register, found by instance name or else by net name
+# Connect a pin to another net and note both nets for rerouting
+set touched [dict create]
+proc move_pin {iterm net} {
+    global touched
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+}
+
+# Collect the spare cells
+set spare_cells {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_cells $inst
+    }
+}
+puts "[llength $spare_cells] spare cells and ties"
+
+# Put the spare flip-flops first, earliest clock leaf first. The wait
+# decision launches into loop 2, whose other registers are clocked earlier
+# than the late leaves of the spare bank (2.31 against 2.51 ns at slow on
+# route-3i). Clock wires are estimated from the placement.
+proc clock_arrival {inst} {
+    set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string match "*(clock prop)*" [$path tag]]} {
+            set latest [expr {$latest eq "" ? [$path arrival] : max($latest, [$path arrival])}]
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        error "no clock arrives at [$inst getName]"
+    }
+    return $latest
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set spare_flops {}
+set spare_others {}
+foreach inst $spare_cells {
+    if {[[$inst getMaster] isSequential]} {
+        lappend spare_flops [list [clock_arrival $inst] $inst]
+    } else {
+        lappend spare_others $inst
+    }
+}
+set spare_cells [concat [lmap entry [lsort -real -index 0 $spare_flops] {lindex $entry 1}] $spare_others]
+
+# Take the first free spare of a master, within reach of a place if one is
+# given, and release its inputs from their ties
+set spares_taken [dict create]
+proc take_spare {master_name {x ""} {y ""} {reach 0}} {
+    global spare_cells spares_taken
+    foreach inst $spare_cells {
+        set master [$inst getMaster]
+        if {[$master getName] ne $master_name || [dict exists $spares_taken [$inst getName]]} {
+            continue
+        }
+        if {$x ne ""} {
+            lassign [$inst getLocation] spare_x spare_y
+            if {abs($spare_x - $x) + abs($spare_y - $y) > $reach} {
+                continue
+            }
+        }
+        if {![$master isSequential] && [[output_of $inst] getNet] ne "NULL"} {
+            continue
+        }
+        dict set spares_taken [$inst getName] 1
+        if {![$master isSequential]} {
+            unset_dont_touch [get_cells [$inst getName]]
+        }
+        return $inst
+    }
+    return ""
+}
+
+# Take the spare flip-flops for the new registers
+set flop_map [dict create]
+set reused {}
+foreach entry $eco_flops {
+    lassign $entry name master pins
+    set scan_master [dict get $scan_twins $master]
+    set spare [take_spare $scan_master]
+    if {$spare eq ""} {
+        error "no spare $scan_master is left for $name"
+    }
+    dict set flop_map $name $spare
+    lappend reused $spare
+    puts "register $name on spare [$spare getName], clock at [format %.3f [expr {[clock_arrival $spare] * 1e9}]] ns"
+}
+
+# Find the output net of a register by instance name, else by net name
 proc register_net {flop net_name} {
     global block flop_map
     if {[dict exists $flop_map $flop]} {
@@ -183,12 +166,13 @@ proc register_net {flop net_name} {
     error "register $flop ($net_name) is not in the database"
 }
 
-# The database net for one connection of the patched netlist
+# Find or create the net of one connection in the cone file
+set eco_nets [dict create]
 proc eco_net {kind args} {
     global block eco_nets
+    set name [lindex $args 0]
     switch $kind {
         net {
-            set name [lindex $args 0]
             if {![dict exists $eco_nets $name]} {
                 set new_name [odb_name [expr {[string match _*_ $name] ? "eco_net$name" : $name}]]
                 if {[$block findNet $new_name] ne "NULL"} {
@@ -202,16 +186,16 @@ proc eco_net {kind args} {
             return [register_net {*}$args]
         }
         existing {
-            set net [$block findNet [odb_name [lindex $args 0]]]
+            set net [$block findNet [odb_name $name]]
             if {$net eq "NULL"} {
-                error "net [lindex $args 0] is not in the database"
+                error "net $name is not in the database"
             }
             return $net
         }
         port {
-            set bterm [$block findBTerm [lindex $args 0]]
+            set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} {
-                error "port [lindex $args 0] is not in the database"
+                error "port $name is not in the database"
             }
             return [$bterm getNet]
         }
@@ -221,171 +205,85 @@ proc eco_net {kind args} {
     }
 }
 
-# Take a spare cell of a master, freeing its inputs from their ties; with a
-# place, only one within the reach of it (database units)
-proc take_spare {master_name {x ""} {y ""} {reach 0}} {
-    global spare_cells spares_taken
-    foreach inst $spare_cells {
-        if {[[$inst getMaster] getName] ne $master_name ||
-            [dict exists $spares_taken [$inst getName]]} {
-            continue
-        }
-        if {$x ne ""} {
-            lassign [$inst getLocation] spare_x spare_y
-            if {abs($spare_x - $x) + abs($spare_y - $y) > $reach} {
-                continue
+# List the copies of a signal, breadth first through its buffer tree, as
+# {net depth driver}
+proc signal_copies {net} {
+    set copies {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry current depth
+        set driver ""
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set next [[output_of [$iterm getInst]] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue [list $next [expr {$depth + 1}]]
+                }
             }
         }
-        if {![[$inst getMaster] isSequential] && [[output_of $inst] getNet] ne "NULL"} {
-            continue
-        }
-        dict set spares_taken [$inst getName] 1
-        if {![[$inst getMaster] isSequential]} {
-            unset_dont_touch [get_cells [$inst getName]]
-        }
-        return $inst
+        lappend copies [list $current $depth $driver]
     }
-    return ""
+    return $copies
 }
 
-# Connect a pin to another net, noting both nets for routing
-set touched [dict create]
-proc move_pin {iterm net} {
-    global touched
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set touched [$old getName] $old
-        $iterm disconnect
-    }
-    $iterm connect $net
-    dict set touched [$net getName] $net
-}
-
-# Centre of the cells that already drive or read the pins of a new cell
-proc connection_centre {pins {reference ""}} {
-    global block
-    set xs {}
-    set ys {}
+# List the places that the existing signals of a cell pull it to, each the
+# signal's driver or, given a reference place, its copy nearest to that
+proc connection_points {pins {reference ""}} {
+    set points {}
     foreach {pin connection} $pins {
         if {[lindex $connection 0] ni {register existing}} {
             continue
         }
-        set places [copy_places [eco_net {*}$connection]]
-        if {$reference ne ""} {
-            # the copy nearest to the reference point
-            lassign $reference rx ry
-            set nearest ""
-            foreach place $places {
-                lassign $place x y
-                set distance [expr {abs($x - $rx) + abs($y - $ry)}]
-                if {$nearest eq "" || $distance < $nearest_distance} {
-                    set nearest $place
-                    set nearest_distance $distance
-                }
+        set places {}
+        foreach copy [signal_copies [eco_net {*}$connection]] {
+            set driver [lindex $copy 2]
+            if {$driver ne ""} {
+                lappend places [$driver getLocation]
             }
-            set places [list $nearest]
+        }
+        if {![llength $places]} {
+            continue
         }
         if {$reference eq ""} {
-            set places [lrange $places 0 0]
+            lappend points [lindex $places 0]
+            continue
         }
+        lassign $reference reference_x reference_y
+        set nearest ""
         foreach place $places {
             lassign $place x y
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    return [list $xs $ys]
-}
-
-# Places of the drivers of a signal and of every buffer behind it, the
-# signal's own driver first
-proc copy_places {net} {
-    set places {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend places [[$iterm getInst] getLocation]
-            } elseif {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-                set next [[output_of [$iterm getInst]] getNet]
-                if {$next ne "NULL"} {
-                    lappend nets $next
-                }
+            set distance [expr {abs($x - $reference_x) + abs($y - $reference_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $place
+                set nearest_distance $distance
             }
         }
+        lappend points $nearest
     }
-    return $places
+    return $points
 }
 
-# Take the spare flip-flops for the new registers
-set spare_cells [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
-puts "[llength $spare_cells] spare cells and ties"
-set flop_map [dict create]
-set eco_nets [dict create]
-set spares_taken [dict create]
-set added {}
-set reused {}
-
-# A new register takes the spare flip-flop on the earliest clock leaf. The
-# wait decision of the revision launches into loop 2, whose other registers
-# are clocked earlier than the late leaves of the spare bank (2.31 against
-# 2.51 ns at slow on route-3i), so an early leaf keeps the loop's clock cost
-# down. The clock wires are estimated from the placement for this.
-proc clock_arrival {inst} {
-    set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[string match "*(clock prop)*" [$path tag]]} {
-            set latest [expr {$latest eq "" ? [$path arrival] : max($latest, [$path arrival])}]
-        }
-    }
-    $paths finish
-    if {$latest eq ""} {
-        error "no clock arrives at [$inst getName]"
-    }
-    return $latest
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set spare_flops {}
-set spare_others {}
-foreach inst $spare_cells {
-    if {[[$inst getMaster] isSequential]} {
-        lappend spare_flops [list [clock_arrival $inst] $inst]
-    } else {
-        lappend spare_others $inst
-    }
-}
-set spare_cells [concat [lmap entry [lsort -real -index 0 $spare_flops] {lindex $entry 1}] $spare_others]
-foreach entry $eco_flops {
-    lassign $entry name master pins
-    set scan_master [dict get $scan_twins $master]
-    set spare [take_spare $scan_master]
-    if {$spare eq ""} {
-        error "no spare $scan_master is left for $name"
-    }
-    dict set flop_map $name $spare
-    lappend reused $spare
-    puts "register $name on spare [$spare getName], clock at [format %.3f [expr {[clock_arrival $spare] * 1e9}]] ns"
+# List the functional loads of a register output. Scan paths stay on the
+# register.
+proc functional_loads {net} {
+    return [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD" &&
+              ![string match scan_out_gate_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
 }
 
-# Place every new cell where its connections pull it: the drivers of the
-# existing nets that it reads, the loads that move to a net that it drives,
-# the taken spare flip-flop on its nets, and the other new cells on its new
-# nets, in a few passes from the cells whose fixed connections are known.
-# On route-3b the centre of the fixed connections and the spare bank put the
-# identifier compare by the spares, up to 400 um from the skip registers that
-# it gates, and loop 2 missed by 0.075 ns.
+# Gather the fixed pulls on each new cell: the loads that move to a gated
+# net, the taken spare flip-flops on their nets and the drivers of the
+# existing signals. On route-3b the centre of the fixed pulls and the spare
+# bank alone put the identifier compare by the spares, up to 400 um from the
+# skip registers that it gates, and loop 2 missed by 0.075 ns.
 set net_points [dict create]
 foreach {flop root} $eco_substitutions {
-    foreach iterm [[register_net $flop ""] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD" &&
-            ![string match scan_out_gate_* [[$iterm getInst] getName]]} {
-            dict lappend net_points $root [[$iterm getInst] getLocation]
-        }
+    foreach iterm [functional_loads [register_net $flop ""]] {
+        dict lappend net_points $root [[$iterm getInst] getLocation]
     }
 }
 foreach entry $eco_flops {
@@ -406,21 +304,21 @@ foreach entry $eco_cells {
             dict lappend net_cells [lindex $connection 1] $name
         }
     }
-    lassign [connection_centre $pins] xs ys
-    dict set fixed $name [lmap x $xs y $ys {list $x $y}]
+    dict set fixed $name [connection_points $pins]
 }
+
+# Place each new cell at the mean of its pulls, the other new cells on its
+# nets included, in twelve passes. The second and third rounds take for each
+# existing signal the copy nearest to the last place, because on route-3i
+# the driver of cfg_active, 1,300 um west of head control, pulled the
+# new logic half way there.
 set positions [dict create]
-# Three rounds: the first from the signals' own drivers, the next two from
-# the copy of each signal nearest to the place that the round before found.
-# On route-3i the configuration's active flag, whose own driver lies 1,300 um
-# west of head control, pulled the new logic half way there.
 for {set round 0} {$round < 3} {incr round} {
     if {$round > 0} {
         foreach entry $eco_cells {
             lassign $entry name master pins
             if {[dict exists $positions $name]} {
-                lassign [connection_centre $pins [dict get $positions $name]] xs ys
-                dict set fixed $name [lmap x $xs y $ys {list $x $y}]
+                dict set fixed $name [connection_points $pins [dict get $positions $name]]
             }
         }
     }
@@ -451,9 +349,11 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 
-# Create the cells there. A spare cell of the master is taken where one lies
-# within spare_reach of the place; elsewhere a new cell is added.
+# Create the cells, on a spare of the master within reach of the place where
+# one is left
+set spare_reach 100.0
 set cells [dict create]
+set added {}
 foreach entry $eco_cells {
     lassign $entry name master pins
     if {![dict exists $positions $name]} {
@@ -472,14 +372,89 @@ foreach entry $eco_cells {
         $inst setPlacementStatus PLACED
         lappend added $inst
     }
-    dict set cells $name [list $inst $pins $x $y]
+    dict set cells $name [list $inst $pins]
 }
 puts "[llength $added] cells added, [llength $reused] spare cells taken"
 
-# Connect the cells. A register or existing net connects at its copy nearest
-# to the cell.
+# Pick the copy of a signal that a new load joins. Of the copies below the
+# fanout limit it is the one whose signal arrives first at slow, with the
+# wires estimated from the placement and wire_delay ns per um to the load. A
+# leaf of a buffer tree arrives nanoseconds late, and on route-3i the copy of
+# cfg_active behind the fewest buffers lay 1,000 um from the new logic, which
+# missed by 0.59 ns through that wire. A reset pin takes the nearest copy,
+# because the root of the reset tree is far away and its slew would miss.
+set fanout_limit 8
+set wire_delay 0.0006
+set split_buffers 0
+proc nearest_copy {net x y order} {
+    global block db added split_buffers
+    set best ""
+    set shallowest ""
+    foreach copy [signal_copies $net] {
+        lassign $copy current depth driver
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$shallowest eq "" || $depth < $shallowest_depth ||
+            $depth == $shallowest_depth && $distance < $shallowest_distance} {
+            set shallowest $current
+            set shallowest_depth $depth
+            set shallowest_distance $distance
+        }
+        if {[signal_loads $current] >= $::fanout_limit} {
+            continue
+        }
+        if {$order eq "distance"} {
+            set cost $distance
+        } else {
+            set pin [get_pins [$driver getName]/[[[output_of $driver] getMTerm] getName]]
+            set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+            set cost [expr {$arrival + [microns $distance] * $::wire_delay}]
+        }
+        if {$best eq "" || $cost < $best_cost || $cost == $best_cost && $depth < $best_depth} {
+            set best $current
+            set best_cost $cost
+            set best_depth $depth
+        }
+    }
+    if {$best ne ""} {
+        return $best
+    }
+
+    # Every copy is at the fanout limit: put a buffer at the new load on the
+    # shallowest copy and move that copy's nearest load onto it, so the
+    # buffer's net takes the new load. On route-3i the decoder's first-byte
+    # flag had no copy with a free load.
+    set nearest ""
+    foreach iterm [$shallowest getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $iterm
+            set nearest_distance $distance
+        }
+    }
+    set name eco_split_[incr split_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    set out [odb::dbNet_create $block ${name}_net]
+    move_pin [$buffer findITerm A] $shallowest
+    move_pin [$buffer findITerm X] $out
+    move_pin $nearest $out
+    puts "  [[$nearest getInst] getName] moves behind $name, since every copy of [$shallowest getName] is at the fanout limit"
+    return $out
+}
+
+# Connect a new cell, an existing signal at its best copy. The clock pin of
+# a spare flip-flop stays on its leaf.
 proc connect_cell {inst pins} {
-    global block
     lassign [$inst getLocation] x y
     foreach {pin connection} $pins {
         set iterm [$inst findITerm $pin]
@@ -488,46 +463,44 @@ proc connect_cell {inst pins} {
         }
         set kind [lindex $connection 0]
         if {$kind eq "port" && [lindex $connection 1] eq "clk"} {
-            # Keep the spare flip-flop on its clock leaf
             continue
         }
         set net [eco_net {*}$connection]
         if {$kind in {register existing} && [$iterm isInputSignal]} {
             set net [nearest_copy $net $x $y [expr {$pin in {RESET_B SET_B} ? "distance" : "arrival"}]]
         }
-        if {[$iterm getNet] eq $net} {
-            continue
+        if {[$iterm getNet] ne $net} {
+            move_pin $iterm $net
         }
-        move_pin $iterm $net
     }
 }
 
+# Connect the new registers and name their outputs
 foreach entry $eco_flops {
     lassign $entry name master pins
     set spare [dict get $flop_map $name]
     connect_cell $spare $pins
-    set q_net [[$spare findITerm Q] getNet]
     set wanted [odb_name [lindex [dict get $pins Q] 2]]
     if {[$block findNet $wanted] eq "NULL"} {
-        $q_net rename $wanted
+        [[$spare findITerm Q] getNet] rename $wanted
     }
 }
+
+# Connect the new logic
 dict for {name entry} $cells {
     lassign $entry inst pins
     connect_cell $inst $pins
 }
 
-# Move the loads of each replaced register output to the gated net. Scan
-# paths stay on the register.
+# Move the loads of each replaced register output to its gated net
+set cone_insts [lmap entry [dict values $cells] {lindex $entry 0}]
 set moved_loads 0
 foreach {flop root} $eco_substitutions {
     set net [register_net $flop ""]
     set target [eco_net net $root]
-    set cone_insts [lmap entry [dict values $cells] {lindex $entry 0}]
-    foreach iterm [$net getITerms] {
+    foreach iterm [functional_loads $net] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD" ||
-            [string match scan_out_gate_* [$inst getName]] || $inst in $cone_insts} {
+        if {$inst in $cone_insts} {
             continue
         }
         move_pin $iterm $target
@@ -537,8 +510,8 @@ foreach {flop root} $eco_substitutions {
 }
 puts "$moved_loads loads moved to the gated nets"
 
-# Remove the cells that drive nothing any more, ties of the taken spares
-# included, until none is left
+# Remove the cells that drive nothing any more, until none is left. The ties
+# of the taken spares go too.
 set removed {}
 set sweeping 1
 while {$sweeping} {
@@ -546,34 +519,29 @@ while {$sweeping} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock] || ![dict exists $start $name]} {
+        if {[$master isSequential] || [$master isBlock] || ![dict exists $start $name] ||
+            [string match spare_* $name] && ![string match spare_tie_* $name]} {
             continue
         }
-        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-        if {![llength $outputs]} {
-            continue
-        }
+        set output_nets {}
         set live 0
-        set had_net 0
-        foreach iterm $outputs {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
             set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                set had_net 1
-                if {[signal_loads $net] || [llength [$net getBTerms]]} {
-                    set live 1
-                }
+            lappend output_nets $iterm $net
+            if {[signal_loads $net] || [llength [$net getBTerms]]} {
+                set live 1
             }
         }
-        if {$live || !$had_net || [string match spare_* $name] && ![string match spare_tie_* $name]} {
+        if {$live || ![llength $output_nets]} {
             continue
         }
-        foreach iterm $outputs {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                $iterm disconnect
-                dict unset touched [$net getName]
-                odb::dbNet_destroy $net
-            }
+        foreach {iterm net} $output_nets {
+            $iterm disconnect
+            dict unset touched [$net getName]
+            odb::dbNet_destroy $net
         }
         lappend removed $name
         odb::dbInst_destroy $inst
@@ -582,10 +550,10 @@ while {$sweeping} {
 }
 puts "[llength $removed] dead cells removed: $removed"
 
-# Check the fanout of every net that the edit touched. A net of the new
-# logic over the limit gets a buffer for each group of loads, in the order of
-# their x place, because synthesis buffered it and the cone leaves buffers
-# out (on route-3i the header search of the next cycle selects twelve bits).
+# Buffer each new net over the fanout limit, one buffer for each group of
+# loads in the order of their x place. Synthesis had buffered these nets and
+# the cone leaves the buffers out (on route-3i the header search of the next
+# cycle selects twelve bits).
 set fanout_buffers 0
 dict for {name net} $touched {
     if {[$block findNet $name] eq "NULL"} {
@@ -624,13 +592,13 @@ dict for {name net} $touched {
 }
 global_connect
 
-# Split the four-input gates of the new logic into two-input gates. No size
-# of the four-input cells is fast enough at the slow corner for loop 2.
+# Split the new four-input gates into three two-input gates, because no size
+# of the four-input cells is fast enough at the slow corner for loop 2
 set split_rules {
-    nand4 {nand2 nand2 or2 Y}
-    nor4 {nor2 nor2 and2 Y}
-    and4 {nand2 nand2 nor2 X}
-    or4 {nor2 nor2 nand2 X}
+    nand4 {nand2 nand2 or2 Y X}
+    nor4 {nor2 nor2 and2 Y X}
+    and4 {nand2 nand2 nor2 X Y}
+    or4 {nor2 nor2 nand2 X Y}
 }
 set split 0
 foreach inst $added {
@@ -638,7 +606,7 @@ foreach inst $added {
         ![dict exists $split_rules $function]} {
         continue
     }
-    lassign [dict get $split_rules $function] first second last output
+    lassign [dict get $split_rules $function] first second last output last_output
     set name [$inst getName]
     lassign [$inst getLocation] x y
     set inputs [lmap pin {A B C D} {[$inst findITerm $pin] getNet}]
@@ -649,7 +617,7 @@ foreach inst $added {
     set parts [list \
         a $first [list A [lindex $inputs 0] B [lindex $inputs 1] Y $left] \
         b $second [list A [lindex $inputs 2] B [lindex $inputs 3] Y $right] \
-        c $last [list A $left B $right [expr {$last in {and2 or2} ? "X" : "Y"}] $output_net]]
+        c $last [list A $left B $right $last_output $output_net]]
     foreach {part function pins} $parts {
         set part_inst [odb::dbInst_create $block [$db findMaster sg13g2_${function}_1] ${name}_$part]
         $part_inst setLocation $x $y
@@ -662,18 +630,19 @@ foreach inst $added {
 }
 puts "$split four-input gates split"
 
-# Cells that are new or have another master than at the start
+# List the cells that are new or have another master than at the start
 proc changed_cells {} {
     global block start
     return [lmap inst [$block getInsts] {
         set name [$inst getName]
         expr {![dict exists $start $name] && [[$inst getMaster] getType] ne "CORE_SPACER" ||
-              [dict exists $start $name] && [lindex [dict get $start $name] 1] ne [[$inst getMaster] getName] ? $inst : [continue]}
+              [dict exists $start $name] && [dict get $start $name] ne [[$inst getMaster] getName] ? $inst : [continue]}
     }]
 }
 
-# Make room for some cells: take out the fillers around them and legalize
-# them with every other cell locked
+# Legalize some cells with every other cell locked, after taking out the
+# fillers around them
+set filler_window 12.0
 proc legalize {cells} {
     global block filler_window
     set window [dbu $filler_window]
@@ -707,12 +676,12 @@ proc legalize {cells} {
     }
 }
 
-# Legalize the new cells first, so that sizing sees their real wires
+# Legalize the new cells, so that sizing sees their real wires
 legalize [changed_cells]
 
-# Size the new logic at the slow corner. Every cell and net of the start
-# database is held, apart from the nets that the edit touched, so that repair
-# can only size the new cells and buffer the touched nets.
+# Hold every cell and net of the start database for sizing, apart from the
+# taken spares and the touched nets, so repair can only size the new cells
+# and buffer the touched nets
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
@@ -734,10 +703,11 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
 
-# Point repair at the new logic: the endpoints within the sizing margin that
-# no path from a new or taken cell reaches are set false for this session. On
-# route-3b repair spent all its passes on the release port's paths, which no
-# ECO cell can change, and left the compare in loop 2 at its first sizes.
+# Set false for sizing the endpoints within the margin that no new or taken
+# cell reaches. On route-3b repair spent all its passes on the release
+# port's paths, which no ECO cell can change, and left the compare in loop 2
+# at its first sizes.
+set sizing_margin 1.4
 set new_nets [lmap name [dict keys $touched] {expr {[$block findNet $name] ne "NULL" ? [get_nets $name] : [continue]}}]
 set new_outputs [get_pins -of_objects [get_cells [lmap inst [changed_cells] {$inst getName}]] -filter "direction == output"]
 set reached [dict create]
@@ -755,8 +725,12 @@ puts "[dict size $reached] endpoints reached from the new cells, [llength $elsew
 if {[llength $elsewhere]} {
     set_false_path -to $elsewhere
 }
-repair_timing -setup -setup_margin $sizing_margin -max_passes $sizing_passes -verbose
+
+# Size the new logic at the slow corner
+repair_timing -setup -setup_margin $sizing_margin -max_passes 2000 -verbose
 report_checks -path_delay max -through $new_nets -format full -digits 3 -fields {cap fanout}
+
+# Restore the dont_touch flags
 unset_case_analysis [get_ports scan_en]
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
@@ -768,8 +742,8 @@ foreach object $held {
     $object setDoNotTouch 1
 }
 
-# Collect the cells that repair added or resized, and their nets. Repair
-# can remove a buffer, so the touched nets are looked up again by name.
+# Collect the cells that repair added or resized, and their nets. Repair can
+# remove a buffer, so the touched nets are looked up again by name.
 set touched [dict filter $touched script {name net} {expr {[$block findNet $name] ne "NULL"}}]
 set added [changed_cells]
 foreach inst $added {
@@ -782,25 +756,23 @@ foreach inst $added {
 }
 puts "[llength $added] cells added or resized in all"
 
-# Legalize the new and resized cells again and fill the rows
+# Legalize the changed cells again and fill the rows
 legalize $added
 filler_placement -prefix ECO_FILLER_ $filler_cells
 check_placement -verbose
 write_db $build_dir/eco_1_patch.odb
 
-# Take the wires off every net whose pins changed or moved, and route them again
-set rerouted 0
+# Route again every net whose pins changed or moved
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
 }
-puts "$rerouted nets to route again"
+puts "[dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-# Repair the antennas of the rerouted nets, as in the flow
+# Repair the antennas of the rerouted nets
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas -report_file $report_dir/eco_antennas_$round.txt]
     puts "antenna round $round: $violations nets in violation"
@@ -825,5 +797,5 @@ if {$markers > 0} {
     error "detailed routing left $markers violations, saved as eco_route-violations.odb"
 }
 
-# Save for extraction and the repair on extracted wires (eco/eco_repair.tcl)
+# Save for extraction and the repair on extracted wires
 save_stage eco_1_route

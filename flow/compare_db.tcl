@@ -1,7 +1,7 @@
 # Database comparison
 
 # Describe every instance by master, place, orientation and status, and every
-# net by type, connections and wire, keyed by name
+# net by type, connections, wire length and wire shape count, keyed by name
 proc describe {path} {
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
@@ -22,7 +22,7 @@ proc describe {path} {
         set text [list [$net getSigType] [lsort $pins]]
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            lappend text wire [$wire getLength] [$wire count] [[$wire getBBox] ll] [[$wire getBBox] ur]
+            lappend text wire [$wire length] [$wire count]
         }
         set shapes 0
         foreach swire [$net getSWires] {
