@@ -682,6 +682,82 @@ built over the whole die ran its branches between the two channels of a
 column, whose only ways out are at their ends, and its wires grew to five
 times their span.
 
+The built tree of run rel-1, timed with its extracted parasitics, has the
+insertion delays below (``make clock-parts``). The specification sets no
+limit on skew or insertion delay. What the ports see is held by the port
+skew check and the port budgets, which count from the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 21 10 21 10
+
+   * - Part
+     - Sinks
+     - Slow, min/mean/max (ns)
+     - Skew (ns)
+     - Fast, min/mean/max (ns)
+     - Skew (ns)
+   * - Macro branch
+     - 11
+     - 0.969/1.075/1.292
+     - 0.323
+     - 0.362/0.407/0.502
+     - 0.140
+   * - Channel trees
+     - 614
+     - 2.146/2.205/2.365
+     - 0.219
+     - 0.835/0.859/0.922
+     - 0.087
+   * - Register tree, free
+     - 2,469
+     - 2.154/2.392/2.939
+     - 0.784
+     - 0.854/0.966/1.246
+     - 0.392
+   * - Register tree, behind a clock gate
+     - 1,344
+     - 1.525/1.708/2.009
+     - 0.484
+     - 0.639/0.709/0.841
+     - 0.202
+   * - Register tree, all
+     - 3,813
+     - 1.525/2.151/2.939
+     - 1.414
+     - 0.639/0.875/1.246
+     - 0.607
+   * - Port registers of ``clk``
+     - 167
+     - 1.952/2.385/2.481
+     - 0.529
+     - 0.809/0.968/1.031
+     - 0.223
+   * - ``pclk`` tree
+     - 98
+     - 0.504/0.514/0.523
+     - 0.019
+     - 0.207/0.217/0.226
+     - 0.018
+
+Two spreads are intended. The macro branch is about 1.1 ns ahead of the
+registers at slow for the macro clock offset, and the port registers are
+brought to within 0.5 ns of the mean for the port budgets. The channel trees
+sit at the register tree's mean, as planned. The rest is the register tree's
+own and has no reason in the plan. The 1,344 registers behind the 45 clock
+gates arrive about 0.7 ns before the free ones at slow and 0.26 ns at fast,
+because the wide gate nets are split into buffered groups after the tree has
+been balanced, and because the placement's wire estimate does not foresee
+the routed gate branches. The free registers spread a further 0.78 ns from
+the decoder near the clock root to the release block at the east end.
+
+The spread costs hold delay cells. Of the 587 in the final database, 315
+are on paths from a gated branch into the free tree, and 520 are on paths
+whose capture clock is more than 0.1 ns later than the launch clock at
+fast. The fix is to balance the gate branches and the east trunk on
+extracted clock wires at both corners. It is not part of this release, and
+the run record *Clock tree spread and its hold cost* gives the trials.
+
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through its own ``reset_sync``. What a
 reset of one domain alone does, and each reset's minimum length, are given in

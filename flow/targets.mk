@@ -19,3 +19,11 @@ check_targets = mkdir -p $(TARGETS_OUT) && \
 targets:
 	@echo "== own target checks on $(RTXQ_BUILD)/$(TARGETS_STAGE).odb"
 	$(call check_targets,$(TARGETS_STAGE))
+
+# Clock insertion delay and skew by part of the tree, and the hold delay
+# cells by the parts that they serve, on the final database
+.PHONY: clock-parts
+clock-parts:
+	@echo "== clock tree by part on $(RTXQ_BUILD)/6_final.odb"
+	RTXQ_BUILD=$(RTXQ_BUILD) FLOW_THREADS=$(TARGETS_THREADS) openroad -exit -no_init -threads $(TARGETS_THREADS) \
+		-log $(RTXQ_BUILD)/logs/clock_parts.log flow/scripts/clock_parts.tcl
