@@ -66,7 +66,7 @@ $(RTXQ_ECO_BUILD)/eco_1_route.spef: $(RTXQ_ECO_BUILD)/eco_1_route.odb $(ECO_STAM
 	EXTRACT_STAGE=eco_1_route $(ECO_OPENROAD) -log $(RTXQ_ECO_BUILD)/logs/eco_1_route_extract.log flow/scripts/extract.tcl
 
 # Sizing and buffering of the revision's cells with the extracted wires
-eco_repair.inputs = eco/eco_repair.tcl $(BACKEND_SETUP)
+eco_repair.inputs = eco/eco_repair.tcl flow/scripts/reroute.tcl $(BACKEND_SETUP)
 $(RTXQ_ECO_BUILD)/5_4_repair.odb: $(RTXQ_ECO_BUILD)/eco_1_route.spef $(ECO_STAMPS)/eco_repair.stamp
 	@echo "== repair of the revision on extracted wires"
 	ECO_START=$(ECO_START) REPAIR_INPUT=eco_1_route REPAIR_OUTPUT=5_4_repair $(ECO_OPENROAD) -log $(RTXQ_ECO_BUILD)/logs/eco_repair.log eco/eco_repair.tcl

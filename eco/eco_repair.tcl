@@ -1,27 +1,17 @@
 # Timing repair of the revision rtxq_eco on its routed database
-#
-# The ECO stage sizes the new logic with wires estimated from the placement,
-# which read loop 2 about 0.7 ns better than the extracted wires did on
-# route-3b (+1.0 ns estimated, +0.335 ns routed). This stage sizes and
-# buffers only the new cells and the nets that they drive or read, with the
-# extracted parasitics, then legalizes and routes the changed nets again.
-# Every cell of rtxq's database keeps its master and place, the spare cells
-# apart.
 
 source [file join [file dirname [info script]] .. flow scripts corners.tcl]
+source [file join [file dirname [info script]] .. flow scripts reroute.tcl]
+
+# Open the edited database with its extracted parasitics
 set ::clock_tree_built 1
 set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
 set start_db $::env(ECO_START)
-# Loop 2 keeps 10% of the period (0.741 ns) in the revision; the margin
-# leaves 0.06 ns for the difference between one extraction and the next
-set eco_setup_margin 0.80
-set eco_repair_passes 2000
-
 open_corners $input $build_dir/$input.slow.spef $build_dir/$input.fast.spef
 set block [ord::get_db_block]
 
-# The cells of rtxq's database, by name
+# Name the cells of rtxq's database
 set start_names [dict create]
 set start_odb [odb::dbDatabase_create]
 odb::read_db $start_odb $start_db
@@ -30,7 +20,7 @@ foreach inst [[[$start_odb getChip] getBlock] getInsts] {
 }
 odb::dbDatabase_destroy $start_odb
 
-# The revision's own cells: new ones and taken spares
+# Collect the revision's own cells: new ones and taken spares
 set own {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -41,8 +31,12 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $own] cells of the revision"
 
-# Endpoints that the revision's cells reach; the others within the margin
-# are set false for this session, so that repair works on these paths
+# Find the endpoints that the revision's cells reach, and set the others
+# within the margin false for this session, so that repair works on these
+# paths. Loop 2 keeps 10% of the period (0.741 ns) in the revision, and the
+# margin leaves 0.06 ns for the difference between one extraction and the
+# next.
+set eco_setup_margin 0.80
 set_case_analysis 0 [get_ports scan_en]
 set own_outputs [get_pins -of_objects [get_cells [lmap inst $own {$inst getName}]] -filter "direction == output"]
 set reached [dict create]
@@ -60,18 +54,20 @@ puts "[dict size $reached] endpoints reached from the revision's cells, [llength
 if {[llength $elsewhere]} {
     set_false_path -to $elsewhere
 }
+
+# Measure the revision's slack and start the report
 lassign [corner_slack slow max] before_worst before_total
 set report [open $report_dir/$output.txt w]
 puts $report [format "extracted: worst slack %.3f ns at slow on the revision's paths" $before_worst]
 
-# Note every cell's place and master, take the fillers out and start the
-# incremental route, then hold every other cell and net
+# Note every cell's place and master without the fillers, then start the
+# incremental route
 remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set placed [note_placement]
 global_route -start_incremental
+
+# Hold every other cell and net, so that every cell of rtxq's database keeps
+# its master and place, the spare cells apart
 set own_names [dict create]
 foreach inst $own {
     dict set own_names [$inst getName] 1
@@ -99,37 +95,32 @@ foreach net [$block getNets] {
     }
 }
 
-# Sizing only. Buffer removal crashed on a routed database in
+# Size the revision's cells with the extracted wires. The ECO stage sized
+# them with wires estimated from the placement, which read loop 2 about 0.7
+# ns better than the extracted wires did on route-3b (+1.0 ns estimated,
+# +0.335 ns routed). Buffer removal crashed on a routed database in
 # estimateSlewsAfterBufferRemoval (signal 11, route-3b trial). On route-3i
 # with the registered wait, buffering stopped with RSZ-0074 on a net of rtxq
 # that had gained a load (its global route no longer reached all of its pins
 # after the incremental route of the ECO stage), and a pin swap with ODB-0372
 # on an input held with dont_touch. Nets of the revision that miss the slew
 # limit get buffers below.
+set eco_repair_passes 2000
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes \
     -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
 
 # Give each of the revision's nets that misses the slew limit with the
 # extracted wires a buffer halfway from its driver to its loads and one
-# beside the driver. On route-3i
-# the new gate feeding the taken spare flip-flop by the spare bank drove it
-# with a 1.82 ns transition, and repair_design sees no wire on such a net.
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set text [utl::teeStringEnd]
-set slow_nets [dict create]
-foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} $text] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        error "slew report names '$name', which is no pin"
-    }
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] == 1 && [dict exists $own_names [[[sta::sta_to_db_pin $driver] getInst] getName]]} {
-        dict set slow_nets [get_full_name $net] $net
+# beside the driver. On route-3i the new gate feeding the taken spare
+# flip-flop by the spare bank drove it with a 1.82 ns transition, and
+# repair_design sees no wire on such a net.
+set own_slow_nets [dict create]
+dict for {name driver} [slow_nets] {
+    if {[dict exists $own_names [[[sta::sta_to_db_pin $driver] getInst] getName]]} {
+        dict set own_slow_nets $name [get_nets -of_objects $driver]
     }
 }
-dict for {name net} $slow_nets {
+dict for {name net} $own_slow_nets {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x0 y0
@@ -143,16 +134,18 @@ dict for {name net} $slow_nets {
     set n [llength $loads]
     set location [list [microns [expr {round(($x0 + $xs / $n) / 2)}]] [microns [expr {round(($y0 + $ys / $n) / 2)}]]]
     insert_buffer -buffer_cell $strong_buffer -load_pins $loads -location $location -buffer_name eco_slew_buffer -net_name eco_slew_net
-    # and one beside the driver, which a small gate needs for the first half
-    # (route-3i trial: a sg13g2_nor3_1 still drove the halfway buffer with
-    # a 1.14 ns transition)
+
+    # Add one beside the driver as well, which a small gate needs for the
+    # first half (route-3i trial: a sg13g2_nor3_1 still drove the halfway
+    # buffer with a 1.14 ns transition)
     set halfway [get_pins -of_objects [get_nets $name] -filter "direction == input"]
     insert_buffer -buffer_cell $strong_buffer -load_pins $halfway -location [list [microns $x0] [microns $y0]] \
         -buffer_name eco_slew_buffer -net_name eco_slew_net
     puts $report "net $name misses the slew limit: $strong_buffer beside its driver and halfway to its $n loads at $location"
 }
-# A net of rtxq that gained loads of the revision and whose transition now
-# comes within 0.1 ns of the limit gets a buffer beside its driver for those
+
+# Give a net of rtxq that gained loads of the revision, and whose transition
+# now comes within 0.1 ns of the limit, a buffer beside its driver for those
 # loads alone. On route-3i the register retire, a sg13g2_sdfrbpq_1, reached
 # two taken spares 330 um away, and its 8 pins read 0.78 ns at sign-off.
 set fed_slew_limit 0.65
@@ -183,6 +176,8 @@ dict for {name iterms} $fed_nets {
         -buffer_name eco_fed_buffer -net_name eco_fed_net
     puts $report "net $name of rtxq at [format %.3f [get_property $driver_pin slew_max]] ns: $strong_buffer beside its driver for [llength $loads] loads of the revision"
 }
+
+# Repair hold in both modes, then release the held cells and nets
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -verbose
 foreach object $held {
@@ -190,65 +185,23 @@ foreach object $held {
 }
 
 # Legalize the new and resized cells with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed_cells $placed
 
-# Route again every net whose pins changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        puts $report "changed: $name [[$inst getMaster] getName]"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
+# Take the wires off every net whose pins changed or moved
+set changed [cells_changed_since $placed]
+foreach inst $changed {
+    puts $report "changed: [$inst getName] [[$inst getMaster] getName]"
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+set touched [touched_nets $changed]
+destroy_wires $touched
 puts $report "[dict size $touched] nets routed again"
-global_route -end_incremental
-filler_placement -prefix ECO_FILLER_ $filler_cells
-detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter $route_iterations -verbose 1
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set violations [check_antennas -report_file $report_dir/${output}_antennas_$round.txt]
-    puts $report "antenna round $round: $violations nets in violation"
-    if {$violations == 0} {
-        break
-    }
-    remove_fillers
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    filler_placement -prefix ECO_FILLER_ $filler_cells
-    detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
-global_connect
+
+# Route those nets again and repair their antennas
+set markers [route_again $output $report -prefix ECO_FILLER_]
 close $report
 puts [exec cat $report_dir/$output.txt]
 
-set markers [drt::detailed_route_num_drvs]
-if {![design_is_routed]} {
-    error "nets left unrouted"
-}
-if {$markers > 0} {
-    write_db $build_dir/$output-violations.odb
-    error "detailed routing left $markers violations, saved as $output-violations.odb"
-}
+# Stop on what the router could not finish
+check_routing $output $markers
+
 save_stage $output

@@ -52,7 +52,7 @@ $(RTXQ_BUILD)/5_2_route.spef $(RTXQ_BUILD)/5_3_repair.spef: $(RTXQ_BUILD)/%.spef
 	@echo "== extraction of $*"
 	EXTRACT_STAGE=$* $(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/$*_extract.log flow/scripts/extract.tcl
 
-repair.inputs = flow/scripts/route_repair.tcl $(BACKEND_SETUP)
+repair.inputs = flow/scripts/route_repair.tcl flow/scripts/reroute.tcl $(BACKEND_SETUP)
 $(RTXQ_BUILD)/5_3_repair.odb: $(RTXQ_BUILD)/5_2_route.spef $(STAMPS)/repair.stamp
 	@echo "== timing repair after routing, first round"
 	REPAIR_INPUT=5_2_route REPAIR_OUTPUT=5_3_repair $(BACKEND_OPENROAD) -log $(RTXQ_BUILD)/logs/5_3_repair.log flow/scripts/route_repair.tcl

@@ -1,7 +1,7 @@
 # Database comparison
 
 # Describe every instance by master, place, orientation and status, and every
-# net by type, connections, wire length and wire shape count, keyed by name
+# net by type, connections and the whole encoding of its wire, keyed by name
 proc describe {path} {
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
@@ -22,7 +22,11 @@ proc describe {path} {
         set text [list [$net getSigType] [lsort $pins]]
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            lappend text wire [$wire length] [$wire count]
+            set encoding {}
+            for {set index 0} {$index < [$wire length]} {incr index} {
+                lappend encoding [$wire getOpcode $index] [$wire getData $index]
+            }
+            lappend text wire [$wire count] $encoding
         }
         set shapes 0
         foreach swire [$net getSWires] {
@@ -51,7 +55,7 @@ dict for {key text} $first {
     if {![dict exists $second $key]} {
         lappend differences "only in the first: $key"
     } elseif {[dict get $second $key] ne $text} {
-        lappend differences "differs: $key\n    first:  $text\n    second: [dict get $second $key]"
+        lappend differences "differs: $key\n    first:  [string range $text 0 300]\n    second: [string range [dict get $second $key] 0 300]"
     }
 }
 dict for {key text} $second {

@@ -1,14 +1,9 @@
 # Timing repair of rtxq on the routed database
 
 source [file join [file dirname [info script]] corners.tcl]
-set ::clock_tree_built 1
-set input $::env(REPAIR_INPUT)
-set output $::env(REPAIR_OUTPUT)
-# Time with parasitics extracted from the routed wires in a session of its
-# own, since extraction changes the wires that the router reads again
-open_corners $input $build_dir/$input.slow.spef $build_dir/$input.fast.spef
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] reroute.tcl]
 
+# Report setup at slow and hold at fast in functional mode, on one line
 proc report_slack {label} {
     set_case_analysis 0 [get_ports scan_en]
     set line $label
@@ -19,34 +14,6 @@ proc report_slack {label} {
     unset_case_analysis [get_ports scan_en]
     puts $line
     return $line
-}
-
-set before [report_slack "routed:"]
-set_case_analysis 0 [get_ports scan_en]
-lassign [corner_slack slow max] setup_worst setup_total
-unset_case_analysis [get_ports scan_en]
-lassign [corner_slack fast min] hold_worst hold_total
-lassign [corner_slack slow min] slow_hold_worst slow_hold_total
-
-# Nets whose slew misses its limit with the extracted wires, as a dictionary
-# of net name to driver pin
-proc slow_nets {} {
-    utl::teeStringBegin
-    report_check_types -max_slew -violators
-    set text [utl::teeStringEnd]
-    set nets [dict create]
-    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} $text] {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            error "slew report names '$name', which is no pin"
-        }
-        set net [get_nets -of_objects $pin]
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] == 1} {
-            dict set nets [get_full_name $net] $driver
-        }
-    }
-    return $nets
 }
 
 # Give each net that misses its slew limit with the extracted wires a
@@ -136,12 +103,12 @@ proc size_late_trunks {misses window} {
     return $sized
 }
 
-# Hold delay cells on paths that miss setup in functional mode. Hold repair
-# after the tree puts its delay where setup then looked free, which can be
-# the stem of a port's fanout: on route-3b a 0.64 ns delay cell right after
-# rel_ready's port buffer sat on every path to the release skid registers,
-# which then missed setup by 0.048 ns at sign-off, while without it only one
-# of those registers missed hold, by 0.03 ns. Returns their names.
+# List the hold delay cells on paths that miss setup in functional mode.
+# Hold repair after the tree puts its delay where setup then looked free,
+# which can be the stem of a port's fanout: on route-3b a 0.64 ns delay cell
+# right after rel_ready's port buffer sat on every path to the release skid
+# registers, which then missed setup by 0.048 ns at sign-off, while without
+# it only one of those registers missed hold, by 0.03 ns. Returns their names.
 proc hold_cells_on_setup_misses {} {
     set_case_analysis 0 [get_ports scan_en]
     set names [dict create]
@@ -217,29 +184,47 @@ proc move_late_registers {misses mean window reach} {
     return $moves
 }
 
-# Repair only what the extracted wires miss, and keep every cell that repair
-# does not touch where it is
+# Open the routed stage with its extracted parasitics. They come from a
+# session of their own, since extraction changes the wires that the router
+# reads again.
+set ::clock_tree_built 1
+set input $::env(REPAIR_INPUT)
+set output $::env(REPAIR_OUTPUT)
+open_corners $input $build_dir/$input.slow.spef $build_dir/$input.fast.spef
+set block [ord::get_db_block]
+
+# Measure the routed slack
+set before [report_slack "routed:"]
+set_case_analysis 0 [get_ports scan_en]
+lassign [corner_slack slow max] setup_worst setup_total
+unset_case_analysis [get_ports scan_en]
+lassign [corner_slack fast min] hold_worst hold_total
+lassign [corner_slack slow min] slow_hold_worst slow_hold_total
+
+# Start the report
 set report [open $report_dir/$output.txt w]
 puts $report $before
 set markers 0
 
+# Count the slew and capacitance misses
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 puts $report "slew misses $slew_misses, capacitance misses $capacitance_misses"
 
-# Port registers of clk against the mean clock arrival with the extracted
-# wires, which make a long leaf later than the estimate after the tree did
+# Compare the port registers of clk with the mean clock arrival. The
+# extracted wires make a long leaf later than the estimate after the tree did
 # (route-3b: a register by a channel end at +0.26 ns after the tree and +0.81
-# ns routed)
+# ns routed).
 lassign [port_clock_misses $port_clock_window] clock_mean clock_misses
 puts $report [format "port registers of clk: mean arrival %.3f ns at slow, %d outside %.2f ns" \
     $clock_mean [llength $clock_misses] $port_clock_window]
+
+# Repair only what the extracted wires miss, and keep every cell that repair
+# does not touch where it is
 if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0 || $slew_misses > 0 || $capacitance_misses > 0 ||
     [llength $clock_misses]} {
-    set placed [dict create]
-    foreach inst [$block getInsts] {
-        dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
+    # Note every cell's place and master, then start the incremental route
+    set placed [note_placement]
     remove_fillers
     global_route -start_incremental
 
@@ -255,6 +240,8 @@ if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0 || $slew_m
             lappend still_late $entry
         }
     }
+
+    # Hang the registers still late on leaves near the mean
     set moves [move_late_registers $still_late $clock_mean $port_clock_window $port_clock_reach]
     set moved_names {}
     foreach move $moves {
@@ -263,6 +250,8 @@ if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0 || $slew_m
         lappend clock_nets $leaf $old_net
         lappend moved_names $name
     }
+
+    # Size up the trunks of the registers left late
     set still_late [lmap entry $still_late {
         expr {[[[sta::sta_to_db_pin [lindex $entry 0]] getInst] getName] in $moved_names ? [continue] : $entry}
     }]
@@ -289,11 +278,14 @@ if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0 || $slew_m
         remove_buffers {*}$hold_cells
     }
 
+    # Strengthen the slow nets
     set strengthened [strengthen_slow_nets $strong_buffer]
     puts $report "[llength $strengthened] nets strengthened for slew"
     foreach line $strengthened {
         puts $report "  $line"
     }
+
+    # Repair slew, capacitance and setup
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_repair_passes -verbose
@@ -316,68 +308,18 @@ if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0 || $slew_m
         $net setDoNotTouch 0
     }
 
-    # Let only new and resized cells move in legalisation
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName] &&
-            [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    # Legalize the new and resized cells with every other cell locked
+    legalize_changed_cells $placed
 
-    # Take the wires off every net whose pins changed or moved, then route
-    # those nets again
-    set touched [dict create]
-    foreach name [concat $clock_nets $hold_nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            dict set touched $name $net
-        }
-    }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    # Take the wires off every net whose pins changed or moved
+    set touched [touched_nets [cells_changed_since $placed] [concat $clock_nets $hold_nets]]
+    destroy_wires $touched
     puts "[dict size $touched] nets to route again"
     set added [llength [lmap inst [$block getInsts] {expr {[dict exists $placed [$inst getName]] ? [continue] : $inst}}]]
     puts $report "[dict size $touched] nets routed again, $added cells added"
-    global_route -end_incremental
-    filler_placement $filler_cells
-    detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-    # Repair the antennas of the rerouted nets, as after the first route
-    for {set round 1} {$round <= $antenna_rounds} {incr round} {
-        set violations [check_antennas -report_file $report_dir/${output}_antennas_$round.txt]
-        puts $report "antenna round $round: $violations nets in violation"
-        if {$violations == 0} {
-            break
-        }
-        remove_fillers
-        repair_antennas sg13g2_antennanp -ratio_margin 10
-        filler_placement $filler_cells
-        detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    }
-    set markers [drt::detailed_route_num_drvs]
-    global_connect
+    # Route those nets again and repair their antennas, as after the first route
+    set markers [route_again $output $report]
     puts $report "the repaired design is timed with extracted parasitics in the final stage"
 } else {
     puts $report "no repair needed"
@@ -386,12 +328,6 @@ close $report
 puts [exec cat $report_dir/$output.txt]
 
 # Stop on what the router could not finish
-if {![design_is_routed]} {
-    error "nets left unrouted"
-}
-if {$markers > 0} {
-    write_db $build_dir/$output-violations.odb
-    error "detailed routing left $markers violations, saved as $output-violations.odb"
-}
+check_routing $output $markers
 
 save_stage $output
