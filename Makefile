@@ -49,6 +49,7 @@ signoff-rtxq: $(RTXQ_BUILD)/6_final.gds views
 	echo "== four-state simulation"; tests/xcheck/run.sh || status=1; \
 	echo "== own targets on $(RTXQ_BUILD)/6_final.odb"; \
 	$(call check_targets,6_final,TARGETS_SPEF_SLOW=$(RTXQ_BUILD)/6_final.slow.spef TARGETS_SPEF_FAST=$(RTXQ_BUILD)/6_final.fast.spef) || status=1; \
+	echo "== clock tree by part"; $(clock_parts) || status=1; \
 	echo "== sign-off of rtxq"; $(SIGNOFF) run $(CONFIG) -D build=$(RTXQ_BUILD) || status=1; \
 	exit $$status
 
@@ -60,7 +61,8 @@ revision_build.rtxq = $(RTXQ_BUILD)
 revision_build.rtxq_eco = $(RTXQ_ECO_BUILD)
 handoff_inputs = $(1)/6_final.gds $(addprefix $(1)/views/,$(VIEW_FILES))
 
-handoff: $(HANDOFF)/rtxq/manifest.txt $(HANDOFF)/rtxq_eco/manifest.txt
+handoff: $(HANDOFF)/rtxq/manifest.txt $(HANDOFF)/rtxq_eco/manifest.txt \
+	$(HANDOFF)/logs/rtxq/read_back.txt $(HANDOFF)/logs/rtxq_eco/read_back.txt
 
 .SECONDEXPANSION:
 $(HANDOFF)/%/manifest.txt: from = $(revision_build.$*)
@@ -77,6 +79,30 @@ $(HANDOFF)/%/manifest.txt: $$(call handoff_inputs,$$(revision_build.$$*))
 	cp $(from)/6_final.fast.spef $(@D)/rtxq_fast.spef
 	cp $(from)/views/rtxq_func.sdc $(from)/views/rtxq_shift.sdc $(@D)/
 	cd $(@D) && sha256sum rtxq* > manifest.txt.new && mv manifest.txt.new manifest.txt
+
+# Read each view of a revision back in a fresh session, as chip integration
+# would: the abstract, the timing model of each corner, the netlist, and the
+# constraints of each mode on the netlist with the parasitics of each corner.
+# A warning, an error or a name that matches nothing fails the session. Every
+# session runs, and the list of clean sessions is written only when all are
+# clean, so that the next run repeats a failed read-back.
+read_back.inputs = flow/read_back.tcl flow/settings.tcl
+read_back_session = HANDOFF_DIR=$(HANDOFF)/$* READ_BACK_VIEW=$(1) $(if $(2),READ_BACK_CORNER=$(2)) $(if $(3),READ_BACK_MODE=$(3)) \
+	FLOW_THREADS=$(BACKEND_THREADS) openroad -exit -no_init -threads $(BACKEND_THREADS) \
+	-log $(@D)/$(1)$(if $(3),_$(3))$(if $(2),_$(2)).log flow/read_back.tcl || failed=$$((failed + 1)); sessions=$$((sessions + 1));
+
+$(HANDOFF)/logs/%/read_back.txt: $(HANDOFF)/%/manifest.txt $(STAMPS)/read_back.stamp
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "== read-back of $* from $(HANDOFF)/$*"
+	@sessions=0; failed=0; \
+	$(call read_back_session,lef) \
+	$(foreach corner,slow typ fast,$(call read_back_session,liberty,$(corner))) \
+	$(call read_back_session,netlist,slow) \
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call read_back_session,constraints,$(corner),$(mode)))) \
+	if [ $$failed -ne 0 ]; then echo "== read-back of $* failed in $$failed of $$sessions sessions, logs in $(@D)"; exit 1; fi
+	@grep -h "^read-back of" $(@D)/*.log > $@.new && mv $@.new $@
+	@echo "== read-back of $* clean"
 
 # Release bars of both revisions, on the hand-off files of one run. Both are
 # judged, and the target fails at the end if either one failed.

@@ -22,8 +22,10 @@ targets:
 
 # Clock insertion delay and skew by part of the tree, and the hold delay
 # cells by the parts that they serve, on the final database
+clock_parts = RTXQ_BUILD=$(RTXQ_BUILD) FLOW_THREADS=$(TARGETS_THREADS) openroad -exit -no_init -threads $(TARGETS_THREADS) \
+	-log $(RTXQ_BUILD)/logs/clock_parts.log flow/scripts/clock_parts.tcl > /dev/null && cat $(RTXQ_BUILD)/reports/6_final_clock_parts.txt
+
 .PHONY: clock-parts
 clock-parts:
 	@echo "== clock tree by part on $(RTXQ_BUILD)/6_final.odb"
-	RTXQ_BUILD=$(RTXQ_BUILD) FLOW_THREADS=$(TARGETS_THREADS) openroad -exit -no_init -threads $(TARGETS_THREADS) \
-		-log $(RTXQ_BUILD)/logs/clock_parts.log flow/scripts/clock_parts.tcl
+	$(clock_parts)

@@ -27,7 +27,26 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 file mkdir $build_dir/views
-write_timing_model -library_name rtxq_$corner $build_dir/views/rtxq_$corner.lib
+set model_file $build_dir/views/rtxq_$corner.lib
+write_timing_model -library_name rtxq_$corner $model_file
+
+# Take the supply ports out of the model. write_timing_model gives them as
+# signal inputs, while the abstract has them as supply pins and the netlist
+# has none, so an integrator's tools would see ports that do not match.
+set model [open $model_file]
+set text [read $model]
+close $model
+foreach port [get_ports -filter "direction == power || direction == ground"] {
+    set name [get_full_name $port]
+    set pattern [format {\n *pin\("%s"\) \{\n[^\}]*\}} $name]
+    if {[regsub -all $pattern $text "" text] != 1} {
+        error "found no single pin group of the supply port $name in $model_file"
+    }
+    puts "supply port $name taken out of $model_file"
+}
+set model [open $model_file w]
+puts -nonewline $model $text
+close $model
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/rtxq.lef
 }
