@@ -120,9 +120,8 @@ Both trials start from the released 4_1_cts.odb of run rel-1 and stop at
      - Result at 4_cts
    * - clock-1a
      - ``clock_tree_synthesis -balance_levels``
-     - The same database as without it (gated mean 1.83 ns at slow, 191 hold
-       cells). The option does not act on gates that the builder clusters
-       as macros.
+     - 4_1_cts.odb and 4_cts.odb compare SAME with rel-1's. The option
+       does not act on gates that the builder clusters as macros.
    * - clock-1b
      - Buffers (``sg13g2_buf_4``) ahead of each clock gate after the split,
        until its registers' mean meets the free mean at slow

@@ -50,3 +50,11 @@ rel-1,2026-12-24,"773c103, clean clone, make signoff",6_final (signoff rtxq and 
 eco-5a,2026-12-24,"registered wait, D inputs of hdr_sid read as they are",eco_1_route,-0.214,n/a,n/a,0,0,n/a,n/a,"head_wait D missed with extracted wires: hdr_sid D arrives about 7.0 ns behind a hold cell and the enable tree"
 eco-5b,2026-12-24,"four compares with the late selects last",eco_cone,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"abandoned: synthesis restructured the kept compares, 177 cone cells, one compare tied low"
 eco-5c,2026-12-24,"registered wait, next identifier copied from registers",6_final (signoff rtxq_eco),0.151,0.0,0.042,0,0,659390,n/a,"targets 45 of 45 (loop 2 +0.916 ns, clock cost 0.000); 158 cells added; first try failed slew on the register retire (0.78 ns), fixed by a buffer beside its driver"
+dev-a,2026-12-25,"f1ff13c with the port loads on signal ports only (6349504)",6_final and views,0.152,0.0,0.042,0,0,658050,n/a,"every stage from the floorplan compares SAME with rel-1; netlist, timing models and LEF byte-identical; SDC views lose the two supply loads"
+rewrite-1,2026-12-25,"cts_macros.tcl of 294af69 on rel-1's 4_1_cts.odb",4_2_macros,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"compare SAME, database byte-identical, same clock report"
+rewrite-2,2026-12-25,"eco/eco.tcl of 4a513b8 on rel-1's 6_final.odb and cones",eco_1_route,n/a,n/a,n/a,0,0,n/a,n/a,"eco_1_patch and eco_1_route compare SAME, DEF byte-identical"
+rewrite-3,2026-12-25,"route_repair.tcl and reroute.tcl of 99c28ac on rel-1's 5_2_route",5_3_repair,n/a,n/a,n/a,0,0,n/a,n/a,"compare SAME, same report"
+rewrite-4,2026-12-25,"route_repair.tcl and reroute.tcl of 99c28ac on rel-1's 5_3_repair",5_4_repair,n/a,n/a,n/a,0,0,n/a,n/a,"compare SAME, same report"
+rewrite-5,2026-12-25,"eco_repair.tcl and reroute.tcl of 99c28ac on rel-1's eco_1_route",5_4_repair (rtxq_eco),n/a,n/a,n/a,0,0,n/a,n/a,"compare SAME, same report"
+clock-1a,2026-12-25,"rel-1's 3_place with clock_tree_synthesis -balance_levels",4_cts,0.121,0.0,0.050,not routed,n/a,n/a,n/a,"4_1_cts and 4_cts compare SAME with rel-1; the option has no effect on this tree"
+clock-1b,2026-12-25,"rel-1's 4_1_cts with delay buffers ahead of the 45 clock gates",4_cts,0.049,0.0,0.051,not routed,n/a,n/a,n/a,"196 buffers; skew at slow 0.750 to 0.536 ns but at fast 0.263 to 0.474 ns; 385 hold cells against 191; rejected"
