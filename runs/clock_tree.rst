@@ -46,9 +46,9 @@ balancing in the flow. The 1.414 ns of skew is the register tree's own. It
 has two parts:
 
 - The 1,344 registers behind the 45 clock gates (32 slot gates, 12 counter
-  gates and the snapshot gate) arrive 0.6 to 0.7 ns before the free ones at
-  slow, and about 0.25 ns before them at fast.
-- The free registers spread by 0.69 ns at slow from west to east. The
+  gates and the snapshot gate) arrive 0.68 ns before the free ones at
+  slow, and about 0.26 ns before them at fast.
+- The free registers spread by 0.78 ns at slow from west to east. The
   decoder near the clock root arrives first, and the release block at the
   east end last (158 of its registers after 2.6 ns).
 
@@ -67,10 +67,31 @@ The gated branches are early for two reasons that add up:
    register tree and the split, the gated mean is 1.83 ns and the free mean
    2.30 ns, so the split took about 0.3 ns out of the gated branches and
    the loads of the split copies added about 0.14 ns to the free ones.
-2. The wire estimate of the placement does not see the routed clock. At
-   4_cts the gated and free means at fast are 1.03 and 1.06 ns; extracted
-   after routing they are 0.69 and 0.96 ns. The east trunk is slower once
-   routed, which also widens the free spread from 0.28 to 0.69 ns at slow.
+2. The wire estimate of the placement does not see the routed clock. The
+   table gives the gap between the free and the gated mean by the
+   parasitics that the same script read:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 46 27 27
+
+      * - Parasitics (database of rel-1)
+        - Gap at slow
+        - Gap at fast
+      * - Placement estimate (4_cts)
+        - 0.416 ns
+        - 0.020 ns
+      * - Global-route estimate (5_1_grt, its guides)
+        - 0.777 ns
+        - 0.324 ns
+      * - Extracted (6_final)
+        - 0.684 ns
+        - 0.257 ns
+
+   The tree is balanced with the placement estimate, which sees almost no
+   gap at fast. The global-route estimate comes near the extracted figures.
+   The east trunk is also slower once routed, which widens the free spread
+   from 0.40 ns (4_cts) to 0.78 ns at slow.
 
 Hold cost
 ---------
@@ -102,8 +123,9 @@ capture it:
 More than half of the cells (315) sit on paths from a gated branch into the
 free tree, and 520 of the 569 on register paths have a capture clock that is
 more than 0.1 ns later than the launch clock at fast. The clock stage
-inserted 191 of them (4_cts), and the two repair rounds on the routed
-database added the rest once the extracted wires showed the real skew.
+inserted 191 of them (4_cts), the global-route stage 367 more once its
+route-based estimate showed the skew (558 at 5_1_grt), and the two repair
+rounds on the routed database the last 29.
 
 Trials
 ------
@@ -137,10 +159,13 @@ problem instead of removing it.
 Fix
 ---
 
-The fix is to balance the gated branches and the east trunk on extracted
+The fix is to balance the gated branches and the east trunk on routed
 clock wires: split the wide gate nets before any balancing step, route the
-clock nets, extract them, and set the delay ahead of each gate and the
-trunk buffers from those figures at both corners. It changes the clock
+clock nets globally, read their parasitics from that route
+(``estimate_parasitics -global_routing``, which comes within 0.1 ns of the
+extracted gap above), and set the delay ahead of each gate and the trunk
+buffers from those figures, aiming at the fast corner, where hold is
+decided. It changes the clock
 stage and every stage after it, so it would move every figure of the
 release. It is not made in release 1.1, whose database stays that of
 release 1.0, and the spread and its hold cells stand as measured above.
