@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The receive queue ``rtxq`` is delivered as a hard block for the chip. In run
-rel-1 it contains 11 SRAM macros (32 slots) and 39,726 placed standard cells,
+rel-2 it contains 11 SRAM macros (32 slots) and 39,726 placed standard cells,
 fill cells aside, on a die of 1946.88 by 1296.54 um, the outline fixed at RTL
 freeze. Signals are routed on Metal1 to Metal5 and the power grid reaches
 TopMetal1. TopMetal2 is free over the whole block. The ports, registers and
@@ -14,7 +14,7 @@ Pins
 Each interface has its own edge, facing the unit that it connects to. Every
 signal pin is a 0.2 by 1.0 um rectangle at the die edge, on Metal4 at the
 north and south edges and on Metal3 at the west and east edges. The table
-gives the positions of run rel-1, read from its final database (x along
+gives the positions of run rel-2, read from its final database (x along
 the north and south edges, y along the west and east edges, in um from the
 lower left corner of the die).
 
@@ -154,7 +154,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
 vertical TopMetal1 stripes of its grid, 2.2 um wide, running the full height
-of the die. In the final database of run rel-1 each supply has 38 stripes at a
+of the die. In the final database of run rel-2 each supply has 38 stripes at a
 pitch of 50.4 um, and the two alternate 25.2 um apart: ``VSS`` from x = 21.58
 um to 1886.38 um and ``VDD`` from x = 46.78 um to 1911.58 um (left edges).
 Connect them from the chip's TopMetal2 grid through TopVia2 wherever it
@@ -165,7 +165,7 @@ inside the block.
 
 The static IR drop inside the block is held to 3% on each rail, from the
 TopMetal1 pins to the cells, at the power of the workload run. Sign-off of run
-rel-1 read 0.149% (1.79 mV) on ``VDD`` and 0.0875% (1.05 mV) on ``VSS`` at
+rel-2 read 0.149% (1.79 mV) on ``VDD`` and 0.0875% (1.05 mV) on ``VSS`` at
 38.77 mW (typical corner), with ideal supplies on the TopMetal1 pins. The
 chip's own grid drop adds to this, so the chip's budget for its grid is its
 total limit less these 3%.
@@ -201,9 +201,10 @@ Hand-off views
      - Abstract with the outline, the pins, the supply stripes and
        obstructions over the whole die on Metal1 to TopMetal1
    * - ``rtxq_slow.lib``, ``rtxq_typ.lib``, ``rtxq_fast.lib``
-     - Timing models of the ports at the slow, typical and fast corners,
-       each written in an OpenROAD session of its own from the routed
-       database and its extracted parasitics
+     - Timing models of the signal ports at the slow, typical and fast
+       corners, each written in an OpenROAD session of its own from the
+       routed database and its extracted parasitics. The supply pins are in
+       the abstract only
    * - ``rtxq.v``
      - Gate-level Verilog with the scan chains stitched
    * - ``rtxq_slow.spef``, ``rtxq_typ.spef``, ``rtxq_fast.spef``
@@ -213,20 +214,40 @@ Hand-off views
      - Constraints of each mode as plain SDC, written from the final database
        at the slow corner
 
+After the copy, ``make handoff`` reads every view back in a fresh OpenROAD
+session, as you would: the abstract with the kit's technology LEF, each
+timing model against the abstract's pins, the netlist linked with the kit's
+cells and SRAMs, and the SDC of each mode on the netlist with the SPEF of
+each corner, followed by ``check_setup``. Any warning, error or name that
+matches nothing fails the target. The logs are in
+``build/handoff/logs/rtxq`` and ``build/handoff/logs/rtxq_eco``. The SPEF
+files have no parasitics for 45 drivers without a load (13 unread APB input
+bits and 32 spare-cell outputs), which the read-back lists but does not
+count as faults.
+
 The SDC files are written by OpenSTA from the constraints in
 ``constraints/``, so the budgets are plain numbers and need nothing from the
 project. Each port delay refers to the clock pin of the port register
 nearest the mean clock arrival (``-reference_pin``), so the files serve for
 flat timing with the netlist and the parasitics. Values are in ns and pF, the
-units of the kit's Liberty. For run rel-1 they equal the constraints that
-sign-off timed at the slow corner, apart from the unit of ``set_load`` and a
-``set_load`` of 10 fF on the supply ports ``VDD`` and ``VSS``, which only the
-views carry. This holds for both revisions, each against its own sign-off.
+units of the kit's Liberty. For run rel-2 they equal the constraints that
+sign-off timed at the slow corner, apart from the unit of ``set_load``. This
+holds for both revisions, each against its own sign-off.
+
+Note that the reference registers are those chosen at the slow corner.
+Sign-off chooses them again at each corner, and at fast it takes another
+register for some ports. Timed at fast with the hand-off files of run
+rel-2, the worst hold slack therefore reads +0.023 ns for ``rtxq``
+(``scan_in[0]`` to a scan input in the decoder, in both modes) and +0.026
+ns for ``rtxq_eco``, where sign-off reads +0.042 ns for both. If
+you time the block at fast, use these files as they are, which is the more
+pessimistic reading, or move the reference pins to the registers nearest
+the mean arrival at fast.
 
 The timing models give the ports' setup, hold and clock-to-output times
 with the clock insertion delay included, and leave out the input drivers,
 because your own drivers take their place. The clock check of the sign-off
-of run rel-1 measured a mean clock arrival at the port registers of 2.158 ns
+of run rel-2 measured a mean clock arrival at the port registers of 2.158 ns
 (``clk``) and 0.514 ns (``pclk``) at slow, 1.350 ns and 0.326 ns at typical,
 and 0.898 ns and 0.220 ns at fast, the same in both modes.
 
@@ -237,7 +258,7 @@ The SRAMs are timed and powered only through the kit's Liberty models of
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
 ``RM_IHPSG13_1P_256x16_c2_bm_bist`` (slow, typical and fast, revision
 1.0.4). DRC and LVS treat them as black boxes. The following figures of run
-rel-1 therefore rest on those models and are estimates to that extent:
+rel-2 therefore rest on those models and are estimates to that extent:
 
 - the read paths from ``A_DOUT`` to the capture registers, with a worst
   setup slack of +2.184 ns at slow,
@@ -246,12 +267,30 @@ rel-1 therefore rest on those models and are estimates to that extent:
   fast, both at the third codeword buffer),
 - the macros' 3.39 mW of the 38.77 mW workload power.
 
-The worst setup slack of the block in run rel-1, +0.152 ns at slow, lies on
+The worst setup slack of the block in run rel-2, +0.152 ns at slow, lies on
 the path from ``rel_ready`` to the skid registers of the release port. No
 macro is on that path, so it does not rest on the SRAM models.
 
 No port of the block reaches a macro without a register in between, so the
 timing models of the block's ports do not depend on the SRAM models.
+
+Fast corner of the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit ships the SRAM models at 1.08 V and 125 °C, 1.20 V and 25 °C, and
+1.32 V and -55 °C, but not at -40 °C. The block's fast corner is the cells'
+1.32 V and -40 °C, so at that corner the macros are timed with their -55 °C
+model. Cold transistors are faster, so the macros' clock-to-output and hold
+times at -55 °C may be somewhat shorter than at -40 °C. The figures of run
+rel-2 that depend on it are the hold slack of the macro inputs at fast
+(worst +0.161 ns), the macro clock offset at fast (lowest 0.421 ns) and the
+hold of the read paths from ``A_DOUT`` at fast. The worst hold slack of the
+block at fast (+0.042 ns, from a slot's identifier register to its search
+result register) has no macro on its path. The timing model
+``rtxq_fast.lib`` does not depend on it, since no port reaches a macro
+without a register in between. If your fast corner is -40 °C, allow for the
+difference on these figures, or time the block with a -40 °C model of the
+macros where you have one.
 
 Revisions
 ---------
@@ -273,17 +312,17 @@ changed rule is stated in *Receive queue interface* (Revision rtxq_eco).
        a retransmitted copy of the head DTU is arriving at that point, the
        head waits for the copy's verdict instead of being skipped.
 
-The figures in these notes are those of ``rtxq`` in run rel-1. The views
+The figures in these notes are those of ``rtxq`` in run rel-2. The views
 of ``rtxq_eco`` come from its own build folder, and its pins, outline and
 grid are those of ``rtxq``. The figures of ``rtxq_eco`` below come from its
-own build in run rel-1. Its setup, hold and power are from its sign-off, its
+own build in run rel-2. Its setup, hold and power are from its sign-off, its
 macro offsets and insertion delays from its own targets table.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure, run rel-1
+   * - Figure, run rel-2
      - ``rtxq``
      - ``rtxq_eco``
    * - Worst setup slack at slow
@@ -297,10 +336,13 @@ macro offsets and insertion delays from its own targets table.
      - 38.81 mW
    * - Static IR drop, ``VDD`` and ``VSS``
      - 0.149%, 0.0875%
-     - not read
+     - 0.149%, 0.0875%
    * - Macros' share of the workload power
      - 3.39 mW
-     - not read
+     - 3.39 mW
+   * - Mean ``clk`` arrival at the port registers at slow, typical and fast
+     - 2.158 ns, 1.350 ns, 0.898 ns
+     - 2.160 ns, 1.351 ns, 0.898 ns
    * - Lowest macro clock offset at slow and fast
      - 1.010 ns, 0.421 ns
      - 1.011 ns, 0.421 ns
@@ -311,9 +353,11 @@ macro offsets and insertion delays from its own targets table.
      - 0.514 ns, 0.217 ns
      - 0.514 ns, 0.217 ns
 
-No finished sign-off report of ``rtxq_eco`` was read for these notes, so its
-static IR drop, its macro power and its mean clock arrival at the port
-registers are not given.
+The clock tree of ``rtxq_eco`` is that of ``rtxq``, with the spare
+flip-flop that the ECO takes on its existing leaf. Its insertion delays by
+part of the tree (``make clock-parts`` on both builds of run rel-2) are
+within 0.005 ns of those of ``rtxq`` in *Receive queue plan* (Clocks,
+resets and modes), and it has the same 587 hold delay cells.
 
 The ECO changes at most 250 cells around ``head_ctrl`` and leaves the
 outline, the pins, the macros, the clock tree and the power grid as they are,

@@ -682,8 +682,9 @@ built over the whole die ran its branches between the two channels of a
 column, whose only ways out are at their ends, and its wires grew to five
 times their span.
 
-The built tree of run rel-1, timed with its extracted parasitics, has the
-insertion delays below (``make clock-parts``). The specification sets no
+The built tree of runs rel-1 and rel-2 (the same database), timed with its
+extracted parasitics, has the insertion delays below (``make
+clock-parts``). The specification sets no
 limit on skew or insertion delay. What the ports see is held by the port
 skew check and the port budgets, which count from the mean arrival.
 

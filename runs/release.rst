@@ -1,8 +1,114 @@
-Hand-off and release 1.0
-========================
+Hand-off and releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 comes from run rel-2, a clean clone of commit ``0615130`` with
+an empty build folder (a link to a new folder under ``/var/cache``). Both
+commands ran in the clone in one sequence, with the default thread counts
+(8 through placement, 4 after).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+   * - Build and sign-off of both revisions
+     - ``make signoff``
+     - ``rtxq`` rebuilt from the RTL to GDS in 51 min, SIGNOFF PASS for
+       ``rtxq`` (31 checks) and ``rtxq_eco`` (32 checks), every own script
+       passing, 2 h 3 min in all
+   * - Hand-off, read-back and release bars
+     - ``make release``
+     - Every view of both revisions read back cleanly (11 sessions each),
+       SIGNOFF PASS for ``rtxq`` (31) and ``rtxq_eco`` (32) with
+       ``--release``, 27 min 31 s
+
+The final databases of ``rtxq`` and ``rtxq_eco`` compare SAME with rel-1's
+(``flow/compare_db.tcl``), at every stage from the floorplan on, and so do
+the ECO's patch, route and repair databases. The netlists and the abstract
+are byte-identical to release 1.0's, and the GDS files have the same
+geometry (KLayout's layout comparison). The SPEF files differ only in their
+date line. The timing models differ from release 1.0's by the two supply
+pin groups that are now taken out, and the SDC files by the two supply
+loads, as intended.
+
+Read-back of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back of ``make handoff`` (``flow/read_back.tcl``) was run on a copy
+of release 1.0's hand-off of ``rtxq``. It failed in 9 of 11 sessions, on
+both faults that release 1.1 corrects:
+
+.. code-block:: text
+
+   FAIL rtxq/rtxq_slow.lib: input VSS is a GROUND pin in rtxq.lef
+   FAIL rtxq/rtxq_slow.lib: input VDD is a POWER pin in rtxq.lef
+   read-back of rtxq/rtxq_slow.lib failed with 2 faults
+   FAIL rtxq/rtxq_func.sdc line 473 (set_load -pin_load 0.010000 [get_ports {VSS}]): [WARNING STA-0366] port 'VSS' not found.
+   FAIL rtxq/rtxq_func.sdc line 474 (set_load -pin_load 0.010000 [get_ports {VDD}]): [WARNING STA-0366] port 'VDD' not found.
+   read-back of rtxq/rtxq_func.sdc at slow failed with 2 faults
+
+The abstract and the netlist read cleanly. Damaged copies were also
+rejected: a cell name that no library has in the netlist (STA-0198), a
+renamed net in a SPEF (STA-1650, and a driver left without parasitics), an
+unknown SDC option (STA-0562), and a deleted output delay (an unconstrained
+endpoint in ``check_setup``).
+
+Manifests of 1.1
+~~~~~~~~~~~~~~~~
+
+``rtxq``:
+
+.. code-block:: text
+
+   c61060ef27cb0ed1f81b4d532ae29dd6a814417b61180ebedf576faac4476ee5  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   338618d452dd126a2e00142c1b1b934941877f468a9b90402b59a7dd7aee3d29  rtxq.v
+   eda8a5c009bdf94bf137a3de67ab7233862521b3525d55ff976ca979182d5236  rtxq_fast.lib
+   e0270282e72942244d2499d802fc593d7e44815d5ddeea9c16f08248cf2984b0  rtxq_fast.spef
+   d7fafbfadea1ce69e83551e8f4f7d4d493b1b1e8c598d524cc9cda6a4f23b7ff  rtxq_func.sdc
+   ce4af2340d0dee7af2adab62f5f7c0c5f157a956c4573ae1da496d1eab9b1d6d  rtxq_shift.sdc
+   9a11eec5508dc028fa2019ba4f953f3a83bb7113e629b9919f34bd997b012c88  rtxq_slow.lib
+   29dd3ea709e97cde151d180b090c2ad45eb5a01e657f3cbe029d4bf20a5c5c7b  rtxq_slow.spef
+   0d7697cdbc4b2622f18177a00f6f57d2d8cc985e8ce5a9870b92052a73989db7  rtxq_typ.lib
+   30a701cc0a09f0020a658c8a20587bd32146490e7a6e962f3dfa46aabb72a9e3  rtxq_typ.spef
+
+``rtxq_eco``:
+
+.. code-block:: text
+
+   80cd5ddecc5dc3b30d8abaaac65e6b08ae50f2df6396e156173d73896df98156  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   386bdf60eff4ff820cbf504ed032da838292e2847daa49bd6806d71df0374d84  rtxq.v
+   8bf342124a877e23d5da85be13c7eee5dccd472ca3b58f9f67f0520ae5920d81  rtxq_fast.lib
+   c7acb53a9a7e1d140db13da454838539a1c4f37b8265c2c463a9f012d3168a98  rtxq_fast.spef
+   34838252a961b153f804bfb4c6c52478edae2981d64d7ba614b5655409d83c1d  rtxq_func.sdc
+   0be0afb496c6287c69ff9786c50521be63f16cf359c4df02388a8653d9667252  rtxq_shift.sdc
+   babed8e6baa0418fb91aab985cfec262938956c87548ddd703e5dc6929b25cef  rtxq_slow.lib
+   370db52c5e9cf833ee71162a4aed4db59f97fba2ddbc293639db7b0dff647979  rtxq_slow.spef
+   55a0473135f3b58170e7582da622f20b1b08248ff27da3e204cde6c31c65bb18  rtxq_typ.lib
+   f418da25cf5c4b3b1de8086fc91142e0a1061e2c966ceb6a9bcfdc9e73de5f33  rtxq_typ.spef
+
+Release bars of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   == release bars of rtxq
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rtxq: 31 passed; not applicable: frozen, rebuilt, levels
+   == release bars of rtxq_eco
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rtxq_eco: 32 passed; not applicable: rebuilt, levels
+
+Release 1.0
+-----------
 
 Runs
-----
+~~~~
 
 Release 1.0 comes from run rel-1, a clean clone of the project with an empty
 build folder (a link to a new folder under ``/var/cache``).
@@ -40,7 +146,7 @@ build folder (a link to a new folder under ``/var/cache``).
        ``--release``, 24 min 57 s
 
 Hand-off
---------
+~~~~~~~~
 
 ``make release`` first ran ``make handoff``, which copied each revision's
 GDS, LEF abstract, netlist, timing models and parasitics at the slow,
@@ -86,7 +192,7 @@ hold and power on both.
    ba7bbbfcbdbfe9f504ad4c53e284790e8645d79ab60667e9b096d6f2e1cc564e  rtxq_typ.spef
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``make release`` then ran ``signoff run signoff/rtxq.toml --release
 -D build=build/rtxq`` and ``signoff run signoff/rtxq_eco.toml --release

@@ -59,3 +59,4 @@ rewrite-5,2026-12-25,"eco_repair.tcl and reroute.tcl of 99c28ac on rel-1's eco_1
 clock-1a,2026-12-25,"rel-1's 3_place with clock_tree_synthesis -balance_levels",4_cts,0.121,0.0,0.050,not routed,n/a,n/a,n/a,"4_1_cts and 4_cts compare SAME with rel-1; the option has no effect on this tree"
 clock-1b,2026-12-25,"rel-1's 4_1_cts with delay buffers ahead of the 45 clock gates",4_cts,0.049,0.0,0.051,not routed,n/a,n/a,n/a,"196 buffers; skew at slow 0.750 to 0.536 ns but at fast 0.263 to 0.474 ns; 385 hold cells against 191; rejected"
 clock-1c,2026-12-25,"reading only: rel-1's 5_1_grt with estimate_parasitics -global_routing",5_1_grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"gated branches 0.777 ns before the free ones at slow and 0.324 ns at fast (extracted 0.684 and 0.257, placement estimate 0.416 and 0.020)"
+rel-2,2026-12-25,"0615130, clean clone, make signoff then make release",6_final (signoff rtxq and rtxq_eco; release bars),0.152,0.0,0.042,0,0,658050,39726,"every stage compares SAME with rel-1; SIGNOFF PASS rtxq 31 and rtxq_eco 32; hand-off read back clean; --release PASS for both; 2 h 3 min plus 27 min 31 s"
