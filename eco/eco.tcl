@@ -525,7 +525,10 @@ foreach {flop root} $eco_substitutions {
 puts "$moved_loads loads moved to the gated nets"
 
 # Remove the cells that drive nothing any more, until none is left. The ties
-# of the taken spares go too.
+# of the taken spares go too. Clock cells stay even without loads, because
+# the ECO keeps the clock tree as built (on run dev-b the sweep took a
+# load-less branch of three clock buffers that the clock stage of rtxq had
+# left, and the frozen placement check failed).
 set removed {}
 set sweeping 1
 while {$sweeping} {
@@ -545,7 +548,7 @@ while {$sweeping} {
             }
             set net [$iterm getNet]
             lappend output_nets $iterm $net
-            if {[signal_loads $net] || [llength [$net getBTerms]]} {
+            if {[signal_loads $net] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
                 set live 1
             }
         }
