@@ -91,7 +91,10 @@ the mean arrival of loop 2's registers (clock wires estimated from the
 placement), because ``head_wait`` both closes and launches loop 2. With the
 balanced tree of release 1.2 the earliest spare, which the ECO took before,
 was captured 0.28 ns before ``skip_ready`` launches and cost loop 2 0.141 ns
-of clock (run dev-b). The spares keep their instance names, and their output
+of clock (run dev-b). Counted over all 233 registers of loop 2, the mean lies
+at 2.405 ns on the estimate and the ECO takes ``spare_sdfrbpq_1_1`` (2.441
+ns) for ``head_wait``, which leaves loop 2 no clock cost (run dev-b, eco-5).
+The spares keep their instance names, and their output
 nets take the registers' names. Logic cells take a spare of the same master
 where one is left, and the rest are new cells named ``eco_*``.
 
@@ -135,7 +138,8 @@ Only new and resized cells move. The script removes the fillers within 12 um
 of each new cell, legalizes the new cells with every other cell locked, fills
 the rows again, takes the wires off every net whose pins changed and routes them
 incrementally. Tie cells of the taken spares are removed once nothing reads
-them.
+them. Cells that drive a clock net stay even without loads, so that the clock
+tree is the one built for ``rtxq``.
 
 Limits of the ECO
 -----------------
