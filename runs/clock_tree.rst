@@ -383,9 +383,26 @@ of release 1.1. The figures were recorded again from this build.
 
 The revision built on dev-b's database met loop 1's clock cost (0.045 ns)
 but missed loop 2's: 0.141 ns, and 0.139 ns once the ECO took the spares
-clocked nearest loop 2's registers. The worst path of loop 2 runs from
-``skip_ready`` (2.461 ns late at slow) into the spare flip-flop that forms
-``head_wait`` (2.183 ns early), and every spare of the bank is clocked
-within 5 ps of the others. The spare bank therefore needs the treatment of
-loop 1's start registers in the clock stage of ``rtxq``, which is not built
-yet.
+clocked nearest loop 2's registers (eco-3). The worst path of loop 2 ran
+from ``skip_ready`` (2.461 ns late at slow) into the spare flip-flop that
+forms ``head_wait`` (2.183 ns early). The ECO script of that run matched
+only 5 of loop 2's registers, and its reading that every spare sat within
+5 ps of the others was wrong. Counted over all 233 registers (mean 2.405 ns
+on the placement's estimate), the bank splits into spares at 2.353 ns and
+at 2.441 ns, and the ECO takes ``spare_sdfrbpq_1_1`` (2.441 ns, 2.563 ns
+late once extracted). Loop 2's worst path is then the wait register's own
+loop, with no clock cost::
+
+     worst path spare_sdfrbpq_1_1/Q to spare_sdfrbpq_1_1/D
+     loop 2 worst setup slack at slow                     1.380 ns                   >= 0.741         PASS
+     launch clock 2.564 ns, capture clock 2.320 ns, reconvergence credit 0.244 ns
+     loop 2 clock cost at slow                            0.000 ns                   <= 0.120         PASS
+
+So the clock stage of ``rtxq`` did not need to change. That run (eco-4) also
+showed a branch of three clock cells without loads in ``rtxq``
+(``clkbuf_split_146`` and the delay buffers ``clkdly_balance_31`` and
+``clkdly_balance_202``), already load-less in ``4_2_macros``. The ECO's
+sweep of dead cells removed it, and the revision's frozen placement check
+failed. The ECO now keeps every cell that drives a clock net (eco-5). The
+branch stays in ``rtxq`` and draws 0.018 mW of its 38.80 mW (sign-off's
+instance power, dev-b).

@@ -66,26 +66,30 @@ are listed in *Receive queue integration notes* (Fast corner of the SRAMs).
 ### Revision rtxq_eco
 
 The revision is the same block after one functional ECO on its routed
-database (eco/README.rst). Its signed-off figures are those of release 1.1
-(run rel-2, runs/release.rst): 158 cells added, setup +0.151 ns, hold
-+0.042 ns, loop 1 +1.322 ns and loop 2 +0.916 ns with a clock cost of
-0.000 ns, SIGNOFF PASS with 32 checks.
+database (eco/README.rst). Its figures come from run dev-b (eco-5): the
+ECO stage of commit `085e38b` on dev-b's `rtxq`, then `signoff run
+signoff/rtxq_eco.toml --record`, which gave SIGNOFF PASS with 31 checks.
 
-On the rebuilt database of release 1.2 the ECO stage runs anew:
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added or moved | 250 | 155 added, one spare tie removed, supply shapes unchanged | dev-b (eco-5), own count |
+| Core clock | 135 MHz | met, worst +0.135 ns at slow | dev-b (eco-5), sign-off |
+| Hold | met at fast and slow | +0.031 ns worst (fast) | dev-b (eco-5), sign-off |
+| Loop 1 | 0.25 ns kept | +1.259 ns, clock cost 0.050 ns | dev-b (eco-5), own targets |
+| Loop 2 | 0.741 ns | +1.380 ns, clock cost 0.000 ns (budget 0.120 ns) | dev-b (eco-5), own targets |
+| Static IR drop | 3% a rail | 0.099% (`VDD`), 0.085% (`VSS`) at 38.83 mW (workload, typical), of which the clock tree 14.40 mW | dev-b (eco-5), sign-off |
+| Own targets | 48 rows | 0 of 48 fail | dev-b (eco-5), own targets |
+
+The ECO stage ran several times on the rebuilt database of release 1.2:
 
 | Run | Cells added or moved (limit 250) | Loop 1, clock cost | Loop 2, clock cost (budget 0.120 ns) | Outcome |
 |---|---|---|---|---|
 | rel-3 | 151 | +1.406 ns, 0.186 ns | +0.931 ns, 0.000 ns | own targets failed on loop 1's clock cost, fixed in the clock stage (commit `8f380f5`) |
 | dev-b | none | | | the revision's repair stopped with RSZ-3006 on a held scan input, fixed in commit `54c8ccb` |
-| dev-b, repair again | 155 | +1.268 ns, 0.045 ns | +1.071 ns, 0.141 ns | own targets failed on loop 2's clock cost: the wait register took the earliest-clocked spare flip-flop, 0.28 ns before `skip_ready` |
-| dev-b, spares nearest loop 2's clock (`7dadc6d`) | 152 | 0.045 ns | 0.139 ns | own targets failed on loop 2's clock cost: `skip_ready` launched at 2.461 ns late, `spare_sdfrbpq_1_4` captured at 2.183 ns early |
-
-The ECO now takes the spare flip-flops clocked nearest loop 2's registers
-(commits `7dadc6d` and `b2d791b`), but every spare of the bank sits within
-5 ps of the others on the placement's estimate, so the choice cannot close
-the 0.28 ns between `skip_ready` and the bank. The fix belongs in the clock
-stage of `rtxq`, and loop 2's clock cost of the revision and its record of
-figures stand in `signoff/pending`.
+| dev-b eco-2 | 155 | +1.268 ns, 0.045 ns | +1.071 ns, 0.141 ns | own targets failed on loop 2's clock cost: the wait register took the earliest-clocked spare flip-flop, 0.28 ns before `skip_ready` |
+| dev-b eco-3 (`7dadc6d`) | 152 | 0.045 ns | 0.139 ns | the same, since the script matched only 5 of loop 2's registers |
+| dev-b eco-4 (`b2d995b`) | 158 | 0.050 ns | 0.000 ns | spare nearest the mean of all 233 registers; sign-off failed frozen placement, because the sweep of dead cells removed a load-less clock branch of `rtxq` |
+| dev-b eco-5 (`085e38b`) | 155 | +1.259 ns, 0.050 ns | +1.380 ns, 0.000 ns | clock cells kept; SIGNOFF PASS with `--record` |
 
 ## Release 1.2 (not yet released)
 
