@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The receive queue ``rtxq`` is delivered as a hard block for the chip. In run
-rel-2 it contains 11 SRAM macros (32 slots) and 39,726 placed standard cells,
+dev-b it contains 11 SRAM macros (32 slots) and 39,404 placed standard cells,
 fill cells aside, on a die of 1946.88 by 1296.54 um, the outline fixed at RTL
 freeze. Signals are routed on Metal1 to Metal5 and the power grid reaches
 TopMetal1. TopMetal2 is free over the whole block. The ports, registers and
@@ -14,7 +14,7 @@ Pins
 Each interface has its own edge, facing the unit that it connects to. Every
 signal pin is a 0.2 by 1.0 um rectangle at the die edge, on Metal4 at the
 north and south edges and on Metal3 at the west and east edges. The table
-gives the positions of run rel-2, read from its final database (x along
+gives the positions of run dev-b, read from its final database (x along
 the north and south edges, y along the west and east edges, in um from the
 lower left corner of the die).
 
@@ -154,7 +154,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
 vertical TopMetal1 stripes of its grid, 2.2 um wide, running the full height
-of the die. In the final database of run rel-2 each supply has 38 stripes at a
+of the die. In the final database of run dev-b each supply has 38 stripes at a
 pitch of 50.4 um, and the two alternate 25.2 um apart: ``VSS`` from x = 21.58
 um to 1886.38 um and ``VDD`` from x = 46.78 um to 1911.58 um (left edges).
 Connect them from the chip's TopMetal2 grid through TopVia2 wherever it
@@ -165,8 +165,8 @@ inside the block.
 
 The static IR drop inside the block is held to 3% on each rail, from the
 TopMetal1 pins to the cells, at the power of the workload run. Sign-off of run
-rel-2 read 0.149% (1.79 mV) on ``VDD`` and 0.0875% (1.05 mV) on ``VSS`` at
-38.77 mW (typical corner), with ideal supplies on the TopMetal1 pins. The
+dev-b read 0.099% (1.19 mV) on ``VDD`` and 0.085% (1.02 mV) on ``VSS`` at
+38.80 mW (typical corner), with ideal supplies on the TopMetal1 pins. The
 chip's own grid drop adds to this, so the chip's budget for its grid is its
 total limit less these 3%.
 
@@ -221,35 +221,42 @@ cells and SRAMs, and the SDC of each mode on the netlist with the SPEF of
 each corner, followed by ``check_setup``. Any warning, error or name that
 matches nothing fails the target. The logs are in
 ``build/handoff/logs/rtxq`` and ``build/handoff/logs/rtxq_eco``. The SPEF
-files have no parasitics for 45 drivers without a load (13 unread APB input
-bits and 32 spare-cell outputs), which the read-back lists but does not
-count as faults.
+files have no parasitics for the drivers without a load, which the read-back
+lists but does not count as faults. In run dev-b these are 46 in ``rtxq``
+(13 unread APB input bits, 32 spare-cell outputs and the clock buffer
+``clkbuf_split_146``, which ends a branch of the clock tree without loads)
+and 27 in ``rtxq_eco``, whose ECO uses some of the spare cells (the same 13
+input bits and clock buffer, and 13 spare-cell outputs).
 
 The SDC files are written by OpenSTA from the constraints in
 ``constraints/``, so the budgets are plain numbers and need nothing from the
 project. Each port delay refers to the clock pin of the port register
 nearest the mean clock arrival (``-reference_pin``), so the files serve for
 flat timing with the netlist and the parasitics. Values are in ns and pF, the
-units of the kit's Liberty. For run rel-2 they equal the constraints that
+units of the kit's Liberty. For run dev-b they equal the constraints that
 sign-off timed at the slow corner, apart from the unit of ``set_load``. This
 holds for both revisions, each against its own sign-off.
 
 Note that the reference registers are those chosen at the slow corner.
 Sign-off chooses them again at each corner, and at fast it takes another
 register for some ports. Timed at fast with the hand-off files of run
-rel-2, the worst hold slack therefore reads +0.023 ns for ``rtxq``
-(``scan_in[0]`` to a scan input in the decoder, in both modes) and +0.026
-ns for ``rtxq_eco``, where sign-off reads +0.042 ns for both. If
+dev-b, the worst hold of a port path therefore reads lower than at
+sign-off. It is ``scan_in[3]`` to a scan input in the decoder, in both
+modes, at +0.069 ns for ``rtxq`` and +0.070 ns for ``rtxq_eco``, where
+sign-off reads +0.078 ns for both. The worst hold slack of the block with
+these files is +0.031 ns for both revisions, on a path between two
+registers of the slot table in which no port delay takes part, and
+sign-off's is +0.032 ns for ``rtxq`` and +0.031 ns for ``rtxq_eco``. If
 you time the block at fast, use these files as they are, which is the more
-pessimistic reading, or move the reference pins to the registers nearest
-the mean arrival at fast.
+pessimistic reading of the port paths, or move the reference pins to the
+registers nearest the mean arrival at fast.
 
 The timing models give the ports' setup, hold and clock-to-output times
 with the clock insertion delay included, and leave out the input drivers,
 because your own drivers take their place. The clock check of the sign-off
-of run rel-2 measured a mean clock arrival at the port registers of 2.158 ns
-(``clk``) and 0.514 ns (``pclk``) at slow, 1.350 ns and 0.326 ns at typical,
-and 0.898 ns and 0.220 ns at fast, the same in both modes.
+of run dev-b measured a mean clock arrival at the port registers of 2.303 ns
+(``clk``) and 0.526 ns (``pclk``) at slow, 1.433 ns and 0.334 ns at typical,
+and 0.940 ns and 0.226 ns at fast, the same in both modes.
 
 Figures that rest on the SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,18 +265,20 @@ The SRAMs are timed and powered only through the kit's Liberty models of
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
 ``RM_IHPSG13_1P_256x16_c2_bm_bist`` (slow, typical and fast, revision
 1.0.4). DRC and LVS treat them as black boxes. The following figures of run
-rel-2 therefore rest on those models and are estimates to that extent:
+dev-b therefore rest on those models and are estimates to that extent:
 
 - the read paths from ``A_DOUT`` to the capture registers, with a worst
-  setup slack of +2.184 ns at slow,
-- the hold of the macro inputs (worst +0.446 ns at slow and +0.161 ns at
-  fast) and the macro clock offset (lowest 1.010 ns at slow and 0.421 ns at
-  fast, both at the third codeword buffer),
-- the macros' 3.39 mW of the 38.77 mW workload power.
+  setup slack of +2.205 ns at slow,
+- the hold of the macro inputs (worst +0.495 ns at slow and +0.177 ns at
+  fast) and the macro clock offset (lowest 1.049 ns at slow, at the third
+  codeword buffer, and 0.426 ns at fast, at the third and fourth reorder
+  buffer macros),
+- the macros' 3.39 mW of the 38.80 mW workload power.
 
-The worst setup slack of the block in run rel-2, +0.152 ns at slow, lies on
-the path from ``rel_ready`` to the skid registers of the release port. No
-macro is on that path, so it does not rest on the SRAM models.
+The worst setup slack of the block in run dev-b, +0.135 ns at slow, lies on
+the path from ``rel_ready`` to the output registers of the release port
+(``rel_data[24]``). No macro is on that path, so it does not rest on the
+SRAM models.
 
 No port of the block reaches a macro without a register in between, so the
 timing models of the block's ports do not depend on the SRAM models.
@@ -282,12 +291,13 @@ The kit ships the SRAM models at 1.08 V and 125 °C, 1.20 V and 25 °C, and
 1.32 V and -40 °C, so at that corner the macros are timed with their -55 °C
 model. Cold transistors are faster, so the macros' clock-to-output and hold
 times at -55 °C may be somewhat shorter than at -40 °C. The figures of run
-rel-2 that depend on it are the hold slack of the macro inputs at fast
-(worst +0.161 ns), the macro clock offset at fast (lowest 0.421 ns) and the
-hold of the read paths from ``A_DOUT`` at fast. The worst hold slack of the
-block at fast (+0.042 ns, from a slot's identifier register to its search
-result register) has no macro on its path. The timing model
-``rtxq_fast.lib`` does not depend on it, since no port reaches a macro
+dev-b that depend on it are the hold slack of the macro inputs at fast
+(worst +0.177 ns), the macro clock offset at fast (lowest 0.426 ns) and the
+hold of the read paths from ``A_DOUT`` at fast (worst +1.194 ns). The worst
+hold slack of the block at fast (+0.032 ns, from a slot's identifier
+register to the scan input of the next register on its scan chain, the
+search result register of another slot) has no macro on its path. The timing
+model ``rtxq_fast.lib`` does not depend on it, since no port reaches a macro
 without a register in between. If your fast corner is -40 °C, allow for the
 difference on these figures, or time the block with a -40 °C model of the
 macros where you have one.
@@ -312,52 +322,61 @@ changed rule is stated in *Receive queue interface* (Revision rtxq_eco).
        a retransmitted copy of the head DTU is arriving at that point, the
        head waits for the copy's verdict instead of being skipped.
 
-The figures in these notes are those of ``rtxq`` in run rel-2. The views
+The figures in these notes are those of ``rtxq`` in run dev-b, a ``make
+signoff`` in a clean clone of commit ``8f380f5``. The release run of 1.2 is
+to rebuild both revisions from a clean checkout, and the figures in these
+notes stay those of run dev-b. In run dev-b the sign-off of ``rtxq`` passed
+every check but the comparison with the figures recorded from the build
+before (9,578 excepted endpoints against 9,582), and that of ``rtxq_eco``
+gave SIGNOFF PASS with its figures recorded rather than compared. The views
 of ``rtxq_eco`` come from its own build folder, and its pins, outline and
 grid are those of ``rtxq``. The figures of ``rtxq_eco`` below come from its
-own build in run rel-2. Its setup, hold and power are from its sign-off, its
+own build in run dev-b (eco-5), the ECO of commit ``085e38b`` on the
+database of ``rtxq``. Its setup, hold and power are from its sign-off, its
 macro offsets and insertion delays from its own targets table.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Figure, run rel-2
-     - ``rtxq``
-     - ``rtxq_eco``
+   * - Figure
+     - ``rtxq``, run dev-b
+     - ``rtxq_eco``, run dev-b (eco-5)
    * - Worst setup slack at slow
-     - +0.152 ns
-     - +0.151 ns
+     - +0.135 ns
+     - +0.135 ns
    * - Worst hold slack (fast)
-     - +0.042 ns
-     - +0.042 ns
+     - +0.032 ns
+     - +0.031 ns
    * - Workload power (typical)
-     - 38.77 mW
-     - 38.81 mW
+     - 38.80 mW
+     - 38.83 mW
    * - Static IR drop, ``VDD`` and ``VSS``
-     - 0.149%, 0.0875%
-     - 0.149%, 0.0875%
+     - 0.099%, 0.085%
+     - 0.099%, 0.085%
    * - Macros' share of the workload power
      - 3.39 mW
      - 3.39 mW
    * - Mean ``clk`` arrival at the port registers at slow, typical and fast
-     - 2.158 ns, 1.350 ns, 0.898 ns
-     - 2.160 ns, 1.351 ns, 0.898 ns
+     - 2.303 ns, 1.433 ns, 0.940 ns
+     - 2.304 ns, 1.434 ns, 0.941 ns
    * - Lowest macro clock offset at slow and fast
-     - 1.010 ns, 0.421 ns
-     - 1.011 ns, 0.421 ns
+     - 1.049 ns, 0.426 ns
+     - 1.049 ns, 0.426 ns
    * - Mean ``clk`` insertion delay at slow and fast, all 4427 sinks
-     - 2.158 ns, 0.873 ns
-     - 2.160 ns, 0.874 ns
+     - 2.303 ns, 0.916 ns
+     - 2.304 ns, 0.916 ns
    * - Mean ``pclk`` insertion delay at slow and fast, all 98 sinks
-     - 0.514 ns, 0.217 ns
-     - 0.514 ns, 0.217 ns
+     - 0.526 ns, 0.222 ns
+     - 0.526 ns, 0.222 ns
 
-The clock tree of ``rtxq_eco`` is that of ``rtxq``, with the spare
-flip-flop that the ECO takes on its existing leaf. Its insertion delays by
-part of the tree (``make clock-parts`` on both builds of run rel-2) are
-within 0.005 ns of those of ``rtxq`` in *Receive queue plan* (Clocks,
-resets and modes), and it has the same 587 hold delay cells.
+The clock tree of ``rtxq_eco`` is that of ``rtxq``, with the two spare
+flip-flops that the ECO takes, each on its existing leaf. Its insertion
+delays by part of the tree (``make clock-parts`` on both builds of run
+dev-b) are within 0.002 ns of those of ``rtxq`` in *Receive queue plan*
+(Clocks, resets and modes) for each part's mean, and within 0.008 ns for
+its earliest and latest sinks. It has the same 38 hold delay cells and the
+same 1,575 clock cells.
 
 The ECO changes at most 250 cells around ``head_ctrl`` and leaves the
 outline, the pins, the macros, the clock tree and the power grid as they are,
