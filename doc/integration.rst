@@ -106,7 +106,7 @@ Port budgets
 ------------
 
 The block is timed with the budgets below, counted from the mean clock
-arrival at its port registers, with an ``sg13g2_buf_4`` driving each input and
+arrival at all of its registers of that clock, with an ``sg13g2_buf_4`` driving each input and
 10 fF on each output. The chip must keep its own paths to and from these pins
 within the stated share of the period. The release port has the largest share
 because the bridge sits across the die, beyond the AFE interface.
@@ -254,7 +254,7 @@ registers nearest the mean arrival at fast.
 The timing models give the ports' setup, hold and clock-to-output times
 with the clock insertion delay included, and leave out the input drivers,
 because your own drivers take their place. The clock check of the sign-off
-of run dev-b measured a mean clock arrival at the port registers of 2.303 ns
+of run dev-b measured a mean clock arrival over the registers of 2.303 ns
 (``clk``) and 0.526 ns (``pclk``) at slow, 1.433 ns and 0.334 ns at typical,
 and 0.940 ns and 0.226 ns at fast, the same in both modes.
 
@@ -357,7 +357,7 @@ macro offsets and insertion delays from its own targets table.
    * - Macros' share of the workload power
      - 3.39 mW
      - 3.39 mW
-   * - Mean ``clk`` arrival at the port registers at slow, typical and fast
+   * - Mean ``clk`` arrival over the registers at slow, typical and fast
      - 2.303 ns, 1.433 ns, 0.940 ns
      - 2.304 ns, 1.434 ns, 0.941 ns
    * - Lowest macro clock offset at slow and fast
