@@ -816,9 +816,11 @@ tree are ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1`` and
 ``sg13g2_buf_2``. Their outputs drive one clock pin each, and they are told
 apart from hold delay cells by the clock net that they drive.
 
-The table gives the tree of release 1.1 (run rel-2) and of this build (run
-dev-b, a clean build of commit ``8f380f5``), timed with extracted parasitics
-(``make clock-parts`` and the sign-off run). Insertion delays are
+The table gives the tree of release 1.1 (run rel-2) and of release 1.2 as
+built in run dev-b (a clean build of commit ``8f380f5``), timed with
+extracted parasitics (``make clock-parts`` and the sign-off run). The
+release run rel-5 rebuilt the same databases (they compare SAME) and read
+the same figures. Insertion delays are
 min/mean/max in ns.
 
 .. list-table::

@@ -406,3 +406,17 @@ sweep of dead cells removed it, and the revision's frozen placement check
 failed. The ECO now keeps every cell that drives a clock net (eco-5). The
 branch stays in ``rtxq`` and draws 0.018 mW of its 38.80 mW (sign-off's
 instance power, dev-b).
+
+Run rel-5
+---------
+
+Run rel-5 is the release run of 1.2: ``make signoff`` and ``make release``
+in a clean clone of commit ``b55dee4`` with an empty build folder. Every
+database of ``rtxq`` from ``2_1_floorplan`` to ``6_final`` and of ``rtxq_eco``
+from ``eco_1_patch`` to ``6_final`` compares SAME with dev-b's
+(``flow/compare_db.tcl``), and ``make clock-parts`` read the same figures::
+
+   clk skew over 4427 register sinks (register and channel trees): 0.462 ns at slow, 0.182 ns at fast
+   free mean less gated mean of the register tree: 0.072 ns at slow, 0.003 ns at fast
+   38 hold delay cells, by launch and capture part (96 delay cells on clock nets left out)
+   clock tree power 14.388 mW of 38.796 mW, from build/signoff/rtxq/power/instances.tsv

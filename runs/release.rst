@@ -1,6 +1,76 @@
 Hand-off and releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 comes from run rel-5, a clean clone of commit ``b55dee4`` with
+an empty build folder (a link to a new folder under ``/var/cache``). Both
+commands ran in the clone in one sequence, with the default thread counts
+(8 through placement, 4 after).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+   * - Build and sign-off of both revisions
+     - ``make signoff``
+     - ``rtxq`` rebuilt from the RTL to GDS in 40 min, SIGNOFF PASS for
+       ``rtxq`` (31 checks) and ``rtxq_eco`` (32 checks), every own script
+       passing (scan shift, four-state check, own targets 0 of 48 failing
+       on each revision, ECO count 155 of 250), 1 h 38 min 39 s in all
+   * - Hand-off, read-back and release bars
+     - ``make release``
+     - Every view of both revisions read back cleanly, SIGNOFF PASS for
+       ``rtxq`` (31) and ``rtxq_eco`` (32) with ``--release``, 20 min 39 s
+
+``signoff lock`` passed in the working tree afterwards. Every database of
+``rtxq`` from ``2_1_floorplan`` to ``6_final``, and of ``rtxq_eco`` from
+``eco_1_patch`` to ``6_final``, compares SAME with run dev-b's
+(``flow/compare_db.tcl``), and the sign-off reports of both revisions give
+the same items as dev-b's, apart from their paths and the record check.
+Against a hand-off written from dev-b's build, the netlists, the abstract,
+the timing models and the SDC files are byte-identical, the GDS files have
+the same layout (``strmcmp``), and the SPEF files differ only in their date
+line.
+
+Manifests of 1.2
+~~~~~~~~~~~~~~~~
+
+``rtxq``:
+
+.. code-block:: text
+
+   6b76a96cb0350e3a856cf750c388b4b7342c5734e705870a817183affc60530f  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   b7db795452c0a6e62735d9e7acbeb2dbc4976f9bd6d60d4591c07cebcafa6350  rtxq.v
+   afc1dda91e193232289d6f0be7390f8e9a655a5e53ddb182a175fe6527f3b8ca  rtxq_fast.lib
+   3880231620ae72ab85f341bfc8898059e98d1622d0f35f4a72add82dddbdd9dc  rtxq_fast.spef
+   a16e41d5f894268c745f178b5084066ab0f827bdac3d9a29b4cea159ef5f9188  rtxq_func.sdc
+   9de2222031932afca6d249c3616e21c296d9c8d7693770969e117033c7db13cb  rtxq_shift.sdc
+   6ed8ab32d53cf332395fa56cf39634fcb4a784b9f81d7feafdd123bca3f16d6f  rtxq_slow.lib
+   937c9a7d25a40a20ce577325e8d573acc15853e87112a02524d776a62c576bcd  rtxq_slow.spef
+   cbf3228cc864f81df06ed82183e34d7fd157683f7574b7bcf9fa5138366f3bbc  rtxq_typ.lib
+   4c338d4c53412c570663806b62d7c51a9033aa45931c0124ba1027e712816819  rtxq_typ.spef
+
+``rtxq_eco``:
+
+.. code-block:: text
+
+   ac4aba3d52691d8b0c3807c30f4f870f51b099c602fe00714a71ebe929e64ceb  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   a8fa3dca29fbab641b2c213b3801b9f963909c1614c005fd5d0dae25a9dc4643  rtxq.v
+   78468bd88fe483d628b58135c3818a1d9f123c3b7c91b48613e4023e4a39b7ec  rtxq_fast.lib
+   f3a978ce86c456a8d6bcc526c30bc84998a94f1401681b7d43765c172ee0461f  rtxq_fast.spef
+   e0ebf892abae02a8fbd640a7b71db138d558d1a53fc640ba47e3baa6c011d456  rtxq_func.sdc
+   9b2f4127acfa7bb4bdbe603547f53118215e755db38780634710546058cf56fb  rtxq_shift.sdc
+   c610c3b3e561575b43890167fd5ee20fa167521fada085060c0573ae91f29c80  rtxq_slow.lib
+   7ed6604b7a47e690738a58ba012d6d0748a6a9ba7dbcf6f60899f06d5e6f3b44  rtxq_slow.spef
+   f880c94f4653df430589f0577e979cf194c841d999eb4000532c3c934abeede8  rtxq_typ.lib
+   82c7ff370663905f3f3ac11c86fe5440bacbecc001ca9dca36f083d7bdab61b0  rtxq_typ.spef
+
 Release 1.1
 -----------
 

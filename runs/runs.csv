@@ -77,3 +77,4 @@ dev-b eco-2,2026-12-25,"54c8ccb in dev-b's checkout: make signoff-eco",6_final (
 dev-b eco-3,2026-12-25,"7dadc6d in dev-b's checkout: make signoff-eco",6_final (rtxq_eco),n/a,n/a,n/a,0,n/a,n/a,n/a,"152 cells added; spares 1_3 and 1_4 taken (all spares within 5 ps on the placement's estimate); own targets fail on loop 2 clock cost 0.139 ns (skip_ready 2.461 ns late, spare_sdfrbpq_1_4 2.183 ns early)"
 dev-b eco-4,2026-12-25,"b2d995b in dev-b's checkout: make signoff-eco",6_final (rtxq_eco; sign-off stopped),n/a,n/a,n/a,0,n/a,n/a,n/a,"the ECO counted 233 registers of loop 2 (mean 2.405 ns on the estimate; 7dadc6d had matched 5, and eco-3's reading that every spare lay within 5 ps was wrong: the estimate puts them at 2.353 and 2.441 ns) and took spare_sdfrbpq_1_1 for head_wait; own targets 0 of 48 fail, loop 2 clock cost 0.000 ns; the dead-cell sweep removed clkbuf_split_146 and two delay buffers, a clock branch without loads left by rtxq's clock stage, and sign-off failed frozen placement; fixed in 085e38b"
 dev-b eco-5,2026-12-25,"085e38b in dev-b's checkout: make signoff-eco, then signoff run --record",6_final (signoff rtxq_eco),0.135,0.0,0.031,0,0,653024,n/a,"155 cells added, one spare tie removed; own targets 0 of 48 fail (loop 1 +1.259 ns, clock cost 0.050 ns; loop 2 +1.380 ns, clock cost 0.000 ns); sign-off passed every check but record (rel-3's figures), then SIGNOFF PASS with --record (31 checks); 38.833 mW"
+rel-5,2026-12-25,"b55dee4, clean clone, make signoff then make release",6_final (signoff rtxq and rtxq_eco; release bars),0.135,0.0,0.032,0,0,651658,39404,"every database compares SAME with dev-b's (rtxq from 2_1_floorplan, rtxq_eco from eco_1_patch); SIGNOFF PASS rtxq 31 and rtxq_eco 32; own targets 0 of 48 failing on each; hand-off read back clean; --release PASS for both; 1 h 38 min 39 s plus 20 min 39 s; release 1.2"

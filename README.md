@@ -8,12 +8,13 @@ Ethernet bridge, and tells the transmit framer once per upstream symbol which
 recent DTUs it holds. An APB slave on its own clock holds the configuration and
 the event counters. A second revision, `rtxq_eco`, is the same block after
 one functional ECO on its routed database. Both revisions are signed off in
-release 1.1. Release 1.2, with the clock tree balanced on its global route,
-is built and waits for its release run (see What is closed and what is open).
+release 1.2 (commit `b55dee4`, run rel-5), with the clock tree balanced on
+its global route.
 
 ![Routed rtxq](doc/images/rtxq_routed.png)
 
-The picture is the routed design of run dev-b (commit `8f380f5`): eight
+The picture is the routed design of run dev-b (commit `8f380f5`), whose
+final database compares SAME with release 1.2's: eight
 reorder-buffer macros in two columns of two facing pairs against the north
 edge and the release strip, with each pair's pin-edge registers in the
 middle rows of its 100 um channel, the three codeword buffers at the west
@@ -21,40 +22,39 @@ edge, and the decoder, table, head and request logic in the band below.
 
 ## Targets and results
 
-Figures come from run dev-b: `make signoff` in a clean clone of commit
-`8f380f5` with an empty build folder. It rebuilt `rtxq` from the RTL to GDS
-in about 55 minutes (8 threads through placement and 4 after it). The own
-scripts passed for `rtxq`, and its sign-off passed 30 of 31 checks, every
-one but `record`, which compares the figures with those recorded from the
-previous build (the excepted endpoints read 9,578 against 9,582). The
-figures were then recorded from this build, so dev-b is not a sign-off of
-record. The checks are both modes at slow (1.08 V, 125 C), typical and
-fast, extracted parasitics and 5% OCV. The signed-off figures of release
-1.1 (run rel-2, commit `0615130`) are in runs/release.rst and in the plan's
-clock table.
+Figures come from run rel-5, the release run of 1.2: `make signoff` in a
+clean clone of commit `b55dee4` with an empty build folder, then `make
+release` on the same build. It rebuilt `rtxq` from the RTL to GDS in 40
+minutes (8 threads through placement and 4 after it), and the own scripts
+and the sign-off passed for both revisions (runs/release.rst). The checks are
+both modes at slow (1.08 V, 125 C), typical and fast, extracted parasitics
+and 5% OCV. Every database of rel-5 from the floorplan on compares SAME with
+run dev-b's, the development build of commit `8f380f5`. The signed-off
+figures of release 1.1 (run rel-2, commit `0615130`) are in runs/release.rst
+and in the plan's clock table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | met, worst +0.135 ns at slow (`rel_ready` to `rel_data[24]`), +1.015 ns at typical | dev-b, sign-off |
-| Hold | met at fast and slow, 50 ps uncertainty | +0.032 ns worst (fast), +0.054 ns at slow, both modes | dev-b, sign-off |
-| Loop 1 (search to allocation) | single cycle, 0.25 ns kept for the late change | +1.328 ns, clock cost 0.044 ns | dev-b, own targets |
-| Loop 2 (head retire) | 10% of the period (0.741 ns) | +2.709 ns | dev-b, own targets |
-| Loop 2 clock cost | 0.120 ns (plan's loop budget) | 0.091 ns | dev-b, own targets |
-| Macro clock offset | 0.638 ns slow, 0.321 ns fast (A_ADDR of the 256x16), 0.758 ns slow (A_DIN of the 256x64) | met at every macro, lowest 1.049 ns slow and 0.426 ns fast | dev-b, own targets |
-| Port skew | 0.5 ns (func) | 0.120 ns at slow in func, 0 of 167 port registers over | dev-b, sign-off |
-| Clock tree skew over the 4,427 register sinks of `clk` | 0.50 ns slow, 0.25 ns fast | 0.462 ns slow, 0.182 ns fast (`clk` 2.084 to 2.546 ns at slow); `pclk` 0.025 ns; by part in *Receive queue plan* | dev-b, own targets |
-| Gated against free register mean | within 0.10 ns at slow and fast | 0.072 ns slow, 0.003 ns fast | dev-b, own targets |
-| Hold delay cells | at most 290 | 38 (96 more delay cells balance the clock tree) | dev-b, own targets |
-| Slew, capacitance, fanout, port buffers | SDC 0.75 ns, Liberty | met (worst slew 0.584 ns, 0 pins over; clock pins 47.5 ps at typical) | dev-b, sign-off |
-| Sustained rate | `bench_bytes_per_kcycle` >= 1000 | 1000 | dev-b, bench run workload |
-| Verdict to the request port | at most 5 cycles after the last decoded byte | 3 cycles by design, checked on every DTU | dev-b, bench runs |
-| Size | planned about 38,700 placed cells at 32 slots (the specification's 31,000 is not reachable in the slot range) | 38,622 synthesized (30,612 logic cells), 39,404 placed | dev-b, sign-off |
-| Outline | die area at most 2,525,000 um2, 3:2, 53% at the start | 1946.88 x 1296.54 um (2,524,208 um2), 53.07% at the floorplan | dev-b, floorplan check |
-| Static IR drop | 3% a rail | 0.099% (`VDD`), 0.085% (`VSS`) at 38.80 mW (workload, typical), of which the clock tree 14.39 mW | dev-b, sign-off |
-| DRC, LVS, antennas, routing | clean | clean (the SRAMs are black boxes) | dev-b, sign-off |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lines 100%, branches 100% (one exclusion); mutants 93.3% (28 of 30), 100% (20 of 20), survivors 8 and 27 equivalent (doc/models.rst) | dev-b, sign-off |
-| Scan shift, four-state check | every chain shifts; no control output unknown | PASS (8 chains, 4,525 flip-flops); PASS (3,618 core cycles) | dev-b, own scripts |
-| Own targets | 48 rows, 40 of them judged | 0 of 48 fail | dev-b, own targets |
+| Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | met, worst +0.135 ns at slow (`rel_ready` to `rel_data[24]`), +1.015 ns at typical | rel-5, sign-off |
+| Hold | met at fast and slow, 50 ps uncertainty | +0.032 ns worst (fast), +0.054 ns at slow, both modes | rel-5, sign-off |
+| Loop 1 (search to allocation) | single cycle, 0.25 ns kept for the late change | +1.328 ns, clock cost 0.044 ns | rel-5, own targets |
+| Loop 2 (head retire) | 10% of the period (0.741 ns) | +2.709 ns | rel-5, own targets |
+| Loop 2 clock cost | 0.120 ns (plan's loop budget) | 0.091 ns | rel-5, own targets |
+| Macro clock offset | 0.638 ns slow, 0.321 ns fast (A_ADDR of the 256x16), 0.758 ns slow (A_DIN of the 256x64) | met at every macro, lowest 1.049 ns slow and 0.426 ns fast | rel-5, own targets |
+| Port skew | 0.5 ns (func) | 0.120 ns at slow in func, 0 of 167 port registers over | rel-5, sign-off |
+| Clock tree skew over the 4,427 register sinks of `clk` | 0.50 ns slow, 0.25 ns fast | 0.462 ns slow, 0.182 ns fast (`clk` 2.084 to 2.546 ns at slow); `pclk` 0.025 ns; by part in *Receive queue plan* | rel-5, own targets |
+| Gated against free register mean | within 0.10 ns at slow and fast | 0.072 ns slow, 0.003 ns fast | rel-5, own targets |
+| Hold delay cells | at most 290 | 38 (96 more delay cells balance the clock tree) | rel-5, own targets |
+| Slew, capacitance, fanout, port buffers | SDC 0.75 ns, Liberty | met (worst slew 0.584 ns, 0 pins over; clock pins 47.5 ps at typical) | rel-5, sign-off |
+| Sustained rate | `bench_bytes_per_kcycle` >= 1000 | 1000 | rel-5, bench run workload |
+| Verdict to the request port | at most 5 cycles after the last decoded byte | 3 cycles by design, checked on every DTU | rel-5, bench runs |
+| Size | planned about 38,700 placed cells at 32 slots (the specification's 31,000 is not reachable in the slot range) | 38,622 synthesized (30,612 logic cells), 39,404 placed | rel-5, sign-off |
+| Outline | die area at most 2,525,000 um2, 3:2, 53% at the start | 1946.88 x 1296.54 um (2,524,208 um2), 53.07% at the floorplan | rel-5, floorplan check |
+| Static IR drop | 3% a rail | 0.099% (`VDD`), 0.085% (`VSS`) at 38.80 mW (workload, typical), of which the clock tree 14.39 mW | rel-5, sign-off |
+| DRC, LVS, antennas, routing | clean | clean (the SRAMs are black boxes) | rel-5, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lines 100%, branches 100% (one exclusion); mutants 93.3% (28 of 30), 100% (20 of 20), survivors 8 and 27 equivalent (doc/models.rst) | rel-5, sign-off |
+| Scan shift, four-state check | every chain shifts; no control output unknown | PASS (8 chains, 4,525 flip-flops); PASS (3,618 core cycles) | rel-5, own scripts |
+| Own targets | 48 rows, 40 of them judged | 0 of 48 fail | rel-5, own targets |
 
 The design is flat, so the flat-timing script that a hierarchy needs does not
 apply. The SDC sets no clock-path slew limit, so no clock-tree slew script is
@@ -66,19 +66,19 @@ are listed in *Receive queue integration notes* (Fast corner of the SRAMs).
 ### Revision rtxq_eco
 
 The revision is the same block after one functional ECO on its routed
-database (eco/README.rst). Its figures come from run dev-b (eco-5): the
-ECO stage of commit `085e38b` on dev-b's `rtxq`, then `signoff run
-signoff/rtxq_eco.toml --record`, which gave SIGNOFF PASS with 31 checks.
+database (eco/README.rst). Its figures come from run rel-5, and equal
+those recorded from run dev-b (eco-5), whose revision databases compare
+SAME with rel-5's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added or moved | 250 | 155 added, one spare tie removed, supply shapes unchanged | dev-b (eco-5), own count |
-| Core clock | 135 MHz | met, worst +0.135 ns at slow | dev-b (eco-5), sign-off |
-| Hold | met at fast and slow | +0.031 ns worst (fast) | dev-b (eco-5), sign-off |
-| Loop 1 | 0.25 ns kept | +1.259 ns, clock cost 0.050 ns | dev-b (eco-5), own targets |
-| Loop 2 | 0.741 ns | +1.380 ns, clock cost 0.000 ns (budget 0.120 ns) | dev-b (eco-5), own targets |
-| Static IR drop | 3% a rail | 0.099% (`VDD`), 0.085% (`VSS`) at 38.83 mW (workload, typical), of which the clock tree 14.40 mW | dev-b (eco-5), sign-off |
-| Own targets | 48 rows | 0 of 48 fail | dev-b (eco-5), own targets |
+| Cells added or moved | 250 | 155 added, one spare tie removed, supply shapes unchanged | rel-5, own count |
+| Core clock | 135 MHz | met, worst +0.135 ns at slow | rel-5, sign-off |
+| Hold | met at fast and slow | +0.031 ns worst (fast) | rel-5, sign-off |
+| Loop 1 | 0.25 ns kept | +1.259 ns, clock cost 0.050 ns | rel-5, own targets |
+| Loop 2 | 0.741 ns | +1.380 ns, clock cost 0.000 ns (budget 0.120 ns) | rel-5, own targets |
+| Static IR drop | 3% a rail | 0.099% (`VDD`), 0.085% (`VSS`) at 38.83 mW (workload, typical), of which the clock tree 14.40 mW | rel-5, sign-off |
+| Own targets | 48 rows | 0 of 48 fail | rel-5, own targets |
 
 The ECO stage ran several times on the rebuilt database of release 1.2:
 
@@ -91,19 +91,17 @@ The ECO stage ran several times on the rebuilt database of release 1.2:
 | dev-b eco-4 (`b2d995b`) | 158 | 0.050 ns | 0.000 ns | spare nearest the mean of all 233 registers; sign-off failed frozen placement, because the sweep of dead cells removed a load-less clock branch of `rtxq` |
 | dev-b eco-5 (`085e38b`) | 155 | +1.259 ns, 0.050 ns | +1.380 ns, 0.000 ns | clock cells kept; SIGNOFF PASS with `--record` |
 
-## Release 1.2 (not yet released)
+## Release 1.2
 
-Release 1.2 will be the first clean checkout that passes `make signoff` and
-`make release` with the clock tree balanced on its global route. It is not
-declared yet. Run rel-3 (commit `fde8597`) met every clock target, but the
-revision `rtxq_eco` failed its own loop 1 clock cost (0.186 ns against
-0.120 ns), and commit `8f380f5` fixes that cause (runs/clock_tree.rst, Loop
-1's clock cost in the revision). Run dev-b built that commit. Its figures
-are recorded in runs/signoff.csv, and the release run of the commit that
-holds them is still to be made. Changes since release 1.1:
+Release 1.2 is commit `b55dee4`, from run rel-5 (runs/release.rst): `make
+signoff` in a clean clone with an empty build folder gave SIGNOFF PASS for
+`rtxq` (31 checks) and `rtxq_eco` (32 checks) with every own script
+passing, and `make release` on the same build read every view back cleanly
+and gave SIGNOFF PASS with `--release` for both. The clock targets are met
+on the final database of both revisions. Changes since release 1.1:
 
 - The clock tree is balanced on its global route (*Receive queue plan*,
-  Clocks, resets and modes, and runs/clock_tree.rst). In dev-b the skew over
+  Clocks, resets and modes, and runs/clock_tree.rst). The skew over
   the 4,427 register sinks of `clk` fell from 1.414 to 0.462 ns at slow and
   from 0.607 to 0.182 ns at fast, the gated registers' mean lies within
   0.072 ns (slow) and 0.003 ns (fast) of the free ones' instead of 0.684
@@ -128,8 +126,12 @@ holds them is still to be made. Changes since release 1.1:
   route and gives the clock cells, their area and, after sign-off, their
   power.
 - The ECO stage shares its legalization and antenna rounds with the repair
-  stages in `flow/scripts/reroute.tcl`.
-- Figures that moved in dev-b: worst setup +0.152 to +0.135 ns, worst hold
+  stages in `flow/scripts/reroute.tcl`. It takes, for each new flip-flop,
+  the spare clocked nearest the mean of loop 2's registers, and leaves every
+  clock cell in place. The revision adds 155 cells (158 in 1.1), and its
+  loop 1 reads +1.259 ns with a clock cost of 0.050 ns, loop 2 +1.380 ns
+  with none.
+- Figures of `rtxq` that moved: worst setup +0.152 to +0.135 ns, worst hold
   +0.042 to +0.032 ns, port skew 0.323 to 0.120 ns, loop 1 +1.402 to +1.328
   ns, loop 2 +2.175 to +2.709 ns and its clock cost 0.090 to 0.091 ns, IR
   drop 0.149% to 0.099% on `VDD`, placed cells 39,726 to 39,404.
@@ -149,10 +151,9 @@ test.
 
 ## What is closed and what is open
 
-The figures in this README come from commit `8f380f5` (run dev-b) unless a
-run is named. `rtxq`'s scripts have not changed since that commit, and its
-figures are recorded in runs/signoff.csv. The last signed-off release is 1.1 (commit `0615130`, run
-rel-2).
+The figures in this README come from commit `b55dee4` (run rel-5, release
+1.2) unless a run is named. Later commits change only documents and run
+records.
 
 Closed:
 
@@ -163,23 +164,17 @@ Closed:
   and the scan shift simulation.
 - The flow to GDS with the clock tree balanced on its global route, and the
   shared reroute of the ECO and repair stages in one file.
-- The clock targets on the final database of dev-b: skew, gated-to-free gap
-  and hold delay cells, with each new row of the own target check seen to
-  fail on release 1.1's database and on a tight limit (doc/targets.rst).
-Open:
+- The clock targets on the final database: skew, gated-to-free gap and hold
+  delay cells, with each new row of the own target check seen to fail on
+  release 1.1's database and on a tight limit (doc/targets.rst).
+- `rtxq_eco` on the rebuilt database: 155 cells, loop 1 and loop 2 with
+  their clock costs, equivalence with the patched RTL and its sign-off.
+- Release 1.2: sign-off, hand-off and release bars of both revisions from
+  one clean checkout. `signoff/pending` is empty.
+- The integration notes quote run dev-b, whose databases compare SAME with
+  rel-5's.
 
-- Release 1.2: one `make signoff` and `make release` from a clean checkout,
-  with SIGNOFF PASS for both revisions and every own script passing. Until
-  then `rtxq` and `rtxq_eco` are signed off only as release 1.1.
-- `rtxq_eco`: loop 2's clock cost (0.139 ns against 0.120 ns in dev-b) and
-  the record of its figures, both in `signoff/pending`. The clock stage of
-  `rtxq` must bring the spare flip-flops of head control, which the
-  revision takes for its wait register, to the clock of loop 2's start
-  registers (`skip_ready` is 0.28 ns later at slow), as it does for loop
-  1's start registers. That changes `rtxq`, so its figures must then be
-  recorded again.
-- The integration notes still give release 1.1's figures (run rel-2). They
-  are to be renewed from the release run of 1.2.
+Open: nothing that a target or a sign-off check judges.
 
 Noticed:
 
@@ -190,7 +185,7 @@ Noticed:
   and the channel trees slower than extraction does.
 - The paths from the input `rel_ready` lost slack when the release block
   stopped being clocked late (run rel-3: `rel_sid[7]` +0.437 to +0.183
-  ns), and they hold the block's worst setup slack in dev-b (+0.135 ns).
+  ns), and they hold the block's worst setup slack in release 1.2 (+0.135 ns).
   They were not changed.
 - Timed at fast with the hand-off files, the worst hold slack of a port
   path reads lower than at sign-off, because the SDC views keep the port
@@ -204,8 +199,12 @@ Noticed:
   in which objects were created, nor instance or net flags such as
   dont_touch.
 - The read-back lists, and does not count as faults, the drivers without a
-  load that have no parasitics in the SPEF files (unread APB input bits and
-  spare-cell outputs).
+  load that have no parasitics in the SPEF files (unread APB input bits,
+  spare-cell outputs and the clock buffer below).
+- The clock stage leaves a branch of three clock cells without loads
+  (`clkbuf_split_146`, `clkdly_balance_31` and `clkdly_balance_202`, 0.018
+  mW). It is load-less from `4_2_macros` on. Removing it would change every
+  stage after the tree, so it stays in release 1.2, and the ECO keeps it.
 
 ## Using it
 
