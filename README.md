@@ -174,7 +174,15 @@ Closed:
 - The integration notes quote run dev-b, whose databases compare SAME with
   rel-5's.
 
-Open: nothing that a target or a sign-off check judges.
+Open:
+
+- The setup paths from the input `rel_ready` lost slack when the release
+  registers stopped being clocked late, since their port budget counts from
+  the mean clock arrival (run rel-3: `rel_sid[7]` +0.437 to +0.183 ns).
+  They hold the block's worst setup slack in release 1.2 (+0.135 ns, met).
+  They are named here and in the plan, but not fixed at their cause.
+
+No target and no sign-off check fails.
 
 Noticed:
 
@@ -183,10 +191,6 @@ Noticed:
   end 0.10 ns before the register tree's mean at slow once extracted,
   although the route put them at it, so the route reads the macro branch
   and the channel trees slower than extraction does.
-- The paths from the input `rel_ready` lost slack when the release block
-  stopped being clocked late (run rel-3: `rel_sid[7]` +0.437 to +0.183
-  ns), and they hold the block's worst setup slack in release 1.2 (+0.135 ns).
-  They were not changed.
 - Timed at fast with the hand-off files, the worst hold slack of a port
   path reads lower than at sign-off, because the SDC views keep the port
   budgets' reference registers chosen at slow (*Receive queue integration
