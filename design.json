@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_view.sv",
     "rtl/cdc_handshake.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x16.sv",

@@ -25,7 +25,7 @@ diff -ruN a/rtl/dtu_checker.sv b/rtl/dtu_checker.sv
 diff -ruN a/rtl/head_ctrl.sv b/rtl/head_ctrl.sv
 --- a/rtl/head_ctrl.sv
 +++ b/rtl/head_ctrl.sv
-@@ -22,6 +22,12 @@
+@@ -23,6 +23,12 @@
      input  logic [11:0]       head_load_value,
      input  logic              table_clear,
  
@@ -38,7 +38,7 @@ diff -ruN a/rtl/head_ctrl.sv b/rtl/head_ctrl.sv
      input  logic              rls_busy,
      input  logic              rls_done,
      input  logic              busy_next,
-@@ -129,8 +135,51 @@
+@@ -132,8 +138,51 @@
          end
      end
  
@@ -92,10 +92,10 @@ diff -ruN a/rtl/head_ctrl.sv b/rtl/head_ctrl.sv
      assign head_advance = retire || head_skip;
  
      // Start the next DTU in the cycle of the last read
-@@ -223,8 +272,9 @@
+@@ -226,8 +275,9 @@
          end else begin
              event_skip <= head_skip;
-             retire_formed_ahead: assert (retire == (rls_done && read_current));
+             retire_formed_ahead: assert (retire == (read_current && (rls_done || (cfg_load && rls_busy))));
 -            skip_formed_ahead: assert (head_skip == (cfg_active && !releasable && !rls_busy
 +            skip_formed_ahead: assert (head_skip == (cfg_active && !releasable && !rls_busy && !head_wait
                                                       && (expired_good || (draining && held_any))));
@@ -106,7 +106,7 @@ diff -ruN a/rtl/head_ctrl.sv b/rtl/head_ctrl.sv
 diff -ruN a/rtl/rtxq.sv b/rtl/rtxq.sv
 --- a/rtl/rtxq.sv
 +++ b/rtl/rtxq.sv
-@@ -206,6 +206,8 @@
+@@ -217,6 +217,8 @@
      // Check DTUs
      logic        hdr_valid;
      logic [11:0] hdr_sid;
@@ -115,7 +115,7 @@ diff -ruN a/rtl/rtxq.sv b/rtl/rtxq.sv
      logic        pay_valid;
      logic [7:0]  pay_data;
      logic        pay_last;
-@@ -227,6 +229,8 @@
+@@ -238,6 +240,8 @@
          .cfg_active       (cfg_active),
          .hdr_valid        (hdr_valid),
          .hdr_sid          (hdr_sid),
@@ -124,7 +124,7 @@ diff -ruN a/rtl/rtxq.sv b/rtl/rtxq.sv
          .pay_valid        (pay_valid),
          .pay_data         (pay_data),
          .pay_last         (pay_last),
-@@ -258,6 +262,8 @@
+@@ -270,6 +274,8 @@
          .cfg_tick          (cfg_tick),
          .hdr_valid         (hdr_valid),
          .hdr_sid           (hdr_sid),
@@ -136,7 +136,7 @@ diff -ruN a/rtl/rtxq.sv b/rtl/rtxq.sv
 diff -ruN a/rtl/rtxq_queue.sv b/rtl/rtxq_queue.sv
 --- a/rtl/rtxq_queue.sv
 +++ b/rtl/rtxq_queue.sv
-@@ -15,6 +15,8 @@
+@@ -16,6 +16,8 @@
  
      input  logic             hdr_valid,
      input  logic [11:0]      hdr_sid,
@@ -145,7 +145,7 @@ diff -ruN a/rtl/rtxq_queue.sv b/rtl/rtxq_queue.sv
      input  logic             pay_valid,
      input  logic [7:0]       pay_data,
      input  logic             pay_last,
-@@ -167,6 +169,11 @@
+@@ -169,6 +171,11 @@
          .head_load       (head_load),
          .head_load_value (head_load_value),
          .table_clear     (table_clear),

@@ -44,6 +44,7 @@ module apb_regs #(
     logic [31:0] read_data;
     logic        response_ready;
     logic        response_error;
+    logic        status_read;
 
     // Decode address
     logic [9:0] word_address;
@@ -141,7 +142,7 @@ module apb_regs #(
         register_value = '0;
         case (1'b1)
             select_ctrl: register_value[0] = ctrl_enable;
-            select_status: register_value[1:0] = {core_in_reset, enable_acknowledge};
+            select_status: register_value[1:0] = {core_in_reset, enable_acknowledge && !core_in_reset};
             select_link: register_value[20:0] = link_config;
             select_bound: register_value[15:0] = bound_delay;
             select_tick: register_value[15:0] = tick_divider;
@@ -184,11 +185,14 @@ module apb_regs #(
             response_ready <= 1'b0;
             response_error <= 1'b0;
             read_data <= '0;
+            status_read <= 1'b0;
         end else if (!apb_sel || transfer_end) begin
             response_ready <= 1'b0;
             response_error <= 1'b0;
             read_data <= '0;
+            status_read <= 1'b0;
         end else if (!response_ready) begin
+            status_read <= !apb_write && select_status;
             if (apb_write) begin
                 response_ready <= 1'b1;
                 response_error <= write_failed;
@@ -208,9 +212,12 @@ module apb_regs #(
         end
     end
 
+    // Show a core reset that began after the STATUS read was decided
+    // The read is decided a cycle before the transfer ends, and STATUS must
+    // not show ACTIVE once the core reset is seen.
     assign apb_ready = response_ready;
     assign apb_slverr = response_error;
-    assign apb_rdata = read_data;
+    assign apb_rdata = {read_data[31:2], (status_read && core_in_reset) ? 2'b10 : read_data[1:0]};
 
     // Drive the core side
     assign enable_request = ctrl_enable;

@@ -21,6 +21,7 @@ module core_cfg (
     output logic [15:0] cfg_bound,
     output logic [15:0] cfg_tick,
     output logic        cfg_load,
+    output logic        cfg_load_next,
     output logic        cfg_active
 );
 
@@ -88,6 +89,7 @@ module core_cfg (
         end
     end
 
+    assign cfg_load_next = take_copy;
     assign enable_acknowledge = cfg_active;
 
 endmodule

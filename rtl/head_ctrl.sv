@@ -9,6 +9,7 @@ module head_ctrl #(
     input  logic              rst_n,
     input  logic              cfg_load,
     input  logic              cfg_active,
+    input  logic              cfg_load_next,
 
     input  logic [SLOTS-1:0]  head_match,
     input  logic [SLOTS-1:0]  next_match,
@@ -47,7 +48,7 @@ module head_ctrl #(
     logic [11:0] head_plus_two;
 
     // Note whether the DTU under read still has its slot
-    // After a table clear the read goes on to its end but retires nothing.
+    // A table clear ends the slot's part in the read, which goes on to its end.
     logic read_current;
     logic read_current_next;
 
@@ -101,8 +102,10 @@ module head_ctrl #(
 
     // A drain ends only with no read under way, so of the table clears only
     // a configuration load can meet a read. cfg_load, which comes straight
-    // from a flip-flop, stands for table_clear here.
-    assign retire_next = done_next && !cfg_load && (rls_start || read_current);
+    // from a flip-flop, stands for table_clear here. A load that meets a read
+    // retires its DTU in the load cycle, so that HEAD passes the DTU that the
+    // reserved read delivers.
+    assign retire_next = !cfg_load && (rls_start || read_current) && (done_next || (cfg_load_next && busy_next));
     assign skip_ready_next = skip_next && !busy_next;
 
     (* keep *)
@@ -222,7 +225,7 @@ module head_ctrl #(
             event_skip <= 1'b0;
         end else begin
             event_skip <= head_skip;
-            retire_formed_ahead: assert (retire == (rls_done && read_current));
+            retire_formed_ahead: assert (retire == (read_current && (rls_done || (cfg_load && rls_busy))));
             skip_formed_ahead: assert (head_skip == (cfg_active && !releasable && !rls_busy
                                                      && (expired_good || (draining && held_any))));
             copies_agree: assert (retire_copy == {(GROUPS + 1){retire}} && skip_copy == {(GROUPS + 1){head_skip}});

@@ -57,7 +57,6 @@ module rtxq #(
     // Synchronize resets
     logic core_rst_n;
     logic apb_rst_n;
-    logic core_reset_seen_n;
     logic core_in_reset;
 
     reset_sync u_core_reset (
@@ -74,14 +73,13 @@ module rtxq #(
         .rst_n       (apb_rst_n)
     );
 
-    reset_sync u_core_reset_apb (
-        .clk         (pclk),
-        .async_rst_n (rst_n),
-        .test_mode   (test_mode),
-        .rst_n       (core_reset_seen_n)
+    // Give the APB domain one registered view of the core reset
+    reset_view u_core_reset_apb (
+        .clk           (pclk),
+        .rst_n         (apb_rst_n),
+        .foreign_rst_n (rst_n),
+        .in_reset      (core_in_reset)
     );
-
-    assign core_in_reset = !core_reset_seen_n;
 
     // Hold the APB registers
     logic        enable_request;
@@ -157,6 +155,7 @@ module rtxq #(
     logic [15:0] cfg_bound;
     logic [15:0] cfg_tick;
     logic        cfg_load;
+    logic        cfg_load_next;
     logic        cfg_active;
     logic        decoder_ready;
 
@@ -176,6 +175,7 @@ module rtxq #(
         .cfg_bound          (cfg_bound),
         .cfg_tick           (cfg_tick),
         .cfg_load           (cfg_load),
+        .cfg_load_next      (cfg_load_next),
         .cfg_active         (cfg_active)
     );
 
@@ -263,6 +263,7 @@ module rtxq #(
         .rst_n             (core_rst_n),
         .scan_en           (scan_en),
         .cfg_load          (cfg_load),
+        .cfg_load_next     (cfg_load_next),
         .cfg_active        (cfg_active),
         .cfg_payload       (cfg_payload),
         .cfg_bound         (cfg_bound),

@@ -8,6 +8,7 @@ module rtxq_queue #(
     input  logic             scan_en,
 
     input  logic             cfg_load,
+    input  logic             cfg_load_next,
     input  logic             cfg_active,
     input  logic [9:0]       cfg_payload,
     input  logic [15:0]      cfg_bound,
@@ -155,6 +156,7 @@ module rtxq_queue #(
         .clk             (clk),
         .rst_n           (rst_n),
         .cfg_load        (cfg_load),
+        .cfg_load_next   (cfg_load_next),
         .cfg_active      (cfg_active),
         .head_match      (head_match),
         .next_match      (next_match),

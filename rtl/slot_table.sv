@@ -355,6 +355,10 @@ module slot_table #(
     // after the sample. A slot that the last cycle's search wrote is at most
     // one tick old, which is decided apart. No search result and no subtract
     // enters the check itself.
+    // The age is modular, and a bound near 0xFFFF can leave it at or above
+    // the bound for fewer cycles than a pass of the check takes. Each slot
+    // therefore keeps the top bit of its age from its last check, and an age
+    // that has wrapped since then counts as aged.
     logic [SLOTS-1:0] check_select;
     logic [SLOTS-1:0] check_next;
     logic [SLOTS-1:0] check_after;
@@ -362,6 +366,7 @@ module slot_table #(
     logic [15:0]      sample_stamp;
     logic             sample_stale;
     logic [15:0]      sample_age;
+    logic [15:0]      stepped_age;
     logic [15:0]      fresh_age;
     logic             check_stale;
     logic             aged_if_still;
@@ -370,6 +375,11 @@ module slot_table #(
     logic             fresh_if_stepped;
     logic             check_written;
     logic             check_aged;
+    logic [SLOTS-1:0] slot_old;
+    logic             sample_old;
+    logic             old_if_still;
+    logic             old_if_stepped;
+    logic             check_old;
 
     assign check_next = {check_select[SLOTS-2:0], check_select[SLOTS-1]};
     assign check_after = {check_next[SLOTS-2:0], check_next[SLOTS-1]};
@@ -383,24 +393,31 @@ module slot_table #(
 
     assign sample_age = stamp - sample_stamp;
     assign fresh_age = stamp - dtu_stamp;
+    assign stepped_age = 16'(sample_age + 16'd1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_select <= SLOTS'(1);
             sample_stamp <= 16'd0;
+            sample_old <= 1'b0;
             sample_stale <= 1'b0;
             check_stale <= 1'b0;
             aged_if_still <= 1'b0;
             aged_if_stepped <= 1'b0;
+            old_if_still <= 1'b0;
+            old_if_stepped <= 1'b0;
             fresh_if_still <= 1'b0;
             fresh_if_stepped <= 1'b0;
         end else begin
             check_select <= check_next;
             sample_stamp <= after_stamp;
+            sample_old <= |(check_after & slot_old);
             sample_stale <= |(check_after & (late_fill | late_refill));
             check_stale <= sample_stale || |(check_next & (late_fill | late_refill));
-            aged_if_still <= sample_age >= cfg_bound;
-            aged_if_stepped <= 16'(sample_age + 16'd1) >= cfg_bound;
+            aged_if_still <= sample_age >= cfg_bound || (sample_old && !sample_age[15]);
+            aged_if_stepped <= stepped_age >= cfg_bound || (sample_old && !stepped_age[15]);
+            old_if_still <= sample_age[15];
+            old_if_stepped <= stepped_age[15];
             fresh_if_still <= fresh_age >= cfg_bound;
             fresh_if_stepped <= 16'(fresh_age + 16'd1) >= cfg_bound;
         end
@@ -409,12 +426,14 @@ module slot_table #(
     assign check_written = |(check_select & (late_fill | late_refill));
 
     always_comb begin
+        check_old = 1'b0;
         if (check_written) begin
             check_aged = cfg_bound == 16'd0 || (cfg_bound == 16'd1 && stamp_stepped);
         end else if (check_stale) begin
             check_aged = stamp_stepped ? fresh_if_stepped : fresh_if_still;
         end else begin
             check_aged = stamp_stepped ? aged_if_stepped : aged_if_still;
+            check_old = stamp_stepped ? old_if_stepped : old_if_still;
         end
     end
 
@@ -449,6 +468,17 @@ module slot_table #(
                 valid_bit[s] <= 1'b0;
             end else if (pending[s]) begin
                 valid_bit[s] <= 1'b1;
+            end
+        end
+
+        // Keep the top bit of the slot's age from its last check
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                slot_old[s] <= 1'b0;
+            end else if (late_fill[s] || late_refill[s]) begin
+                slot_old[s] <= 1'b0;
+            end else if (check_select[s]) begin
+                slot_old[s] <= check_old;
             end
         end
 

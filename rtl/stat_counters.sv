@@ -108,12 +108,11 @@ module stat_counters (
         .gated_clk   (snapshot_clk)
     );
 
-    always_ff @(posedge snapshot_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            counter_snapshot <= '0;
-        end else begin
-            counter_snapshot <= selected_count + {31'b0, selected_pending};
-        end
+    // Keep the snapshot through a core reset
+    // The APB side may still read it for two pclk edges after rst_n falls,
+    // until the synchronized acknowledge has fallen, so it has no reset.
+    always_ff @(posedge snapshot_clk) begin
+        counter_snapshot <= selected_count + {31'b0, selected_pending};
     end
 
     // Hold the acknowledge until the request falls

@@ -68,15 +68,16 @@ reason = "held data, stable while the counter request is high and taken when the
 [[crossing]]
 scheme = "qualified"
 from = ["u_stat_counters.counter_snapshot"]
-reason = "held data, stable while the counter acknowledge is high and read once the synchronized acknowledge is seen"
+reason = "held data without a reset, stable while the counter acknowledge is high and through a core reset, and read once the synchronized acknowledge is seen"
 
-# Reset pins into their synchronizers, rst_n also into the core reset indicator on pclk
+# Reset pins into their synchronizers, rst_n also into the first stage of the
+# APB domain's core reset view, whose second stage has the APB reset only
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_apb.stage1", "u_core_reset_apb.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_apb.stage1"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a two-stage synchronizer on clk and on pclk"
+reason = "asynchronous assertion, release through a two-stage synchronizer on clk; on pclk the first stage alone is cleared, and only the second stage is read as data"
 
 [[crossing]]
 scheme = "reset"
