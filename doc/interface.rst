@@ -187,6 +187,7 @@ output, so ``apb_ready`` and ``apb_slverr`` are registered too.
      - in
      - 
      - Scan chain inputs. Chains 0 to 6 are on ``clk``, chain 7 is on ``pclk``.
+       Ignored while ``scan_en`` is 0.
    * - ``scan_out[7:0]``
      - out
      - 
@@ -240,7 +241,8 @@ byte j of that codeword (0 to K - 1) leaves the decoder in cycle
 T + D + j, with D = 2R + 8. The DTU's last decoded byte is therefore the last
 CRC byte, in cycle L = T + D + K - 1 of the DTU's last codeword.
 
-A codeword has failed when its error locator has a degree above t, or when the
+A codeword has failed when its error locator has a degree above t (the index
+of its highest nonzero coefficient), or when the
 number of its roots over the N positions differs from that degree. The second
 test is only decided at the last data byte, so a failed codeword may leave the
 decoder partly changed. It always makes its DTU bad, so its bytes never reach
@@ -292,7 +294,8 @@ When the queue is unsynchronized, every DTU goes to slot 0 with the window
 check bypassed. Slot 0 takes the identifier and the current stamp. The one
 exception follows a drain (below): until the queue is synchronized again, a
 DTU whose offset from ``HEAD`` is 2048 or more is dropped and counted in
-``WINDOW_DROPS``, so that an old copy cannot move the head backwards.
+``WINDOW_DROPS``, so that an old copy cannot move the head backwards. Taking
+the configuration copy also ends this exception.
 
 The search is made against every valid slot, wherever its identifier lies.
 
@@ -333,10 +336,12 @@ cycle of its last buffer read the slot is freed, ``HEAD`` advances by one and,
 when the next identifier is releasable too, its first read is issued in the
 following cycle. ``RELEASED`` counts each DTU when its last beat is taken.
 
-A slot expires when it is valid and ``(stamp - slot stamp) mod 65536`` is at
-least ``BOUND.DELAY``. The slots are checked one a cycle in turn, slot
-``c mod SLOTS`` in cycle c, so a slot expires at most SLOTS cycles after its
-bound has passed. The expired bit stays set until the slot is freed or
+A slot expires when it is valid and its age, the stamp ticks since its slot
+stamp, is at least ``BOUND.DELAY``. The slots are checked one a cycle in turn,
+slot ``c mod SLOTS`` in cycle c, so a slot expires at most SLOTS cycles after
+its bound has passed, for every ``BOUND.DELAY`` and ``TICK.DIV``. The age is
+read as ``(stamp - slot stamp) mod 65536``, and an age that has wrapped since
+the slot's last check counts as expired. The expired bit stays set until the slot is freed or
 overwritten. The record expires by the same rule and is checked in every
 cycle from the cycle after it is taken.
 
@@ -419,7 +424,9 @@ waiting for ``rel_ready``, and once it is 1 the beat and its flags stay
 unchanged until the beat is taken. Consecutive DTUs may follow without a gap.
 ``rel_first`` and ``rel_last`` are both 1 on a one-beat DTU, which cannot occur
 with P of 8 or more. The port sustains one beat a cycle, so it outruns the
-input by four to one.
+input by four to one. The buffer reads run up to four 64-bit words ahead of the
+port's two output registers, so ``HEAD`` can pass a DTU while up to ten of its
+beats are still to be taken.
 
 APB access and registers
 ------------------------
@@ -436,9 +443,12 @@ it follows another counter read at once. ``apb_slverr`` is 1 with
 - a write to ``LINK``, ``BOUND`` or ``TICK`` while ``CTRL.ENABLE`` is 1,
 - a write to ``LINK`` with a value that breaks the limits below,
 - a counter read while the core is in reset, as the APB domain sees it. That
-  is from ``rst_n`` falling until two ``pclk`` edges after it rises, which can
-  outlast the core's own reset by a few cycles. Such a read ends in its first
-  access cycle with ``apb_rdata`` 0. A read that is waiting for its snapshot
+  is from the first rising edge of ``pclk`` after ``rst_n`` falls up to and
+  including the second rising edge of ``pclk`` after it rises, so that a read
+  decided at that edge still sees the reset and one decided at the third does
+  not. After the fall, a read decided at the second edge is the first to see
+  it. This view can outlast the core's own reset by a few cycles. Such a read
+  ends in its first access cycle with ``apb_rdata`` 0. A read that is waiting for its snapshot
   when the core enters reset ends one cycle later in the same way, unless the
   snapshot had already arrived.
 
@@ -463,7 +473,9 @@ A failed write changes nothing. Reserved bits read 0 and are ignored on write.
      - 0 ACTIVE, 1 CORE_RESET
      - 0, 1
      - Read-only. ACTIVE: the core has taken the configuration and accepts
-       bytes. CORE_RESET: the core is in reset.
+       bytes. CORE_RESET: the core is in reset, as the APB domain sees it
+       (see above). A read that is decided or ends while the APB domain sees
+       the core reset returns CORE_RESET 1 and ACTIVE 0.
    * - 0x008
      - ``LINK``
      - 7:0 N, 12:8 R, 20:16 Q
@@ -565,11 +577,16 @@ unchanged (it is 0 only after ``rst_n``), and prepares the decoder,
 which takes at most 300 cycles. ``STATUS.ACTIVE`` then rises, and from then on
 the queue takes bytes as described under framing.
 
-When ENABLE falls, the core stops taking bytes at once, discards the codewords
-and the DTU in flight, and starts no new release and no skip. A DTU whose
-beats have begun is sent to its end. If the configuration is taken again
-before that DTU's last buffer read, its slot stays reserved until that read,
-the read retires nothing, and unsynchronized DTUs go to slot 1 meanwhile. ``STATUS.ACTIVE`` then falls.
+From the cycle in which the core sees ENABLE at 0, it takes no byte and starts
+no release and no skip. A search or verdict in that cycle still takes effect,
+and the rest of the DTU in flight and its codewords are discarded. A drain can
+still end. A DTU whose buffer reads have begun is sent to its end, even if none
+of its beats has reached the port. If the configuration is taken again before
+that DTU's last buffer read, the DTU is retired when the copy is taken, so
+``HEAD`` passes it at once and it is neither reported missing nor released
+again. Its slot stays reserved until that last read, and unsynchronized DTUs
+take a slot other than the reserved one meanwhile. ``STATUS.ACTIVE`` falls
+once the core has seen ENABLE at 0, without waiting for a begun DTU.
 
 Resets
 ------
@@ -584,8 +601,8 @@ Resets
        ``HEAD`` is 0, the counters are 0 and the configuration copy is gone.
        ``dil_`` bytes are discarded, ``rel_valid`` and ``req_valid`` are 0 and
        ``req_sym`` is ignored. ``STATUS.CORE_RESET`` reads 1 and
-       ``STATUS.ACTIVE`` 0, and a counter read ends at once with
-       ``apb_slverr``. The APB registers keep their values. When ENABLE is
+       ``STATUS.ACTIVE`` 0, and a counter read ends with ``apb_slverr``, from
+       the time given under APB access. The APB registers keep their values. When ENABLE is
        still 1, the core takes the configuration again after the reset ends.
    * - ``presetn`` alone
      - The APB registers return to their reset values, so ENABLE is 0 and the
@@ -599,11 +616,11 @@ which need two cycles of each clock to see the reset and one more to clear.
 The synchronized reset ends two rising edges of its clock after the reset pin
 rises. The APB registers leave reset at that second edge, so they cannot
 decide an access in a setup phase that ends there. An APB access whose setup
-phase falls in one of the first two ``pclk`` cycles after ``presetn`` rises is
-therefore decided in its first access cycle and completes normally with
-exactly one wait state. A ``req_sym`` in
-the first two cycles after ``rst_n`` rises is ignored, and so are ``dil_``
-bytes, since the queue is not active before the configuration is taken again.
+phase ends at the first or second rising edge of ``pclk`` after ``presetn``
+rises is decided at the third edge, so a register access completes at the
+fourth. A ``req_sym`` sampled at the first or second rising edge of ``clk``
+after ``rst_n`` rises is ignored, and so are ``dil_`` bytes, since the queue is
+not active before the configuration is taken again.
 
 Revision rtxq_eco
 -----------------

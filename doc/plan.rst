@@ -145,7 +145,8 @@ Status table and the two single-cycle loops
 -------------------------------------------
 
 The table has SLOTS entries of a 12-bit identifier, a valid bit, a good bit, a
-16-bit arrival stamp and an expired bit. Every valid slot holds a distinct
+16-bit arrival stamp, an expired bit and the top bit of the slot's age at its
+last expiry check. Every valid slot holds a distinct
 identifier inside the window, so the table cannot overflow. The only exception
 is a slot that a same-cycle allocation and retire leaves behind the head, and
 its verdict frees it before the next search.
@@ -166,8 +167,8 @@ worst slack before and after.
 Each slot's flip-flops sit behind a clock gate. The gate opens in every search
 cycle, on the slot's registered verdict, retire or skip select, and for all
 slots in the cycle that clears the table. The search result itself never
-enables a gate, so loop 1 carries no gating check. The expired bits are
-clocked outside the slot gates, because the round-robin expiry check (one slot
+enables a gate, so loop 1 carries no gating check. The expired bits and the
+age top bits are clocked outside the slot gates, because the round-robin expiry check (one slot
 a cycle) must run while the input is quiet.
 
 Loop budget
@@ -672,7 +673,8 @@ Clocks, resets and modes
      - Scan shift at 25 MHz, one clock per domain
 
 The two domains meet only in ``cdc_handshake``, ``sync_2ff`` and the
-``reset_sync`` that brings the core reset into the APB domain. The
+``reset_view`` that brings the core reset into the APB domain as one
+registered level. The
 configuration crosses into the core through a request and acknowledge
 handshake, and the counters come back through a snapshot handshake. Clock
 gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on

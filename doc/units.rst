@@ -20,8 +20,8 @@ Conventions
 - Event pulses to ``stat_counters`` are named ``event_*`` and are one cycle
   long, at most one a cycle each.
 - Only ``sram_256x16`` and ``sram_256x64`` instantiate macros, only
-  ``clock_gate`` instantiates ``sg13g2_slgcp_1``, and only ``sync_2ff`` and
-  ``reset_sync`` hold synchronizer flip-flops.
+  ``clock_gate`` instantiates ``sg13g2_slgcp_1``, and only ``sync_2ff``,
+  ``reset_sync`` and ``reset_view`` hold synchronizer flip-flops.
 
 Wrappers
 --------
@@ -53,6 +53,12 @@ Wrappers
      - ``clk``, ``async_rst_n``, ``test_mode``, ``rst_n``
      - Asynchronous assertion, release after two rising edges. With
        ``test_mode`` at 1, ``rst_n`` follows ``async_rst_n``.
+   * - ``reset_view``
+     - ``clk``, ``rst_n``, ``foreign_rst_n``, ``in_reset``
+     - Another domain's reset as data: the first stage is cleared by
+       ``foreign_rst_n``, the second has ``rst_n``, and ``in_reset`` is 1 from
+       the first rising edge after ``foreign_rst_n`` falls until the second
+       after it rises
    * - ``cdc_handshake``
      - ``source_clk``, ``source_rst_n``, ``source_request``,
        ``source_acknowledge``, ``destination_clk``, ``destination_rst_n``,
@@ -196,8 +202,10 @@ requests.
    * - ``counter_acknowledge`` (level), ``counter_snapshot[31:0]``
      - ``stat_counters``
      - ``apb_regs`` through ``cdc_handshake``
-     - The snapshot register, stable while the acknowledge is 1
+     - The snapshot register, stable while the acknowledge is 1 and through a
+       core reset, since it has no reset
    * - ``core_in_reset``
-     - ``reset_sync`` on ``pclk`` fed by ``rst_n``
+     - ``reset_view`` on ``pclk`` fed by ``rst_n``
      - ``apb_regs``
-     - ``STATUS.CORE_RESET`` and the early end of a counter read
+     - ``STATUS.CORE_RESET``, ``STATUS.ACTIVE`` held at 0, and the early end
+       of a counter read
