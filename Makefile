@@ -7,7 +7,7 @@ RTXQ48_BUILD ?= build/rtxq48
 RTXQ48 = RTXQ_TOP=rtxq48 RTXQ_BUILD=$(RTXQ48_BUILD)
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-flow-rtxq48 bench mutants xcheck xcheck48 early signoff signoff-rtxq signoff-rtxq48 release handoff handoff-rtxq48 help
+.PHONY: all ci ci-flow-rtxq48 bench mutants xcheck xcheck48 early reset-data reset-data48 signoff signoff-revisions signoff-rtxq signoff-rtxq48 release handoff handoff-rtxq48 help
 
 all: place
 
@@ -50,19 +50,33 @@ xcheck:
 xcheck48:
 	$(MAKE) --no-print-directory $(RTXQ48) xcheck
 
-# Sign-off of both revisions of rtxq and of the derivative rtxq48. Each is
+# Core reset taken as data on the APB clock
+reset_data_build.rtxq = build/reset_data
+reset_data_build.rtxq48 = build/reset_data48
+reset_data = RESET_DATA_BUILD=$(reset_data_build.$(RTXQ_TOP)) tests/reset_data/run.sh $(design_file.$(RTXQ_TOP))
+
+reset-data:
+	$(reset_data)
+
+reset-data48:
+	$(MAKE) --no-print-directory $(RTXQ48) reset-data
+
+# Sign-off of both revisions of rtxq and of the derivative rtxq48. The
+# derivative builds beside rtxq and its ECO, each chain on its own. Each is
 # judged even when one before it fails, and the target fails at the end if
 # any one failed.
 signoff:
+	@$(MAKE) --no-print-directory -k -j2 signoff-revisions signoff-rtxq48 || \
+	{ echo "== sign-off of rtxq, rtxq_eco or rtxq48 failed"; exit 1; }
+
+signoff-revisions:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-rtxq || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-rtxq48 || status=1; \
-	if [ $$status -ne 0 ]; then echo "== sign-off of rtxq, rtxq_eco or rtxq48 failed"; fi; \
+	$(MAKE) --no-print-directory -j1 signoff-rtxq || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-eco || status=1; \
 	exit $$status
 
 signoff-rtxq48:
-	$(MAKE) --no-print-directory $(RTXQ48) signoff-rtxq
+	$(MAKE) --no-print-directory -j1 $(RTXQ48) signoff-rtxq
 
 # Any flow target of the derivative, as in make rtxq48-place
 rtxq48-%:
@@ -75,6 +89,7 @@ signoff-rtxq: $(RTXQ_BUILD)/6_final.gds views
 	@status=0; \
 	echo "== scan shift simulation"; SCAN_BUILD=$(scan_build.$(RTXQ_TOP)) tests/scan/run.sh $(RTXQ_BUILD)/6_final.v $(RTXQ_BUILD)/scan_chains.txt || status=1; \
 	echo "== four-state simulation"; $(xcheck) || status=1; \
+	echo "== core reset as APB data"; $(reset_data) || status=1; \
 	echo "== own targets on $(RTXQ_BUILD)/6_final.odb"; \
 	$(call check_targets,6_final,TARGETS_SPEF_SLOW=$(RTXQ_BUILD)/6_final.slow.spef TARGETS_SPEF_FAST=$(RTXQ_BUILD)/6_final.fast.spef) || status=1; \
 	echo "== sign-off of $(RTXQ_TOP)"; $(SIGNOFF) run $(CONFIG) -D build=$(RTXQ_BUILD) || status=1; \
@@ -156,6 +171,7 @@ help:
 	@echo "make bench     testbench on the RTL"
 	@echo "make xcheck    four-state simulation of the control outputs"
 	@echo "make xcheck48  the same for the 48-slot cell rtxq48"
+	@echo "make reset-data  no APB register takes the core reset as data"
 	@echo "make place     synthesis, floorplan, power grid and placement"
 	@echo "make final     the flow to the final database and GDS"
 	@echo "make views     timing models, abstract and constraints of rtxq"

@@ -111,6 +111,7 @@ signoff-eco: $(RTXQ_ECO_BUILD)/6_final.gds $(RTXQ_ECO_BUILD)/scan_chains.txt $(R
 	echo "== cells added or moved"; eco/count_cells.sh $(ECO_START) $(RTXQ_ECO_BUILD)/6_final.odb $(RTXQ_ECO_BUILD)/count || status=1; \
 	echo "== scan shift simulation"; SCAN_BUILD=$(RTXQ_ECO_BUILD)/scan tests/scan/run.sh $(RTXQ_ECO_BUILD)/6_final.v $(RTXQ_ECO_BUILD)/scan_chains.txt || status=1; \
 	echo "== four-state simulation"; XCHECK_BUILD=$(RTXQ_ECO_BUILD)/xcheck tests/xcheck/run.sh $(RTXQ_ECO_BUILD)/design.json || status=1; \
+	echo "== core reset as APB data"; RESET_DATA_BUILD=$(RTXQ_ECO_BUILD)/reset_data tests/reset_data/run.sh $(RTXQ_ECO_BUILD)/design.json || status=1; \
 	echo "== own targets on $(RTXQ_ECO_BUILD)/6_final.odb"; \
 	$(call check_targets,6_final,RTXQ_BUILD=$(RTXQ_ECO_BUILD) TARGETS_FLOORPLAN=$(RTXQ_BUILD)/2_1_floorplan.odb \
 		TARGETS_SPEF_SLOW=$(RTXQ_ECO_BUILD)/6_final.slow.spef TARGETS_SPEF_FAST=$(RTXQ_ECO_BUILD)/6_final.fast.spef) || status=1; \
