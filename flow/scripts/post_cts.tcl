@@ -21,9 +21,12 @@ set cells_before [llength [$block getInsts]]
 # times the balanced clock as routed. Setup is left to the global-route
 # stage, because the placement's estimate would time a clock that was not
 # built. scan_en is free, so that the shift
-# paths into the scan inputs are repaired too.
+# paths into the scan inputs are repaired too. The estimate's route may keep
+# a few overflows in the gcells over a macro's pin row, which the
+# global-route stage clears. Without -allow_congestion the incremental route
+# stops the repair on them (GRT-0232).
 unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -hold -hold_margin 0.05 -verbose
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
