@@ -20,7 +20,7 @@ set placed [note_placement]
 
 # Start the incremental route
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-dict for {layer adjustment} $layer_adjustments {
+dict for {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental

@@ -46,6 +46,12 @@ set min_row_length 25.0
 # Routing
 set signal_layers {Metal2 Metal5}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The global route of the placed design offers the router 0.05 more of Metal2
+# and 0.1 more of Metal3 than the estimates of placement and the clock stage.
+# The crossing between the top codeword buffer and the west reorder column
+# carries the decoder's nets to the key-equation fence, and it overflowed by
+# one track in 16 gcells with the estimate's values.
+set route_layer_adjustments {Metal2 0.6 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42

@@ -31,7 +31,7 @@ switch $parasitics {
 
         # Set up the router as the global-route stage does
         set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-        dict for {layer adjustment} $layer_adjustments {
+        dict for {layer adjustment} $route_layer_adjustments {
             set_global_routing_layer_adjustment $layer $adjustment
         }
 

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # Route signals and clocks on Metal2 to Metal5, with less of Metal2 and Metal3
 # offered to the router so that detailed routing does not crowd them
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-dict for {layer adjustment} $layer_adjustments {
+dict for {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
