@@ -7,7 +7,7 @@ RTXQ48_BUILD ?= build/rtxq48
 RTXQ48 = RTXQ_TOP=rtxq48 RTXQ_BUILD=$(RTXQ48_BUILD)
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-flow-rtxq48 bench mutants xcheck xcheck48 early reset-data reset-data48 signoff signoff-revisions signoff-rtxq signoff-rtxq48 release handoff handoff-rtxq48 help
+.PHONY: all ci ci-function ci-function-rtxq48 ci-flow-rtxq48 bench mutants xcheck xcheck48 early reset-data reset-data48 signoff signoff-revisions signoff-rtxq signoff-rtxq48 release handoff handoff-rtxq48 help
 
 all: place
 
@@ -17,17 +17,26 @@ include flow/targets.mk
 include model/model.mk
 include eco/eco.mk
 
-# Run the checks that every landing must pass: the function checks, and the
-# flow through placement of rtxq and of rtxq48, side by side
+# Run the checks that every landing must pass, as four jobs side by side: the
+# function checks and the flow through placement of rtxq and of rtxq48. The
+# flows take 4 threads each, because both global placements run while the
+# two signoff runs compile the bench, and 8 each would overload 15 cores.
+CI_FLOW_THREADS ?= 4
+CI_CHECKS = lock,design,bench,mutants,coverage
+
 ci:
-	$(MAKE) --no-print-directory -j3 ci-function ci-flow ci-flow-rtxq48
+	$(MAKE) --no-print-directory -j4 FLOW_THREADS=$(CI_FLOW_THREADS) ci-function ci-function-rtxq48 ci-flow ci-flow-rtxq48
 
 ci-flow-rtxq48:
 	$(MAKE) --no-print-directory $(RTXQ48) ci-flow
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
-	$(SIGNOFF) run signoff/rtxq48.toml --only design,bench --out build/signoff/ci-function-rtxq48
+	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
+	$(reset_data)
+
+ci-function-rtxq48:
+	$(SIGNOFF) run signoff/rtxq48.toml --only $(CI_CHECKS) --out build/signoff/ci-function-rtxq48
+	$(MAKE) --no-print-directory $(RTXQ48) reset-data
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench
@@ -167,7 +176,7 @@ release: handoff
 	exit $$status
 
 help:
-	@echo "make ci        function checks and the flow through placement"
+	@echo "make ci        function checks and flows through placement of both cells"
 	@echo "make bench     testbench on the RTL"
 	@echo "make xcheck    four-state simulation of the control outputs"
 	@echo "make xcheck48  the same for the 48-slot cell rtxq48"

@@ -231,6 +231,9 @@ Closed:
 - RTL at SLOTS = 32, the testbench (twelve runs, locked), coverage, mutants
   (survivors 8 and 27 are equivalent, with reasons), the four-state check
   and the scan shift simulation.
+- CI on every landing with coverage and mutants of both cells. From a clean
+  checkout it took 10.6 and 12.4 minutes on 15 cores that other jobs were
+  also loading, within its aim of 20.
 - The flow to GDS with the clock tree balanced on its global route, and the
   shared reroute of the ECO and repair stages in one file.
 - The clock targets on the final database: skew, gated-to-free gap and hold
@@ -318,7 +321,7 @@ Python 3. Only SIGNOFF PASS from `signoff` signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants of `rtxq` and the bench of `rtxq48` through `signoff`, then the flow of `rtxq` through placement with its checks and `signoff run --early` |
+| `make ci` | The test command, as four jobs side by side: lock, design, bench, coverage and mutants of `rtxq` and of `rtxq48` through `signoff` and the check that no APB register takes the core reset as data, and the flow of each cell through placement (4 threads each) with its checks and `signoff run --early` |
 | `make bench` | The testbench on the RTL |
 | `make place` | Synthesis, floorplan, pins, scan replacement, power grid and placement into `build/rtxq` |
 | `make cts`, `make groute`, `make route`, `make final` | Clock trees, global and detailed routing, repair, final database and GDS |
