@@ -66,6 +66,16 @@ set macro_clock_offset_fast 0.40
 set port_clock_window 0.25
 set port_clock_reach 200.0
 set port_clock_buffer sg13g2_buf_2
+# Delay elements for the clock pin of an early port register after routing,
+# with their delay in ns at slow when driving one clock pin. One
+# sg13g2_buf_2 a round left the release port's registers 0.38 ns early on
+# the routed database of run dev-c.
+set port_clock_delays {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.40 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.14}
+# Share of the SDC's slew limit from which a routed net is strengthened. The
+# antenna diodes that the reroute adds load a long net further (dev-c: a
+# sg13g2_buf_1 net over 500 um read 1.48 ns at sign-off once three diodes
+# joined it).
+set slew_repair_share 0.85
 set trunk_step 300.0
 set trunk_buffer sg13g2_buf_8
 set channel_buffer sg13g2_buf_8

@@ -274,11 +274,20 @@ proc port_clock_balance {misses mean window reach} {
         set net [$iterm getNet]
         lassign [$inst getLocation] x y
         if {$offset < 0} {
+            # Take the delay element that brings the register nearest the mean
+            set cell $::port_clock_buffer
+            set error [expr {abs($offset)}]
+            dict for {master delay} $::port_clock_delays {
+                if {abs($offset + $delay) < $error} {
+                    set cell $master
+                    set error [expr {abs($offset + $delay)}]
+                }
+            }
             lappend touched [$net getName]
-            insert_buffer -buffer_cell $::port_clock_buffer -load_pins [list $pin] \
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
                 -location [list [microns $x] [microns $y]] -buffer_name port_clock_delay -net_name port_clock_net
             [$iterm getNet] setSigType CLOCK
-            lappend lines [format "  %s %+.3f ns: buffer on its clock pin" [$inst getName] $offset]
+            lappend lines [format "  %s %+.3f ns: %s on its clock pin" [$inst getName] $offset $cell]
             continue
         }
         set source [clock_source $net]

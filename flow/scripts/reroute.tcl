@@ -2,10 +2,24 @@
 
 # Map each net that misses its slew limit to its driver pin. Nets with more
 # than one driver are left out.
-proc slow_nets {} {
+proc slow_nets {{share 1.0}} {
     utl::teeStringBegin
     report_check_types -max_slew -violators
     set text [utl::teeStringEnd]
+    if {$share < 1.0} {
+        # Read the limit from the worst pin, and judge against its share
+        utl::teeStringBegin
+        report_check_types -max_slew
+        set worst [utl::teeStringEnd]
+        if {![regexp -line {^\S+\s+([0-9.e]+)\s+[-0-9.e]+\s+[-0-9.e]+ \((?:VIOLATED|MET)\)$} $worst -> limit]} {
+            error "no slew limit found in the slew report"
+        }
+        set_max_transition [expr {$share * $limit}] [current_design]
+        utl::teeStringBegin
+        report_check_types -max_slew -violators
+        set text [utl::teeStringEnd]
+        set_max_transition $limit [current_design]
+    }
     set nets [dict create]
     foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} $text] {
         set pin [get_pins -quiet $name]

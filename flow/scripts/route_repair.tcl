@@ -28,7 +28,7 @@ proc report_slack {label} {
 proc strengthen_slow_nets {strong_buffer} {
     set block [ord::get_db_block]
     set changes {}
-    dict for {name driver} [slow_nets] {
+    dict for {name driver} [slow_nets $::slew_repair_share] {
         set cell [get_cells -of_objects $driver]
         set inst [sta::sta_to_db_inst $cell]
         set master [[$inst getMaster] getName]
