@@ -9,7 +9,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
    bit req_last_seen_bit0;
    int watch_head;
    int watch_moved_at;
-@@ -961,6 +962,7 @@
+@@ -968,6 +969,7 @@
      req_seen_count++;
      req_last_seen_base = req_base;
      req_last_seen_bit0 = req_map[0];
@@ -17,7 +17,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
      if (watch_head >= 0 && watch_moved_at < 0 && req_base != watch_head)
        watch_moved_at = symbol_cycle;
      for (int k = 0; k < SLOTS; k++) begin
-@@ -1641,38 +1643,30 @@
+@@ -1648,38 +1650,30 @@
  
    // Result of one period: 0 copy not in the collision and before it,
    // 1 collision, 2 after it
@@ -75,7 +75,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
      id = id_add(id, 2 + missing);
    endtask
  
-@@ -1692,32 +1686,337 @@
+@@ -1699,32 +1693,337 @@
        if (value != 0 && edge_offset == 1000)
          edge_offset = offset;
      end
@@ -429,7 +429,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
    endtask
  
    task automatic run_retransmit();
-@@ -1825,6 +2124,9 @@
+@@ -1832,6 +2131,9 @@
      // Sweep the search again with a second skip in the next cycle
      collision_sweep(1'b1, 1, id);
  
@@ -439,7 +439,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
      // Fill the window under a stalled bridge
      settle(5000, "after the sweeps");
      sample_head(head, bit0);
-@@ -1848,6 +2150,11 @@
+@@ -1855,6 +2157,11 @@
      count_max[COUNTER_SKIP] = count_min[COUNTER_SKIP];
      count_max[COUNTER_LATE] = count_min[COUNTER_LATE];
      check_counters("full window after the sweeps");
@@ -451,7 +451,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
    endtask
  
    // ENABLE falls near the last data byte of a failed codeword. The core
-@@ -2186,23 +2493,20 @@
+@@ -2193,23 +2500,20 @@
      id = id_add(head, 4);
    endtask
  
@@ -482,7 +482,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
  
      // Start synchronized with an empty table
      for (int i = 0; i < 102; i++) begin
-@@ -2211,70 +2515,48 @@
+@@ -2218,70 +2522,48 @@
        maybe_held[id_add(id, i)] = 1'b0;
      end
      send(id);
@@ -570,7 +570,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
      disable_queue();
      setup_queue(128, 8, 1, 400, 0);
      model_sure = 1'b0;
-@@ -2286,71 +2568,27 @@
+@@ -2293,71 +2575,27 @@
      count_max[COUNTER_DUP] = UNBOUNDED;
      count_max[COUNTER_OVERWRITE] = UNBOUNDED;
  
@@ -659,7 +659,7 @@ diff -ruN a/tb/rtxq_tb.sv b/tb/rtxq_tb.sv
  
      // Take the counters as they stand
      for (int i = 0; i < 12; i++) begin
-@@ -2505,7 +2743,7 @@
+@@ -2512,7 +2750,7 @@
        fail("stall: DTUs after the drain were not released");
      check_counters("drain stopped by the record");
  
