@@ -100,3 +100,8 @@ c48-7,2026-12-26,"working state: as c48-6 with loop tree leaves of at most 6 and
 c48-8,2026-12-26,"dce053a, make rtxq48-cts, rtxq48-targets and rtxq48-groute BACKEND_THREADS=4 on r48-3d's placement",5_1_grt,0.002,0.0,0.053,0,n/a,792238,47360,"own targets at 4_cts miss 1 of 58 (loop 1 reach 1,731 um, a placement figure): clk skew 0.240/0.127 ns (0.352/0.156 ns on a fresh global route), free less gated 0.010/-0.009 ns, 17 hold cells, loop 1 clock cost 0.095 ns, loop 2 0.018 ns, lowest macro offsets 1.223/0.527 ns; 2,823 cells on clock nets against 2,164; the global-route stage read the skew at 0.333/0.160 ns on its route; setup and hold after its repair"
 cts-32,2026-12-26,"c5fcfa0, make cts BACKEND_THREADS=4 on run cmp-32's placement",4_cts,-1.053,-39.5,0.050,n/a,n/a,n/a,n/a,"rtxq with the fixes of fix-a and fix-ab and the clock settings of rtxq48 (off for rtxq) merged: 4_1_cts compares SAME with rel-5's, balancing adds the same 168 and 109 delay cells as rel-5, the three load-less clock cells are removed, 4_cts summary equals fix-a's"
 c48-9,2026-12-26,"c5fcfa0, make rtxq48-cts BACKEND_THREADS=4 on r48-3d's placement, then make rtxq48-targets TARGETS_STAGE=4_cts",4_cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"c48-8 repeated on the merged commit: clk skew 0.240 ns slow, 0.127 ns fast; loop 1 clock cost 0.095 ns, loop 2 0.018 ns; own targets 1 of 58 rows fail (loop 1 reach 1,731 um against 1,700 um)"
+dev-c,2026-12-26,"a0e3928 RTL with the flow of 5738949 (post_cts.tcl, global-route layer adjustments and eco.tcl copied in), make signoff-rtxq at FLOW_THREADS=8 and BACKEND_THREADS=4",6_final (signoff rtxq),0.014,0.0,0.019,0,0,656443,39844,"first 5_1 route left 16 overflows with Metal2 0.65/Metal3 0.5 (crossing at the top codeword buffer); 0 with 0.6/0.4; own targets 2 of 48 fail (clk skew 0.569/0.278 ns: release port registers 0.38 ns early); sign-off: 9 pins over the slew limit on one sg13g2_buf_1 net, bench sync run fails on the old testbench model, fault patch no longer applies; 40.38 mW"
+dev-c48,2026-12-26,"a0e3928 RTL, make signoff-rtxq48 at FLOW_THREADS=8 and BACKEND_THREADS=4 (global route with Metal2 0.65/Metal3 0.5)",6_final (signoff rtxq48),0.085,0.0,0.035,0,0,797195,47646,"own targets 2 of 58 fail: loop 1 clock cost 0.164 ns, loop 2 reach 1,734 um; clk skew 0.324/0.120 ns and loop 2 clock cost 0.024 ns pass; sign-off: 32 pins over the slew limit, bench sync run fails on the old testbench model; 48.29 mW, IR 0.072%"
+eco-6,2026-12-26,"5738949, make signoff-eco on dev-c's rtxq",6_final (rtxq_eco),n/a,n/a,n/a,0,n/a,n/a,n/a,"169 cells added or moved (limit 250); own targets 3 of 48 fail: clk skew 0.572/0.278 ns (inherited) and loop 2 reach 1,874 um (worst path from spare_sdfrbpq_1_4, start and end registers 310 um apart)"
+dev-d,2026-12-26,"5874419, make signoff-rtxq from dev-c's 5_2_route (stamps of unchanged stages refreshed by hand)",6_final (signoff rtxq),0.056,0.0,0.019,0,0,657085,39774,"early port registers get the delay element that fits, routed nets strengthened from 85% of the slew limit: own targets 0 of 48 fail (clk skew 0.381/0.195 ns, 163 hold delay cells); every physical and timing check passes; bench, coverage, mutants and gatesim fail on the old testbench's sync run and faults on the old fault patch; 40.29 mW of which clock 15.53, IR 0.096%"
+eco-7,2026-12-26,"5874419, make signoff-eco on dev-d's rtxq",6_final (rtxq_eco),n/a,n/a,n/a,0,n/a,n/a,n/a,"167 cells added (limit 250), supply shapes unchanged; own targets 1 of 48 fail: loop 2 reach 1,703 um (skip_ready_copy[4] to next_releasable) against 1,700; loop 2 slack +1.464 ns, clock cost -0.010 ns"

@@ -9,9 +9,10 @@ recent DTUs it holds. An APB slave on its own clock holds the configuration and
 the event counters. A second revision, `rtxq_eco`, is the same block after
 one functional ECO on its routed database. Both revisions are signed off in
 release 1.2 (commit `b55dee4`, run rel-5), with the clock tree balanced on
-its global route. A derivative, `rtxq48`, builds the same frozen RTL at 48
-slots with 15 macros on its own outline. It is routed and nearly signed off,
-and is to be released as 1.3 (see Derivative rtxq48).
+its global route. A derivative, `rtxq48`, builds the same RTL at 48 slots
+with 15 macros on its own outline (see Derivative rtxq48). The current
+commit mends four defects at the ports in all three cells and is not signed
+off yet (see What is closed and what is open).
 
 ![Routed rtxq](doc/images/rtxq_routed.png)
 
@@ -198,10 +199,31 @@ on the final database of both revisions. Changes since release 1.1:
 Release 1.1 is commit `0615130` (run rel-2) and release 1.0 is commit
 `fc20c13` (run rel-1), both in runs/release.rst.
 
+## Changes after release 1.2
+
+Four defects at the ports, each shown by a testbench case that fails on the
+RTL of release 1.2, are mended in the RTL of all three cells (commit
+`a0e3928`, runs/port_defects.rst):
+
+| Defect | Mend | Check |
+|---|---|---|
+| A DTU whose buffer reads were pending when the configuration was taken again was released a second time after resynchronization, since the reserved read retired nothing and `HEAD` stayed on it | The load that meets a read retires its DTU, so `HEAD` passes it at once | bench case in the `sync` run |
+| With `BOUND.DELAY` near 0xFFFF and a small `TICK.DIV`, a missing head was never skipped on the 32-slot cell, since the one-slot-a-cycle check could miss the short time in which the modular age was at or above the bound | Each slot keeps the top bit of its age from its last check, and an age that has wrapped since counts as aged | bench case in the `quiet` run |
+| `STATUS` read ACTIVE 1 with CORE_RESET 1 after `rst_n` fell | The APB domain sees the core reset through one flip-flop (`reset_view`), ACTIVE is held at 0 while it does, and a STATUS read that ends in that time shows 0b10 | bench case in the `resets` run |
+| The core reset reached APB registers as data in several flip-flops at one edge (the reset indicator's second stage, and the counter snapshot) | Only the reset view's first stage is cleared by `rst_n`, and the snapshot has no reset | `make reset-data` (tests/reset_data), seen to fail on release 1.2's RTL |
+
+*Receive queue interface* states the mended rules, with ten sentences made
+exact where tests had to guess. CI now runs coverage on both cells and lock
+and mutants on `rtxq48` too. The flow gives the global route of the placed
+design more of Metal2 and Metal3, lets the hold repair after the tree run
+over a congested estimate, delays an early port register by the element
+that fits, and strengthens routed nets from 85% of the slew limit.
+
 ## RTL freeze
 
-RTL freeze is declared at commit `4852724` (the RTL has not changed since
-commit `ae1f136`). The synthesized area is 470,946 um2 of cells without ABC
+RTL freeze is declared at commit `4852724`. The RTL changed after it only
+for the derivative's slot count and name and to mend the four defects
+above, each with a failing test as its reason. The synthesized area is 470,946 um2 of cells without ABC
 buffers and 829,826 um2 of macros. The outline derived from it is now fixed in
 the flow settings: die corners (0, 0) and (1946.88, 1296.54) um, core corners
 (10.08, 11.34) and (1936.80, 1285.20) um (*Receive queue plan*, Floorplan).
@@ -210,84 +232,83 @@ test.
 
 ## What is closed and what is open
 
-The figures of `rtxq` and `rtxq_eco` in this README come from commit
-`b55dee4` (run rel-5, release 1.2) unless a run is named, and those of
-`rtxq48` from run r48-4. The commits after `b55dee4` add the derivative:
-the top's defines, the bench and the four-state and scan benches at either
-size, the flow's settings file of the derivative, and checks that read the
-design's settings. Placement of `rtxq` at commit `35f2c2e` compares SAME
-with rel-5's from the floorplan to `3_place` (run cmp-32), and its
-synthesized netlist equals rel-5's apart from source attributes. From
-commit `49b26c1` on, the clock stage and the global-route repair change
-`rtxq` (both open items of 1.2, runs/rtxq_clock_cells_rel_ready.rst), so
-`rtxq` and `rtxq_eco` at the current commit are not signed off until the
-release run of 1.3 rebuilds them: runs fix-a and fix-ab ran only
-sign-off's timing group on `rtxq`.
+Release 1.2 (commit `b55dee4`, run rel-5) is the last signed-off design,
+and the figures of `rtxq` and `rtxq_eco` in the tables above are its own.
+The commits after it add the derivative `rtxq48`, mend four defects at the
+ports in the RTL of all three cells (Changes after release 1.2), and change
+the flow from the clock stage on, so `rtxq` and `rtxq_eco` at the current
+commit are not signed off until a release run rebuilds them. The newest
+figures of the mended design come from development runs dev-c and dev-d
+(runs/port_defects.rst), which refreshed the stamps of unchanged stages by
+hand and are no release run.
 
 Closed:
 
 - Specification, design review (rows R4-1 to R4-8 for the clock tree of
-  release 1.2), protocol models and the reference model.
-- RTL at SLOTS = 32, the testbench (twelve runs, locked), coverage, mutants
-  (survivors 8 and 27 are equivalent, with reasons), the four-state check
-  and the scan shift simulation.
-- CI on every landing with coverage and mutants of both cells. From a clean
-  checkout it took 10.6 and 12.4 minutes on 15 cores that other jobs were
-  also loading, within its aim of 20.
-- The flow to GDS with the clock tree balanced on its global route, and the
-  shared reroute of the ECO and repair stages in one file.
-- The clock targets on the final database: skew, gated-to-free gap and hold
-  delay cells, with each new row of the own target check seen to fail on
-  release 1.1's database and on a tight limit (doc/targets.rst).
-- `rtxq_eco` on the rebuilt database: 155 cells, loop 1 and loop 2 with
-  their clock costs, equivalence with the patched RTL and its sign-off.
+  release 1.2, R5-1 to R5-9 for `rtxq48`), protocol models and the
+  reference model.
+- RTL at 32 and 48 slots with the four mends, each with a case that fails
+  on the RTL of release 1.2: three in the testbench's runs and the
+  structural check `make reset-data`.
+- CI runs lock, design, bench, coverage and mutants of both cells, the
+  core-reset data check and the flow of both cells through placement.
+- The flow to GDS with the clock tree balanced on its global route.
+- `rtxq` of the mended RTL (run dev-d, not a release run): 0 of 48 own
+  targets fail (clk skew 0.381 ns slow and 0.195 ns fast, 163 hold delay
+  cells), and every physical and timing check of sign-off passes (setup
+  +0.056 ns, hold +0.019 ns, 40.29 mW of which the clock tree 15.53 mW, IR
+  0.096%, DRC and LVS clean). Its bench, coverage, mutants and gatesim
+  checks ran with the testbench from before the mends' cases, whose own
+  model still held the old reserved-read rule and failed the `sync` run.
 - Release 1.2: sign-off, hand-off and release bars of both revisions from
-  one clean checkout. `signoff/pending` is empty.
-- The integration notes quote run dev-b, whose databases compare SAME with
-  rel-5's.
-- `rtxq48`: plan and its review (rows R5-1 to R5-9), the outline from its
-  own synthesis (3,398,349 um2, within the goal of 3,470,000 um2), the
-  bench's twelve runs, coverage and mutants at 48 slots, the floorplan with
-  a logic corridor between the buffer columns, and a routed database that
-  passes 30 of the 31 sign-off checks (run r48-4).
+  one clean checkout.
 
 Open:
 
-- Release 1.3 is not made. `rtxq48` misses two own clock targets in run
-  r48-4 (clk skew 0.583 and 0.269 ns, loop 2 clock cost 0.376 ns) and its
-  figures are not recorded (`signoff/pending`). The clock stage of run
-  c48-8 meets both before routing, and is to be judged on a routed and
-  extracted database. Loop 1's reach is within 31 um of its limit either
-  way. The hand-off of r48-4's
-  database (`make handoff-rtxq48`) names the cell `rtxq48` in every view
-  (GDS top cell, LEF macro, Liberty cell and libraries `rtxq48_slow`,
-  `rtxq48_typ` and `rtxq48_fast`) and read back clean in all 11 sessions,
-  but the integration notes have no section for `rtxq48` yet.
+- Release 1.3 is not made. `make signoff` and `make release` from a clean
+  checkout remain to be run on the mended design, and `rtxq` and
+  `rtxq_eco` are to be recorded from that run (`signoff/pending`).
+- `rtxq_eco` built from dev-d's `rtxq` adds 167 cells (limit 250) and
+  misses loop 2's reach by 3 um (1,703 um against 1,700 um).
+- `rtxq48` (run dev-c, before the dev-d scripts) misses the loop 1 clock
+  cost (0.164 ns against 0.120 ns) and loop 2's reach (1,734 um), and 32
+  pins are over the slew limit. Its clk skew (0.324 and 0.120 ns) and loop
+  2 clock cost (0.024 ns) now pass. Its figures are not recorded, and the
+  integration notes have no section for it.
 - `rtxq48`'s release logic, the `rel_` registers included, sits in the
-  corridor about 0.9 mm from the `rel_` pins, where rtxq's sit beside
-  them. Its port budgets pass at sign-off (r48-4).
+  corridor about 0.9 mm from the `rel_` pins. Its port budgets pass.
 - Mutant 29 of `rtxq48`'s draw (bit 10 of `g_slot[41].arrival` stuck at 0
   after a late fill) survives, and so does the counterpart of `rtxq`'s
-  survivor 27. The bench may change only for the slot count and the cell
-  name, so no test was added for them.
-
-- The setup paths from the input `rel_ready` held the block's worst setup
-  slack in release 1.2 (+0.135 ns, met). The global-route stage now repairs
-  them against one port clock window, which resizes their stem and moves no
-  register: +0.331 ns in run fix-ab (sign-off timing only), where the worst
-  setup is +0.218 ns. The clock stage and the routed repair now remove
-  clock cells left without a load (none at any stage of fix-a and fix-ab;
-  three in release 1.2). Neither fix is in a full sign-off yet.
-
-No target and no sign-off check of `rtxq` or `rtxq_eco` fails.
+  survivor 27.
 
 Noticed:
 
-- The slow corner keeps the least clock margin: skew 0.462 ns against 0.50
-  ns and the gated-to-free gap 0.072 ns against 0.10 ns. The channel trees
-  end 0.10 ns before the register tree's mean at slow once extracted,
-  although the route put them at it, so the route reads the macro branch
-  and the channel trees slower than extraction does.
+- An asynchronous assertion of `presetn` can be taken as data by the
+  core's configuration copy (`cfg_n`, `cfg_r`, `cfg_q`, `cfg_payload`,
+  `cfg_bound`, `cfg_tick`) and, through the counter index, by the snapshot,
+  if the copy or the snapshot is taken in the same edge. The synchronized
+  request then falls and the next enable or read takes a fresh copy;
+  whether the decoder can come to harm from a torn copy while it prepares
+  was not checked. `make reset-data` checks only the core reset into the
+  APB domain.
+- The snapshot, which has no reset, could take a mix of old and cleared
+  counts if `rst_n` fell in the edge of a snapshot, and the acknowledge of
+  that edge could reach the APB side as a pulse of under one `clk` period.
+  This is from reasoning only and was not simulated.
+- The APB domain now sees a core reset one `pclk` edge later than before
+  the mend (from the first edge after `rst_n` falls), so a counter read
+  whose setup phase ends at that edge is launched and ends with
+  `apb_slverr` one cycle later (*Receive queue interface*, APB access).
+- The lock check has no locked copy to compare with in a clean checkout
+  on its own, and reads N/A there.
+- In CI the four jobs keep up to about 39 threads running for two to three
+  minutes while both sign-off runs simulate mutants.
+- The clock stage's balancing moves by up to 0.2 ns when placement changes
+  a little. On the mended RTL the release port's registers came 0.35 to
+  0.58 ns early after routing although the clock stage had them within
+  0.25 ns on its estimate; the routed repair now corrects that.
+- The channel trees end 0.10 ns before the register tree's mean at slow
+  once extracted, although the route put them at it.
 - Timed at fast with the hand-off files, the worst hold slack of a port
   path reads lower than at sign-off, because the SDC views keep the port
   budgets' reference registers chosen at slow (*Receive queue integration
@@ -295,21 +316,8 @@ Noticed:
 - The SRAMs' fast model is the kit's -55 C one, while the cells' fast corner
   is -40 C. The kit has no -40 C model of the SRAMs.
 - The first route (`flow/scripts/detail_route.tcl`) keeps antenna rounds of
-  its own, apart from the shared ones in `flow/scripts/reroute.tcl`.
-- `flow/compare_db.tcl` keys objects by name, so it does not see the order
-  in which objects were created, nor instance or net flags such as
-  dont_touch.
-- The read-back lists, and does not count as faults, the drivers without a
-  load that have no parasitics in the SPEF files (unread APB input bits,
-  spare-cell outputs and the clock buffer below).
-- Release 1.2's clock stage leaves a branch of three clock cells without
-  loads (`clkbuf_split_146`, `clkdly_balance_31` and `clkdly_balance_202`,
-  0.018 mW), and the ECO keeps it. The flow no longer leaves it (see Open).
-- The clock stage's balancing moves by up to 0.2 ns when placement changes
-  a little (seen in the rejected placement fix of the `rel_ready` paths).
-- The loop-start step checks only whether a register is gated and which
-  root it hangs from, so it could move a gated register onto another gate's
-  leaf. In rel-5 and fix-ab it moved only free `hdr_sid` registers.
+  its own, apart from the shared ones in `flow/scripts/reroute.tcl`, and
+  `flow/compare_db.tcl` keys objects by name.
 
 ## Using it
 
