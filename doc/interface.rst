@@ -55,7 +55,9 @@ Ports
 
 All ports are sampled or driven on the rising edge of their clock. Inputs of
 the core ports go to flip-flops at the pins, and every output of the release, request and APB
-ports comes straight from a flip-flop. The APB budgets (50% of the period on
+ports comes straight from a flip-flop, except ``apb_rdata[1:0]``, which
+passes a select between flip-flops so that a STATUS read can show the core
+reset (``STATUS``). The APB budgets (50% of the period on
 each side) leave no time for a path from an ``apb_`` input to an ``apb_``
 output, so ``apb_ready`` and ``apb_slverr`` are registered too.
 
