@@ -275,11 +275,27 @@ Open:
   pins are over the slew limit. Its clk skew (0.324 and 0.120 ns) and loop
   2 clock cost (0.024 ns) now pass. Its figures are not recorded, and the
   integration notes have no section for it.
+- The reference model (`model/rtxq_model.py`) still judges a slot's
+  expiry by the modular age alone and has no ENABLE or reload step, so it
+  does not model the two mended queue rules. Its replay case (`BOUND`
+  0xFFFF, 5,085 cycles) never reaches an age of 0x8000 and stays valid.
+- The new cases cover the configuration load at one point of a DTU's
+  release, not swept against its last buffer read, and the wrapped bounds
+  at `TICK.DIV` 0 only.
+- The `resets` run fails with some seeds other than the configured one (3,
+  4 and 12 of 1 to 24 on the current testbench, 9, 10, 11 and 16 on
+  release 1.2's), in the APB reset in mid-traffic. Read from the testbench,
+  it drops the verdicts at once on an APB reset while the core sees ENABLE
+  fall a few cycles later. Not fixed.
 - `rtxq48`'s release logic, the `rel_` registers included, sits in the
   corridor about 0.9 mm from the `rel_` pins. Its port budgets pass.
-- Mutant 29 of `rtxq48`'s draw (bit 10 of `g_slot[41].arrival` stuck at 0
-  after a late fill) survives, and so does the counterpart of `rtxq`'s
-  survivor 27.
+- Mutants: `rtxq` catches 28 of 30 (survivors 8 and 27, equivalent, in
+  *Protocol and reference models*) and 20 of 20, and its coverage is 100% of
+  lines and branches with the new cases. `rtxq48`'s draw leaves survivor 26,
+  the age top bit of slot 38 cleared in every cycle: the wrapped-bound cases
+  hold the good DTU in the first, the three-quarter and the last slot, and
+  one case per slot would cost about 65,000 cycles each, so no test reaches
+  slot 38 yet. Its counterpart of `rtxq`'s survivor 27 survives too.
 
 Noticed:
 
