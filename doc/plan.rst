@@ -1004,8 +1004,9 @@ the head's advance picks one result at the end (runs/loops.rst,
 eco/README.rst).
 
 The layout is prepared for the change from the first placement. A bank of
-about 40 spare cells is placed in and beside ``head_ctrl``: 8 scan flip-flops
-and a mix of NAND2, NOR2, AOI21, MUX2 and inverters with their inputs tied.
+about 40 spare cells is placed in ``head_ctrl``, centred on the retire and
+skip decision registers that the change gates: 8 scan flip-flops and a mix
+of NAND2, NOR2, AOI21, MUX2 and inverters with their inputs tied.
 The spare flip-flops sit on clock leaves and scan chains from the start. The
 clock leaves that serve ``head_ctrl`` keep at least two sinks free under the
 fanout limit of 8, and loop 2 keeps at least 10% of the period as slack at

@@ -175,6 +175,12 @@ set scan_twins {
 
 # Spare cells
 set spare_region_pattern *head_ctrl*
+# The bank stands by the decision registers that the late change gates, the
+# retire and skip decisions and the read flag. Centred on all of head
+# control, whose head and count registers sit 450 um east of them, the bank
+# put the taken wait register that far from the skip gates, and loop 2's
+# paths through it reached 1,874 um (revision built on run dev-d).
+set spare_centre_patterns {*u_head_ctrl.retire* *u_head_ctrl.skip_ready* *u_head_ctrl.read_current*}
 set spare_logic {
     sg13g2_nand2_1 8
     sg13g2_nor2_1 8

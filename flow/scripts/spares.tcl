@@ -5,23 +5,20 @@ open_stage 3_1_global
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Find the head control logic by name, or by the head register's flip-flops
+# Find the registers that the bank serves by name
 set head {}
 foreach inst [$block getInsts] {
-    if {[string match $spare_region_pattern [$inst getName]] && [$inst isPlaced]} {
-        lappend head $inst
-    }
-}
-if {![llength $head]} {
-    puts "No instance under $spare_region_pattern, using the flip-flops named *head*"
-    foreach inst [$block getInsts] {
-        if {[string match *head* [$inst getName]] && [[$inst getMaster] isSequential] && [$inst isPlaced]} {
-            lappend head $inst
+    if {[$inst isPlaced] && [[$inst getMaster] isSequential]} {
+        foreach pattern $spare_centre_patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend head $inst
+                break
+            }
         }
     }
 }
 if {![llength $head]} {
-    error "no head control logic found for the spare cells"
+    error "no register under $spare_centre_patterns for the spare cells"
 }
 set x_sum 0
 set y_sum 0
@@ -32,7 +29,7 @@ foreach inst $head {
 }
 set centre_x [expr {$x_sum / [llength $head]}]
 set centre_y [expr {$y_sum / [llength $head]}]
-puts [format "head control: %d instances around (%.1f, %.1f) um" [llength $head] [microns $centre_x] [microns $centre_y]]
+puts [format "spare bank: %d registers around (%.1f, %.1f) um" [llength $head] [microns $centre_x] [microns $centre_y]]
 
 # List the spares, flip-flops first
 set spares {}

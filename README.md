@@ -217,7 +217,11 @@ exact where tests had to guess. CI now runs coverage on both cells and lock
 and mutants on `rtxq48` too. The flow gives the global route of the placed
 design more of Metal2 and Metal3, lets the hold repair after the tree run
 over a congested estimate, delays an early port register by the element
-that fits, and strengthens routed nets from 85% of the slew limit.
+that fits, and strengthens routed nets from 85% of the slew limit. The
+spare bank is centred on head control's retire and skip registers, which
+the late change gates, instead of on all of head control: on the revision
+built from run dev-d, the taken wait register stood 450 um east of the skip
+gates and loop 2 reached 1,703 um (1,874 um on a path of the same slack).
 
 ## RTL freeze
 
