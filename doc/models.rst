@@ -260,8 +260,9 @@ library. It covers framing and ``FRAME_ERRORS``, a real Reed-Solomon decoder
 (syndromes, Berlekamp-Massey, Chien search over all N positions and Forney)
 with the failure rule of the specification and the output latency
 D = 2R + 8, the DTU checker with its CRC-32, the search, verdict, record,
-drain and resynchronization, the expiry scan of slot c mod SLOTS in cycle c,
-retire and skip, the request port and the counters. ``eco`` selects the
+drain and resynchronization, the expiry scan of slot c mod SLOTS in cycle c
+(a slot whose age has wrapped past 0x8000 since its last check counts as
+aged), retire and skip, the request port and the counters. ``eco`` selects the
 ``rtxq_eco`` revision. The stamp prescaler and the scan start at a phase that
 you can set, because the testbench cannot know either.
 

@@ -195,6 +195,8 @@ class Slot:
     good: bool = False
     stamp: int = 0
     expired: bool = False
+    # Top bit of the slot's age at its last expiry check
+    old: bool = False
     payload: bytes = b""
 
 
@@ -534,8 +536,13 @@ class ReceiveQueue:
         # Scan one slot for expiry, unless it is freed or overwritten in this cycle
         scanned = (cycle + self.scan_phase) % self.slots
         slot = self.table[scanned]
-        if slot.valid and searched != scanned and old[scanned].valid and self.past_bound(slot.stamp):
-            slot.expired = True
+        # The age is modular. An age that has wrapped past 0x8000 since the
+        # slot's last check has passed every value above it, the bound too.
+        if slot.valid and searched != scanned and old[scanned].valid:
+            age = (self.stamp - slot.stamp) % STAMPS
+            if age >= self.config.bound or (slot.old and age < STAMPS // 2):
+                slot.expired = True
+            slot.old = age >= STAMPS // 2
         if self.record is not None and self.past_bound(self.record["stamp"]):
             self.record["expired"] = True
 
