@@ -184,6 +184,146 @@ proc move_late_registers {misses mean window reach} {
     return $moves
 }
 
+# Gated branches of the register tree against its free sinks. The tree
+# builder balances the sum of the slow and fast arrivals, and the extracted
+# wires can leave one corner apart: on run rel-7 the gated sinks' mean came
+# 0.121 ns before the free sinks' at slow and 0.021 ns at fast after
+# routing, with the counters' gates the earliest (0.17 to 0.20 ns before the
+# free mean). A gap over gated_gap_start at either corner delays the
+# earliest gates one by one until the gap at slow is within gated_gap_aim.
+# Each gate takes the element of port_clock_delays that brings its sinks'
+# mean nearest the free mean at slow, timed in place, as long as its latest
+# sink stays under the tree's latest: on rel-7's routed database a
+# sg13g2_buf_2 on a gate's clock pin added about 0.07 ns, half of its delay
+# at a port register.
+set gated_gap_start 0.08
+set gated_gap_aim 0.05
+proc register_tree_gates {} {
+    sta::worst_slack_cmd max
+    set free {slow {} fast {}}
+    set gates [dict create]
+    set latest {slow 0.0 fast 0.0}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set cells [clock_path $net]
+        if {[clock_part $cells clk] ne "register tree"} {
+            continue
+        }
+        set arrivals [clock_arrivals $pin]
+        if {![dict exists $arrivals clk slow] || ![dict exists $arrivals clk fast]} {
+            continue
+        }
+        foreach corner {slow fast} {
+            dict set latest $corner [expr {max([dict get $latest $corner], [dict get $arrivals clk $corner])}]
+        }
+        set gate ""
+        foreach inst $cells {
+            if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+                set gate $inst
+                break
+            }
+        }
+        if {$gate eq ""} {
+            foreach corner {slow fast} {
+                dict lappend free $corner [dict get $arrivals clk $corner]
+            }
+        } else {
+            dict lappend gates [$gate getName] [list [dict get $arrivals clk slow] [dict get $arrivals clk fast] $pin]
+        }
+    }
+    return [list $free $gates $latest]
+}
+proc gated_gaps {free gates} {
+    set gaps {}
+    foreach corner {slow fast} index {0 1} {
+        set gated {}
+        dict for {name sinks} $gates {
+            lappend gated {*}[lmap sink $sinks {lindex $sink $index}]
+        }
+        dict set gaps $corner [expr {[mean [dict get $free $corner]] - [mean $gated]}]
+    }
+    return $gaps
+}
+# Mean and latest slow arrival of a gate's sinks, timed anew
+proc gate_arrival {pins} {
+    sta::worst_slack_cmd max
+    set times [lmap pin $pins {dict get [clock_arrivals $pin] clk slow}]
+    return [list [mean $times] [tcl::mathfunc::max {*}$times]]
+}
+proc gated_balance {} {
+    set block [ord::get_db_block]
+    lassign [register_tree_gates] free gates latest
+    set gaps [gated_gaps $free $gates]
+    set lines [list [format "free less gated register mean: %.3f ns at slow, %.3f ns at fast, %d gates" \
+        [dict get $gaps slow] [dict get $gaps fast] [dict size $gates]]]
+    if {[dict get $gaps slow] <= $::gated_gap_start && [dict get $gaps fast] <= $::gated_gap_start} {
+        return [list $lines {}]
+    }
+    set free_mean [mean [dict get $free slow]]
+    set tree_latest [dict get $latest slow]
+    set order {}
+    set total 0
+    dict for {name sinks} $gates {
+        lappend order [list $name [mean [lmap sink $sinks {lindex $sink 0}]] [lmap sink $sinks {lindex $sink 2}]]
+        incr total [llength $sinks]
+    }
+    set masters [lmap {master delay} $::port_clock_delays {set master}]
+    set gap [dict get $gaps slow]
+    set touched {}
+    foreach entry [lsort -real -index 1 $order] {
+        lassign $entry name gate_mean pins
+        if {$gap <= $::gated_gap_aim} {
+            break
+        }
+        set offset [expr {$gate_mean - $free_mean}]
+        set inst [$block findInst $name]
+        set net [[$inst findITerm CLK] getNet]
+        lassign [$inst getLocation] x y
+        set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == CLK"]
+        insert_buffer -buffer_cell [lindex $masters end] -load_pins [list $pin] \
+            -location [list [microns $x] [microns $y]] -buffer_name gated_clock_delay -net_name gated_clock_net
+        set new_net [[$inst findITerm CLK] getNet]
+        $new_net setSigType CLOCK
+        set element_inst [[$new_net getFirstOutput] getInst]
+        set element [$element_inst getName]
+
+        # Try each element in place and keep the one that comes nearest
+        set best ""
+        set best_error [expr {abs($offset)}]
+        foreach master $masters {
+            replace_cell [get_cells $element] $master
+            lassign [gate_arrival $pins] mean_now latest_now
+            set error [expr {abs($mean_now - $free_mean)}]
+            if {$latest_now <= $tree_latest && $error < $best_error} {
+                set best $master
+                set best_error $error
+                set best_mean $mean_now
+            }
+        }
+        if {$best eq ""} {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            odb::dbInst_destroy $element_inst
+            odb::dbNet_destroy $new_net
+            lappend lines [format "  %s %+.3f ns at slow: no element fits" $name $offset]
+            continue
+        }
+        replace_cell [get_cells $element] $best
+        lappend touched [$net getName] [$new_net getName]
+        set gap [expr {$gap - ($best_mean - $gate_mean) * [llength $pins] / double($total)}]
+        lappend lines [format "  %s %+.3f ns at slow: %s on its clock pin, %+.3f ns after" $name $offset $best [expr {$best_mean - $free_mean}]]
+    }
+    lassign [register_tree_gates] free gates latest
+    set after [gated_gaps $free $gates]
+    lappend lines [format "  after: %.3f ns at slow, %.3f ns at fast" [dict get $after slow] [dict get $after fast]]
+    return [list $lines $touched]
+}
+
 # Open the routed stage with its extracted parasitics. They come from a
 # session of their own, since extraction changes the wires that the router
 # reads again.
@@ -219,10 +359,14 @@ lassign [port_clock_misses $port_clock_window] clock_mean clock_misses
 puts $report [format "port registers of clk: mean arrival %.3f ns at slow, %d outside %.2f ns" \
     $clock_mean [llength $clock_misses] $port_clock_window]
 
+# Measure the gated branches against the free sinks
+lassign [register_tree_gates] free_sinks gate_sinks
+set gated_gap [gated_gaps $free_sinks $gate_sinks]
+
 # Repair only what the extracted wires miss, and keep every cell that repair
 # does not touch where it is
 if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0 || $slew_misses > 0 || $capacitance_misses > 0 ||
-    [llength $clock_misses]} {
+    [llength $clock_misses] || [dict get $gated_gap slow] > $gated_gap_start || [dict get $gated_gap fast] > $gated_gap_start} {
     # Note every cell's place and master, then start the incremental route
     set placed [note_placement]
     remove_fillers
@@ -234,6 +378,14 @@ if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0 || $slew_m
     foreach line $lines {
         puts $report $line
     }
+
+    # Delay the earliest gated branches
+    lassign [gated_balance] lines gated_nets
+    foreach line $lines {
+        puts $report $line
+    }
+    lappend clock_nets {*}$gated_nets
+
     set still_late {}
     foreach entry $late_trunk_misses {
         if {[lsearch -exact $clock_nets [[[sta::sta_to_db_pin [lindex $entry 0]] getNet] getName]] < 0} {
