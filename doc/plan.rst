@@ -783,6 +783,20 @@ placement's estimate comes out unbalanced once routed.
      - The placement's estimate would time a clock that was not built,
        and the global route reads data paths about 0.6 ns slower at slow
        than they end up.
+   * - 11
+     - After detailed routing, with extracted parasitics: where the free
+       registers' mean is more than 0.08 ns after the gated ones' at
+       either corner, the earliest gates get a delay element on their
+       clock pin, each the one of ``sg13g2_dlygate4sd1_1`` to
+       ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_2`` that, timed in place,
+       brings its registers' mean nearest the free mean at slow without
+       passing the tree's latest register, until the gap at slow is within
+       0.05 ns.
+     - slow
+     - Step 6 weighs the corners alike, so the extracted wires can leave
+       the gated mean apart at one corner: release run rel-7 read 0.125 ns
+       at slow and 0.022 ns at fast on its final database, the counters'
+       gates 0.17 to 0.20 ns early.
 
 The tree must reach the figures below, measured by ``make clock-parts`` and
 the own target check on the final database with extracted parasitics. The
