@@ -113,9 +113,13 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_pas
 # extracted wires a buffer halfway from its driver to its loads and one
 # beside the driver. On route-3i the new gate feeding the taken spare
 # flip-flop by the spare bank drove it with a 1.82 ns transition, and
-# repair_design sees no wire on such a net.
+# repair_design sees no wire on such a net. Nets are taken from the share of
+# the limit that the routed repair of rtxq uses, since the reroute and its
+# antenna diodes load them further: on release run rel-7 a taken spare
+# sg13g2_a21oi_1 reached two new gates 190 um away and read 0.776 ns at
+# sign-off, after the repair had passed it.
 set own_slow_nets [dict create]
-dict for {name driver} [slow_nets] {
+dict for {name driver} [slow_nets $::slew_repair_share] {
     if {[dict exists $own_names [[[sta::sta_to_db_pin $driver] getInst] getName]]} {
         dict set own_slow_nets $name [get_nets -of_objects $driver]
     }
