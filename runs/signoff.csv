@@ -14,16 +14,16 @@ rtxq,synth_cells,38765
 rtxq,timed_endpoints,28980
 rtxq,wire_length_um,2.9171e+06
 rtxq_eco,bench_bytes_per_kcycle,1000
-rtxq_eco,cell_area_um2,653024
+rtxq_eco,cell_area_um2,655238
 rtxq_eco,core_area_um2,2.45437e+06
 rtxq_eco,die_area_um2,2.52421e+06
-rtxq_eco,excepted_endpoints,9582
+rtxq_eco,excepted_endpoints,9572
 rtxq_eco,exceptions,16
-rtxq_eco,hold_slack_ns,0.031041
+rtxq_eco,hold_slack_ns,0.040809
 rtxq_eco,max_delays_ns,67.407
 rtxq_eco,period_ns,7.407
-rtxq_eco,power_mw,38.8331
-rtxq_eco,setup_slack_ns,0.135002
-rtxq_eco,synth_cells,38584
-rtxq_eco,timed_endpoints,28836
-rtxq_eco,wire_length_um,2.94244e+06
+rtxq_eco,power_mw,39.8307
+rtxq_eco,setup_slack_ns,0.027952
+rtxq_eco,synth_cells,38826
+rtxq_eco,timed_endpoints,28988
+rtxq_eco,wire_length_um,2.93943e+06
