@@ -331,9 +331,10 @@ changed rule is stated in *Receive queue interface* (Revision rtxq_eco).
        head waits for the copy's verdict instead of being skipped.
 
 The figures in these notes are those of ``rtxq`` in run dev-b, a ``make
-signoff`` in a clean clone of commit ``8f380f5``. The release run of 1.2 is
-to rebuild both revisions from a clean checkout, and the figures in these
-notes stay those of run dev-b. In run dev-b the sign-off of ``rtxq`` passed
+signoff`` in a clean clone of commit ``8f380f5``, whose databases the
+release run of 1.2 rebuilt unchanged. They are not yet brought to release
+1.3 (run rel-8), whose RTL, clock tree and ECO differ; the README gives
+rel-8's figures. In run dev-b the sign-off of ``rtxq`` passed
 every check but the comparison with the figures recorded from the build
 before (9,578 excepted endpoints against 9,582), and that of ``rtxq_eco``
 gave SIGNOFF PASS with its figures recorded rather than compared. The views

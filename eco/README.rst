@@ -132,7 +132,8 @@ new loads).
 wires (``repair_timing`` with sizing alone: buffering stopped there with
 RSZ-0074 on a net of ``rtxq`` that had gained a load, and a pin swap with
 ODB-0372 on an input held with ``dont_touch``), buffers each of the
-revision's nets that misses the slew limit, and repairs hold.
+revision's nets over 85% of the slew limit (the share that the routed repair
+of ``rtxq`` uses, since the reroute loads them further), and repairs hold.
 
 Only new and resized cells move. The script removes the fillers within 12 um
 of each new cell, legalizes the new cells with every other cell locked, fills

@@ -144,13 +144,17 @@ unchanged, and missed only loop 2's reach, by 3 um:
    loop 2 clock cost at slow                            -0.010 ns                  <= 0.120         PASS
    loop 2 reach along the worst path                    1702.972 um                <= 1700.000      FAIL
 
-The cause in the revision was not analysed.
+At the time the cause in the revision was not analysed. Release run rel-7
+found it: the taken wait register stood in the spare bank, 450 um from the
+skip gates, and a path through it of the same slack reached 1,874 um. The
+bank is now centred on the retire and skip registers (runs/release.rst,
+Release 1.3).
 
 What was not run
 ----------------
 
-No release run was made on these commits: ``make signoff`` and ``make
-release`` from a clean checkout remain to be run. dev-c and dev-d
-refreshed the stamps of unchanged stages by hand where only later stages
-read the changed scripts. ``rtxq48`` was not rebuilt with the scripts of
-dev-d.
+No release run was made on these commits. dev-c and dev-d refreshed the
+stamps of unchanged stages by hand where only later stages read the
+changed scripts. ``rtxq48`` was not rebuilt with the scripts of dev-d. The
+release runs rel-7 and rel-8 that followed are recorded in runs/release.rst
+(Release 1.3).

@@ -1,6 +1,132 @@
 Hand-off and releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 comes from run rel-8. It continued the build of run rel-7,
+which was started first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Command
+     - Result
+   * - rel-7: build and sign-off of both revisions and of ``rtxq48``, in a
+       clean clone with an empty build folder (a link to a new folder under
+       ``/var/cache``), default thread counts (8 through placement, 4 after)
+     - ``ce2ac12``
+     - ``make signoff``
+     - ``rtxq`` from the RTL to GDS in 74 min; SIGNOFF OPEN for ``rtxq``
+       (29 passed, record open), but its own targets failed 1 of 48: free
+       less gated register mean 0.125 ns at slow (limit 0.10 ns). The
+       revision added 162 cells and met loop 2's reach (1,456 um, 1,703 um
+       before the spare bank moved), failed its own targets on the same
+       gap (0.121 ns) and sign-off on electrical (3 pins at 0.776 ns).
+       ``rtxq48``: SIGNOFF OPEN (electrical, record), own targets 2 of 58
+       failing. 2 h 46 min in all
+   * - rel-8: ``rtxq`` and ``rtxq48`` folders of rel-7's build copied to a
+       new build folder, with a clean clone of the fix of the gap; the fix
+       of the revision's slew was pulled into the clone before its stage
+       began
+     - ``7263bb1``, then ``1eca604``
+     - ``make signoff``
+     - The content stamps redid ``rtxq`` and ``rtxq48`` from the first
+       routed repair on, the revision from its ECO on, and every check.
+       SIGNOFF OPEN for ``rtxq`` (29 passed, record open) with own targets
+       0 of 48 failing; the revision: 184 cells added, SIGNOFF OPEN (30
+       passed, record open), own targets 0 of 48 failing; ``rtxq48`` with
+       the same figures as in rel-7 (the gap step left it alone).
+       ``make`` ended with an error for ``rtxq48``'s own targets and
+       sign-off. 1 h 54 min 33 s in all
+   * - Record of ``rtxq``
+     - ``1eca604`` (figures committed in ``f681954``)
+     - ``signoff run signoff/rtxq.toml --record --only
+       bench,size,placement,routing,power,slack,constrained,exceptions``
+       (every check with a recorded figure)
+     - Figures written; record failed only on its pending row, which was
+       then removed. 10 min
+   * - Record of ``rtxq_eco``
+     - ``1eca604`` (figures committed in ``dc5e0b6``)
+     - ``signoff run signoff/rtxq_eco.toml --record --only ...`` (the same
+       checks)
+     - Figures written; record failed only on its pending row, which was
+       then removed. 8 min. The clone did not yet hold ``f681954``, so the
+       file it wrote kept ``rtxq``'s old rows; only its ``rtxq_eco`` rows
+       went into ``dc5e0b6``
+   * - Hand-off, read-back and release bars
+     - ``dc5e0b6``
+     - ``make release``
+     - Every view of both revisions and of ``rtxq48`` read back cleanly
+       (11 sessions each); SIGNOFF PASS with ``--release`` for ``rtxq`` (30
+       checks) and ``rtxq_eco`` (31 checks), within 45 min of the start of the
+       command to the second verdict.
+       ``rtxq48``'s release bars: SIGNOFF FAIL (electrical, record), so
+       the command ended with an error (exit 2). 59 min in all
+
+What each run decided:
+
+- rel-7 showed that centring the spare bank on the retire and skip
+  registers gives the revision's loop 2 a reach of 1,456 um (its worst path
+  now starts at the taken wait register spare_sdfrbpq_1_5) with +1.820 ns.
+  The gap between the free and gated means was present at 0.121 ns at slow
+  on the detailed route before any repair (``check_targets.tcl`` run on
+  rel-7's 5_2_route with its parasitics), against -0.030 ns at slow and
+  -0.117 ns at fast on the placement's estimate at 4_cts, which points to
+  the extracted wires of a tree balanced on the sum of both corners. The counters' 13 gates came 0.17 to
+  0.20 ns before the free mean and the slot gates 0.13 to 0.15 ns.
+- Run g7b put the table's sg13g2_buf_2 on 20 gates and read 0.081 ns after,
+  since the element added about 0.07 ns on a gate's clock pin, not the
+  0.14 ns of a port register; run g7 timed each element in place and read
+  0.052 ns at slow and -0.008 ns at fast, and rel-8 read 0.050 and -0.008
+  ns on the final database (skew at fast 0.188 to 0.226 ns).
+- rel-7's revision: the ECO took spare_a21oi_1_25 beside the skip
+  registers for a gate whose two loads went 160 to 190 um east. Its net
+  stayed under the slew limit at the ECO repair and read 0.776 ns after the
+  reroute; the ECO repair now strengthens the revision's nets from 85% of
+  the limit, as the routed repair of ``rtxq`` does (rel-8: 16 nets, 184
+  cells in all).
+
+Manifests of 1.3
+~~~~~~~~~~~~~~~~
+
+The ``manifest.txt`` files that ``make handoff`` wrote (``sha256sum``) in
+rel-8's build, copied here unchanged.
+
+``rtxq``:
+
+.. code-block:: text
+
+   c0ec55ad6094269d65e1489003ff207b5ce7334f551da2e76091c7f5842c394c  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   80dea85dd3722973c7337b3c468235e9c8ab7c643e428b47e80c16270ea9bff2  rtxq.v
+   0ca507ffda4daea20be2ef2fcd17413ca5dc7e9d89d16934af46551740973d82  rtxq_fast.lib
+   b0af1a6552a27a60d2aa966618f02443d02cf988982f33e56697e376c4542a78  rtxq_fast.spef
+   0e3a44773b1f8cd760d45be527dd5d136f47785f8c80355eb66414c2e659e93c  rtxq_func.sdc
+   ce648de7501364b46c9e48777f7eb12e28b48737f1191690b02aebe79c435974  rtxq_shift.sdc
+   c9e261634f0e5a55d442cebd5519fc68aa0a412f0b7e43132894d18ba083685d  rtxq_slow.lib
+   0d7ae082397b30adc3bb7a2f0bdeee7e8f0f13957b4f3a235d7208d9bbd08f53  rtxq_slow.spef
+   26506e35e5c83fb704eacd52454833f1f6503455c7f9b2731721984efb8c870a  rtxq_typ.lib
+   a0c6ea07236cc503126054cd2d75ac4bc770f3cd0db9383eb1438ca7a84e1946  rtxq_typ.spef
+
+``rtxq_eco``:
+
+.. code-block:: text
+
+   e2664a027d9388e4aa4fbe3756628efed712cd65842adcc44521550a0096b7c8  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   9ab1f5879cefeed2540eef3a67b50a682708a0f6badcfec50ec795d80cb4d3fe  rtxq.v
+   50aea4bcb08063d4afc1ac66e438fb51309edf0fcd538d96698246709562f8d3  rtxq_fast.lib
+   d6e8ddaa1adf641647bdf0786fc711792a9a3d8a45fd2ee649c0318f6916b0ee  rtxq_fast.spef
+   7aefadcb1a9ae53cccb475bf021c03531edc639b50d5da1bc640f5832397cee3  rtxq_func.sdc
+   5fefe83542503682c3371c58eb14d7bbdee1258797f1a91b547bddf960aecc3c  rtxq_shift.sdc
+   410154fd69504c9480605d3ad85b92f75ff04ea6b146ae1031c92c62af2a05a6  rtxq_slow.lib
+   95ba8176f4e6fbdda45986186fd593021f5f5e54f589d126ccfbb816b0cb05d9  rtxq_slow.spef
+   cf907480b24d25fc384e3c392a8a47da00b98132ef97bf4da43e603b152a19a3  rtxq_typ.lib
+   618552452cfb8413284c32756ef20eedf0f55245557ea7af7e3ce7ffaf75a4a3  rtxq_typ.spef
+
 Release 1.2
 -----------
 
@@ -35,6 +161,45 @@ Against a hand-off written from dev-b's build, the netlists, the abstract,
 the timing models and the SDC files are byte-identical, the GDS files have
 the same layout (``strmcmp``), and the SPEF files differ only in their date
 line.
+
+Changes of 1.2 since 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clock tree is balanced on its global route (*Receive queue plan*,
+  Clocks, resets and modes, and runs/clock_tree.rst). The skew over
+  the 4,427 register sinks of ``clk`` fell from 1.414 to 0.462 ns at slow and
+  from 0.607 to 0.182 ns at fast, the gated registers' mean lies within
+  0.072 ns (slow) and 0.003 ns (fast) of the free ones' instead of 0.684
+  and 0.257 ns, and the hold delay cells fell from 587 to 38. The tree has
+  246 more cells (96 of them delay cells) and 2,573 um2 more area, the
+  block 6,392 um2 less standard-cell area. The clock tree's power went from
+  14.32 to 14.39 mW and the block's from 38.77 to 38.80 mW.
+- The builder's branch buffers that the legalizer had put in a pair's
+  channel are moved to their loads. They had made the east logic up to
+  0.5 ns late at fast.
+- The route's estimate takes each corner's wire capacitance as extraction
+  does, and the balancing weighs both corners alike.
+- Every macro's clock offset is set at both corners against the registers
+  that drive it (lowest 1.049 ns at slow and 0.426 ns at fast).
+- The start registers of loop 1 are moved to leaves no later than the
+  loop's end registers (loop 1 clock cost 0.044 ns, loop 2 0.091 ns).
+- Setup repair after the tree is left to the global-route stage, port
+  register balancing moves into the clock stage, and port registers no
+  longer take the clock leaves kept free for the late change.
+- The own target check judges the clock skew, the gated-to-free gap and the
+  hold delay cells, and ``make clock-parts`` reads a stage on its global
+  route and gives the clock cells, their area and, after sign-off, their
+  power.
+- The ECO stage shares its legalization and antenna rounds with the repair
+  stages in ``flow/scripts/reroute.tcl``. It takes, for each new flip-flop,
+  the spare clocked nearest the mean of loop 2's registers, and leaves every
+  clock cell in place. The revision adds 155 cells (158 in 1.1), and its
+  loop 1 reads +1.259 ns with a clock cost of 0.050 ns, loop 2 +1.380 ns
+  with none.
+- Figures of ``rtxq`` that moved: worst setup +0.152 to +0.135 ns, worst hold
+  +0.042 to +0.032 ns, port skew 0.323 to 0.120 ns, loop 1 +1.402 to +1.328
+  ns, loop 2 +2.175 to +2.709 ns and its clock cost 0.090 to 0.091 ns, IR
+  drop 0.149% to 0.099% on ``VDD``, placed cells 39,726 to 39,404.
 
 Manifests of 1.2
 ~~~~~~~~~~~~~~~~

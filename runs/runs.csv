@@ -106,6 +106,8 @@ eco-6,2026-12-26,"5738949, make signoff-eco on dev-c's rtxq",6_final (rtxq_eco),
 dev-d,2026-12-26,"5874419, make signoff-rtxq from dev-c's 5_2_route (stamps of unchanged stages refreshed by hand)",6_final (signoff rtxq),0.056,0.0,0.019,0,0,657085,39774,"early port registers get the delay element that fits, routed nets strengthened from 85% of the slew limit: own targets 0 of 48 fail (clk skew 0.381/0.195 ns, 163 hold delay cells); every physical and timing check passes; bench, coverage, mutants and gatesim fail on the old testbench's sync run and faults on the old fault patch; 40.29 mW of which clock 15.53, IR 0.096%"
 eco-7,2026-12-26,"5874419, make signoff-eco on dev-d's rtxq",6_final (rtxq_eco),n/a,n/a,n/a,0,n/a,n/a,n/a,"167 cells added (limit 250), supply shapes unchanged; own targets 1 of 48 fail: loop 2 reach 1,703 um (skip_ready_copy[4] to next_releasable) against 1,700; loop 2 slack +1.464 ns, clock cost -0.010 ns"
 rel-7,2026-12-26,"ce2ac12, make signoff in a clean clone with an empty build folder (8 threads through placement, 4 after)",6_final (signoff rtxq; rtxq_eco),0.028,0.0,0.040,0,0,652993,39600,"spare bank centred on head control's retire and skip registers; rtxq own targets 1 of 48 fail: free less gated register mean 0.125 ns at slow (0.022 ns at fast; 0.121 ns on 5_2_route already); SIGNOFF OPEN rtxq (record only), 39.70 mW of which clock 14.95; revision: 162 cells added, loop 2 +1.820 ns reach 1,456 um (1,703 um on eco-7), own targets fail on the inherited gap (0.121 ns), SIGNOFF FAIL on electrical: 3 pins at 0.776 ns on the net of a taken spare sg13g2_a21oi_1 to two new gates 160 to 190 um away"
-rel-7-48,2026-12-26,"ce2ac12, make signoff (rtxq48 beside rtxq in the same run)",6_final (signoff rtxq48),0.107,0.0,0.048,0,0,797432,47622,"own targets 2 of 58 fail: loop 1 clock cost 0.161 ns, loop 2 reach 1,734 um; SIGNOFF OPEN rtxq48: electrical (9 pins over the slew limit on one net that the second repair's antenna round loaded, worst 1.292 ns) and record; 48.37 mW, IR 0.081%"
+rel-7-48,2026-12-26,"ce2ac12, make signoff (rtxq48 beside rtxq in the same run)",6_final (signoff rtxq48),0.107,0.0,0.048,0,0,797432,47622,"own targets 2 of 58 fail: loop 1 clock cost 0.161 ns, loop 2 reach 1,734 um; SIGNOFF OPEN rtxq48: electrical (9 pins over the slew limit on one net with five antenna diodes, worst 1.292 ns) and record; 48.37 mW, IR 0.081%"
 g7b,2026-12-26,"first form of the gated-branch step (element chosen by the port delay table, not timed in place) in make of rel-7's rtxq from its 5_2_route",5_3_repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"20 gates took sg13g2_buf_2; the gap read 0.081 ns at slow after the step, since a sg13g2_buf_2 on a gate's clock pin added about 0.07 ns, not the table's 0.14 ns; the second repair round stopped (STA-0341) because the script was edited while it ran, so the step was changed to time each element in place (run g7)"
 g7,2026-12-26,"7263bb1 gated-branch step alone (route_repair.tcl procedures) on rel-7's 5_2_route with its parasitics, timed in place",5_2_route (no routing),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"free less gated register mean 0.121 to 0.052 ns at slow, 0.021 to -0.008 ns at fast; 11 counter gates took sg13g2_dlygate4sd1_1, 9 slot gates sg13g2_buf_2; 17 s"
+rel-8,2026-12-26,"7263bb1 then 1eca604, make signoff on rel-7's rtxq and rtxq48 folders copied to a new build folder (content stamps redid from 5_3_repair on)",6_final (signoff rtxq; rtxq_eco),0.028,0.0,0.039,0,0,653237,39620,"gated-branch step: 11 counter gates sg13g2_dlygate4sd1_1, 9 slot gates sg13g2_buf_2, free less gated 0.050/-0.008 ns, clk skew 0.447/0.226 ns; rtxq own targets 0 of 48 fail, SIGNOFF OPEN (record only), 39.78 mW of which clock 15.02, IR 0.088%; revision: 184 cells added (16 nets strengthened from 85% of the slew limit), loop 2 +1.789 ns reach 1,456 um, own targets 0 of 48 fail, SIGNOFF OPEN (record only), 39.83 mW; both recorded (f681954, dc5e0b6), release 1.3"
+rel-8-48,2026-12-26,"7263bb1, make signoff (rtxq48 beside rtxq, from its 5_3_repair on)",6_final (signoff rtxq48),0.107,0.0,0.048,0,0,797432,47622,"same setup, hold, power and placed cells as rel-7-48: own targets 2 of 58 fail (loop 1 clock cost 0.161 ns, loop 2 reach 1,734 um); SIGNOFF OPEN rtxq48 on electrical (9 pins, worst 1.292 ns on net22320) and record; 48.37 mW, IR 0.081%"
