@@ -59,7 +59,7 @@ xcheck:
 xcheck48:
 	$(MAKE) --no-print-directory $(RTXQ48) xcheck
 
-# Core reset taken as data on the APB clock
+# Reset assertions taken as data by the other clock's registers, both ways
 reset_data_build.rtxq = build/reset_data
 reset_data_build.rtxq48 = build/reset_data48
 reset_data = RESET_DATA_BUILD=$(reset_data_build.$(RTXQ_TOP)) tests/reset_data/run.sh $(design_file.$(RTXQ_TOP))

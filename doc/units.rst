@@ -54,11 +54,11 @@ Wrappers
      - Asynchronous assertion, release after two rising edges. With
        ``test_mode`` at 1, ``rst_n`` follows ``async_rst_n``.
    * - ``reset_view``
-     - ``clk``, ``rst_n``, ``foreign_rst_n``, ``in_reset``
+     - ``clk``, ``foreign_rst_n``, ``in_reset``
      - Another domain's reset as data: the first stage is cleared by
-       ``foreign_rst_n``, the second has ``rst_n``, and ``in_reset`` is 1 from
+       ``foreign_rst_n``, the second has no reset, and ``in_reset`` is 1 from
        the first rising edge after ``foreign_rst_n`` falls until the second
-       after it rises
+       after it rises, whatever this domain's own reset does
    * - ``cdc_handshake``
      - ``source_clk``, ``source_rst_n``, ``source_request``,
        ``source_acknowledge``, ``destination_clk``, ``destination_rst_n``,
@@ -192,13 +192,15 @@ requests.
    * - ``link_config[20:0]``, ``bound_config[15:0]``, ``tick_config[15:0]``
      - ``apb_regs``
      - ``core_cfg``
-     - Held data, stable while ``enable_request`` is 1, taken when the
-       synchronized request is seen
+     - Held data from flip-flops without a reset, loaded only in the write
+       that sets ``CTRL.ENABLE``, so stable while ``enable_request`` is 1 and
+       through ``presetn``; taken when the synchronized request is seen
    * - ``counter_request`` (level), ``counter_index[3:0]``
      - ``apb_regs``
      - ``stat_counters`` through ``cdc_handshake``
-     - Snapshot request and the counter's index (address bits 5:2), held
-       until the acknowledge
+     - Snapshot request and the counter's index (address bits 5:2). The
+       index has no reset, is loaded only when the request rises and is held
+       until the acknowledge, through ``presetn`` too
    * - ``counter_acknowledge`` (level), ``counter_snapshot[31:0]``
      - ``stat_counters``
      - ``apb_regs`` through ``cdc_handshake``

@@ -106,7 +106,7 @@ diff -ruN a/rtl/head_ctrl.sv b/rtl/head_ctrl.sv
 diff -ruN a/rtl/rtxq.sv b/rtl/rtxq.sv
 --- a/rtl/rtxq.sv
 +++ b/rtl/rtxq.sv
-@@ -217,6 +217,8 @@
+@@ -216,6 +216,8 @@
      // Check DTUs
      logic        hdr_valid;
      logic [11:0] hdr_sid;
@@ -115,7 +115,7 @@ diff -ruN a/rtl/rtxq.sv b/rtl/rtxq.sv
      logic        pay_valid;
      logic [7:0]  pay_data;
      logic        pay_last;
-@@ -238,6 +240,8 @@
+@@ -237,6 +239,8 @@
          .cfg_active       (cfg_active),
          .hdr_valid        (hdr_valid),
          .hdr_sid          (hdr_sid),
@@ -124,7 +124,7 @@ diff -ruN a/rtl/rtxq.sv b/rtl/rtxq.sv
          .pay_valid        (pay_valid),
          .pay_data         (pay_data),
          .pay_last         (pay_last),
-@@ -270,6 +274,8 @@
+@@ -269,6 +273,8 @@
          .cfg_tick          (cfg_tick),
          .hdr_valid         (hdr_valid),
          .hdr_sid           (hdr_sid),

@@ -143,7 +143,7 @@ module apb_regs #(
         case (1'b1)
             select_ctrl: register_value[0] = ctrl_enable;
             select_status: register_value[1:0] = {core_in_reset, enable_acknowledge && !core_in_reset};
-            select_link: register_value[20:0] = link_config;
+            select_link: register_value[20:0] = {link_q, 3'b000, link_r, link_n};
             select_bound: register_value[15:0] = bound_delay;
             select_tick: register_value[15:0] = tick_divider;
             select_id: register_value[7:0] = 8'(SLOTS);
@@ -166,11 +166,18 @@ module apb_regs #(
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
             counter_request <= 1'b0;
-            counter_index <= '0;
         end else if (!apb_sel || transfer_end || counter_arrived || core_in_reset) begin
             counter_request <= 1'b0;
         end else if (counter_launch) begin
             counter_request <= 1'b1;
+        end
+    end
+
+    // Hold the counter index for the core
+    // It has no reset, so that presetn cannot change it while the core takes
+    // the snapshot; it is read only while the request that loaded it is 1.
+    always_ff @(posedge pclk) begin
+        if (counter_launch) begin
             counter_index <= word_address[3:0];
         end
     end
@@ -219,10 +226,30 @@ module apb_regs #(
     assign apb_slverr = response_error;
     assign apb_rdata = {read_data[31:2], (status_read && core_in_reset) ? 2'b10 : read_data[1:0]};
 
+    // Hold the core's view of the configuration
+    // The core takes its copy from these flip-flops. They have no reset and
+    // load only in the write that sets ENABLE, so that presetn cannot change
+    // them while the core takes the copy. LINK, BOUND and TICK cannot be
+    // written while ENABLE is 1, so the view equals them whenever ENABLE is 1.
+    logic        enable_rising;
+    logic [7:0]  core_link_n;
+    logic [4:0]  core_link_r;
+    logic [4:0]  core_link_q;
+
+    assign enable_rising = write_accepted && select_ctrl && apb_wdata[0] && !ctrl_enable;
+
+    always_ff @(posedge pclk) begin
+        if (enable_rising) begin
+            core_link_n <= link_n;
+            core_link_r <= link_r;
+            core_link_q <= link_q;
+            bound_config <= bound_delay;
+            tick_config <= tick_divider;
+        end
+    end
+
     // Drive the core side
     assign enable_request = ctrl_enable;
-    assign link_config = {link_q, 3'b000, link_r, link_n};
-    assign bound_config = bound_delay;
-    assign tick_config = tick_divider;
+    assign link_config = {core_link_q, 3'b000, core_link_r, core_link_n};
 
 endmodule

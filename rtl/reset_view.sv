@@ -2,7 +2,6 @@
 
 module reset_view (
     input  logic clk,
-    input  logic rst_n,
     input  logic foreign_rst_n,
     output logic in_reset
 );
@@ -11,7 +10,8 @@ module reset_view (
     logic stage2;
 
     // Clear the first stage at once and carry the level through a second
-    // stage on this domain's own reset, so that only stage2 is read as data
+    // stage that has no reset, so that the view follows foreign_rst_n alone
+    // whatever this domain's own reset does, and only stage2 is read as data
     always_ff @(posedge clk or negedge foreign_rst_n) begin
         if (!foreign_rst_n) begin
             stage1 <= 1'b0;
@@ -20,12 +20,8 @@ module reset_view (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage2 <= 1'b0;
-        end else begin
-            stage2 <= stage1;
-        end
+    always_ff @(posedge clk) begin
+        stage2 <= stage1;
     end
 
     assign in_reset = !stage2;

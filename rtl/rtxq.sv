@@ -76,7 +76,6 @@ module rtxq #(
     // Give the APB domain one registered view of the core reset
     reset_view u_core_reset_apb (
         .clk           (pclk),
-        .rst_n         (apb_rst_n),
         .foreign_rst_n (rst_n),
         .in_reset      (core_in_reset)
     );

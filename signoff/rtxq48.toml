@@ -55,14 +55,14 @@ reason = "request and acknowledge levels, each through a two-stage synchronizer 
 # Configuration copy, held while the enable request is high
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.link_n", "u_apb_regs.link_r", "u_apb_regs.link_q", "u_apb_regs.bound_config", "u_apb_regs.tick_config"]
-reason = "held data, written only while disabled and taken once the synchronized enable request is seen"
+from = ["u_apb_regs.core_link_n", "u_apb_regs.core_link_r", "u_apb_regs.core_link_q", "u_apb_regs.bound_config", "u_apb_regs.tick_config"]
+reason = "held data without a reset, loaded only in the pclk edge in which the enable request rises and taken once the synchronized enable request is seen"
 
 # Counter index, held until the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.counter_index"]
-reason = "held data, stable while the counter request is high and taken when the synchronized request is seen"
+reason = "held data without a reset, loaded only in the pclk edge in which the counter request rises, stable while it is high and taken when the synchronized request is seen"
 
 # Counter snapshot, held while the acknowledge is high
 [[crossing]]
@@ -71,13 +71,13 @@ from = ["u_stat_counters.counter_snapshot"]
 reason = "held data without a reset, stable while the counter acknowledge is high and through a core reset, and read once the synchronized acknowledge is seen"
 
 # Reset pins into their synchronizers, rst_n also into the first stage of the
-# APB domain's core reset view, whose second stage has the APB reset only
+# APB domain's core reset view, whose second stage has no reset
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_apb.stage1"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a two-stage synchronizer on clk; on pclk the first stage alone is cleared, and only the second stage is read as data"
+reason = "asynchronous assertion, release through a two-stage synchronizer on clk; on pclk the first stage alone is cleared, and only the second stage, which has no reset, is read as data"
 
 [[crossing]]
 scheme = "reset"

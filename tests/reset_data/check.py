@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-# Core reset taken as APB data
+# One clock's registers taking the other domain's reset assertion as data
 
 import json
 import sys
 from collections import defaultdict
 
-APB_CLOCK = "pclk"
 CLOCK_GATE = "sg13g2_slgcp_1"
 FUNCTIONAL = {"test_mode": 0, "scan_en": 0}
 
@@ -273,36 +272,40 @@ class Netlist:
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise CheckError("usage: check.py NETLIST_JSON DESIGN_JSON")
-    netlist_path, design_path = sys.argv[1], sys.argv[2]
+    if len(sys.argv) != 5:
+        raise CheckError("usage: check.py NETLIST_JSON DESIGN_JSON CLOCK RESET")
+    netlist_path, design_path, clock_port, reset = sys.argv[1:5]
     with open(design_path) as handle:
         design = json.load(handle)
-    reset = design["reset"]["port"]
     top = design["top"]
+    resets = [design["reset"]["port"]] + [entry["port"] for entry in design.get("more_resets", [])]
+    if reset not in resets:
+        raise CheckError(f"{reset} is not a reset of {design_path}")
+    if clock_port not in [entry["port"] for entry in design["clocks"]]:
+        raise CheckError(f"{clock_port} is not a clock of {design_path}")
 
     # Read and classify the registers
     report(f"reading {netlist_path}")
     netlist = Netlist(netlist_path, top)
-    for port in (reset, APB_CLOCK, *FUNCTIONAL):
+    for port in (reset, clock_port, *FUNCTIONAL):
         if port not in netlist.inputs:
             raise CheckError(f"{top} has no input {port}")
     netlist.classify()
     clocks = sorted(set(netlist.clock.values()))
     asserted = {bit for bit, ports in netlist.roots.items() if reset in ports}
-    apb = [bit for bit, clock in netlist.clock.items() if clock == APB_CLOCK]
+    domain = [bit for bit, clock in netlist.clock.items() if clock == clock_port]
     report(f"{len(netlist.clock)} register bits on clocks {', '.join(clocks)}, "
-           f"{len(apb)} on {APB_CLOCK}, {len(asserted)} asserted by {reset}")
-    if not apb:
-        raise CheckError(f"no register on {APB_CLOCK}")
+           f"{len(domain)} on {clock_port}, {len(asserted)} asserted by {reset}")
+    if not domain:
+        raise CheckError(f"no register on {clock_port}")
     if not asserted:
         raise CheckError(f"no register asserted by {reset}")
 
-    # Check the data cone of every APB register bit outside the core reset
+    # Check the data cone of every register bit of the clock outside the reset
     first_stages = []
     breaks = defaultdict(lambda: defaultdict(set))
     checked = 0
-    for flop_bit in sorted(apb):
+    for flop_bit in sorted(domain):
         if flop_bit in asserted:
             continue
         checked += 1
@@ -317,10 +320,10 @@ def main():
 
     for flop_bit, source in first_stages:
         report(f"first stage {netlist.bit_name(flop_bit)} takes {netlist.bit_name(source)}")
-    report(f"{checked} {APB_CLOCK} register bits outside the {reset} reset checked, "
+    report(f"{checked} {clock_port} register bits outside the {reset} reset checked, "
            f"{len(first_stages)} of them first stages")
     if not first_stages:
-        raise CheckError(f"no first stage of a synchronizer found on {APB_CLOCK}")
+        raise CheckError(f"no first stage of a synchronizer found on {clock_port}")
 
     # Name each breaking register with the registers in its cone
     bad_bits = 0
@@ -330,7 +333,7 @@ def main():
         width = len(netlist.cells[name]["connections"]["Q"])
         sources = ", ".join(netlist.flops[source] for source in sorted(breaks[name], key=netlist.flops.get))
         report(f"{netlist.flops[name]} ({len(bits)} of {count(width, 'bit')}) takes {sources}")
-    report(f"{count(len(breaks), 'register')} ({count(bad_bits, 'bit')}) on {APB_CLOCK} take an assertion of {reset} as data")
+    report(f"{count(len(breaks), 'register')} ({count(bad_bits, 'bit')}) on {clock_port} take an assertion of {reset} as data")
     return not breaks
 
 

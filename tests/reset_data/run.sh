@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Core reset taken as APB data
+# Reset assertions taken as data by the other clock's registers: the APB
+# clock against the core reset, and the core clock against the APB reset
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -70,9 +71,20 @@ status=$?
 [ -s "$netlist" ] || fail "yosys wrote no netlist"
 echo "reset_data: elaborated in $(( $(date +%s) - start )) s"
 
-# Check the data cones
-timeout "$time_limit" python3 tests/reset_data/check.py "$netlist" "$design" | tee "$out/check.log"
-status=${PIPESTATUS[0]}
-[ $status -ne 124 ] || fail "the check ran past $time_limit s"
-[ $status -eq 0 ] || exit 1
-tail -n 1 "$out/check.log" | grep -q "^reset_data: PASS$" || fail "no result in $out/check.log"
+# Check the data cones in both directions
+failed=0
+for direction in pclk:rst_n clk:presetn; do
+    clock=${direction%%:*}
+    reset=${direction##*:}
+    log=$out/check_${clock}_${reset}.log
+    echo "reset_data: $clock registers against $reset"
+    timeout "$time_limit" python3 tests/reset_data/check.py "$netlist" "$design" "$clock" "$reset" | tee "$log"
+    status=${PIPESTATUS[0]}
+    [ $status -ne 124 ] || fail "the check of $clock against $reset ran past $time_limit s"
+    if [ $status -ne 0 ] || ! tail -n 1 "$log" | grep -q "^reset_data: PASS$"; then
+        echo "reset_data: $clock against $reset failed, see $log"
+        failed=1
+    fi
+done
+[ $failed -eq 0 ] || fail "in at least one direction"
+echo "reset_data: PASS in both directions"
