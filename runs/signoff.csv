@@ -1,18 +1,18 @@
 name,figure,value
 rtxq,bench_bytes_per_kcycle,1000
-rtxq,cell_area_um2,653237
+rtxq,cell_area_um2,654648
 rtxq,core_area_um2,2.45437e+06
 rtxq,die_area_um2,2.52421e+06
-rtxq,excepted_endpoints,9568
+rtxq,excepted_endpoints,9562
 rtxq,exceptions,16
-rtxq,hold_slack_ns,0.038982
+rtxq,hold_slack_ns,0.040082
 rtxq,max_delays_ns,67.407
 rtxq,period_ns,7.407
-rtxq,power_mw,39.7751
-rtxq,setup_slack_ns,0.027952
-rtxq,synth_cells,38765
-rtxq,timed_endpoints,28980
-rtxq,wire_length_um,2.9171e+06
+rtxq,power_mw,38.4115
+rtxq,setup_slack_ns,0.278422
+rtxq,synth_cells,38890
+rtxq,timed_endpoints,29172
+rtxq,wire_length_um,2.89103e+06
 rtxq_eco,bench_bytes_per_kcycle,1000
 rtxq_eco,cell_area_um2,655238
 rtxq_eco,core_area_um2,2.45437e+06
