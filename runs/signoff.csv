@@ -14,16 +14,16 @@ rtxq,synth_cells,38890
 rtxq,timed_endpoints,29172
 rtxq,wire_length_um,2.89103e+06
 rtxq_eco,bench_bytes_per_kcycle,1000
-rtxq_eco,cell_area_um2,655238
+rtxq_eco,cell_area_um2,656495
 rtxq_eco,core_area_um2,2.45437e+06
 rtxq_eco,die_area_um2,2.52421e+06
-rtxq_eco,excepted_endpoints,9572
+rtxq_eco,excepted_endpoints,9566
 rtxq_eco,exceptions,16
-rtxq_eco,hold_slack_ns,0.040809
+rtxq_eco,hold_slack_ns,0.038911
 rtxq_eco,max_delays_ns,67.407
 rtxq_eco,period_ns,7.407
-rtxq_eco,power_mw,39.8307
-rtxq_eco,setup_slack_ns,0.027952
-rtxq_eco,synth_cells,38826
-rtxq_eco,timed_endpoints,28988
-rtxq_eco,wire_length_um,2.93943e+06
+rtxq_eco,power_mw,38.4478
+rtxq_eco,setup_slack_ns,0.27707
+rtxq_eco,synth_cells,39170
+rtxq_eco,timed_endpoints,29180
+rtxq_eco,wire_length_um,2.91026e+06
