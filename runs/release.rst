@@ -1,6 +1,122 @@
 Hand-off and releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 comes from run rel-9, a clean clone of commit ``8f00bc4`` with
+an empty build folder (a link to a new folder under ``/var/cache``) and
+default thread counts (8 through placement, 4 after). The testbench commit
+``48ac733`` was pulled into the clone while ``rtxq`` was routed, before any
+bench ran. No stage of ``rtxq``'s flow reads the testbench, and the
+revision's patched sources were made after the pull.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Command
+     - Result
+   * - rel-9: build and sign-off of both revisions and of ``rtxq48``
+     - ``8f00bc4``, testbench of ``48ac733``
+     - ``make signoff``
+     - ``rtxq`` from the RTL to GDS in 80 min. SIGNOFF FAIL for ``rtxq``
+       (29 passed, record failed, since no pending row named it) and for
+       ``rtxq_eco`` (30 passed, record failed); own targets 1 of 48 failing
+       on each (loop 1 reach 1,796 um). The revision added 179 cells.
+       ``rtxq48``: SIGNOFF FAIL on electrical alone because its pending row
+       found nothing failing (0 pins over), record open; own targets 1 of
+       58 failing (loop 1 clock cost 0.150 ns). 3 h 0 min in all
+   * - Record of ``rtxq``
+     - ``48ac733`` (figures committed in ``4fac77b``)
+     - ``signoff run signoff/rtxq.toml --record --only
+       bench,size,placement,routing,power,slack,constrained,exceptions``
+       (every check with a recorded figure)
+     - SIGNOFF PARTIAL, 8 passed, figures written. 18 min
+   * - Record of ``rtxq_eco``
+     - ``4fac77b`` (figures committed in ``d82c2f0``)
+     - ``signoff run signoff/rtxq_eco.toml --record --only ...`` (the same
+       checks)
+     - SIGNOFF PARTIAL, 8 passed, figures written. 19 min
+   * - Hand-off, read-back and release bars
+     - ``d82c2f0``
+     - ``make release``
+     - Every view of both revisions and of ``rtxq48`` read back cleanly
+       (11 sessions each); SIGNOFF PASS with ``--release`` for ``rtxq`` (30
+       checks) and ``rtxq_eco`` (31 checks), 68 min from the start of the
+       command to the second verdict. ``rtxq48``'s release bars were still
+       running when this record was written
+
+What the run decided:
+
+- The two mends of the APB reset (runs/apb_reset.rst) add 50 flip-flops on
+  ``pclk`` and moved placement enough that loop 1's worst path of ``rtxq``
+  now reaches 1,796 um (1,649 um in rel-8): from ``hdr_sid[1]`` through
+  four placement buffers (339 um from the first to the second) to the
+  comparator of a slot at x = 1,897 um, 300 um back west to the match
+  reduction and 250 um on to the allocation logic. Slack is +1.068 ns, and
+  the miss is of the reach alone. No ECO of the routed database was tried.
+- The first routed repair's gated-branch step read 0.050 ns at slow after
+  routing, under its start of 0.08 ns, and did not act; the final
+  database reads 0.047 ns.
+- ``rtxq48`` met loop 2's reach (1,407 um) and the slew limit on this
+  placement; loop 1's clock cost still misses.
+
+Manifests of 1.4
+~~~~~~~~~~~~~~~~
+
+The ``manifest.txt`` files that ``make handoff`` wrote (``sha256sum``) in
+rel-9's build, copied here unchanged.
+
+``rtxq``:
+
+.. code-block:: text
+
+   7f47eb5f574950c5741a633e937eefc1c9cf6ee685bb9cfc21f5ce96232fd172  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   30d6c5cee262204785e4678f65f58621fc5ffd5d6acc3ae504e44370c9dc2f24  rtxq.v
+   33c108cdc3e06ef76cb884b613a2d863ecb81a0c0fc3b0e686cb0bed400b0b52  rtxq_fast.lib
+   80080b668a1d7a99b6ea4bb3b50a902504d26bb3b942cccb96c7a309372052c3  rtxq_fast.spef
+   30c79cf2c680d973c5beea2c834d5ea099bbe136761cd92b96c485a5c2a30bae  rtxq_func.sdc
+   5156495eb77d761605deb70dabb7f8b72b78984ff9937d421fd482ec7a5d1568  rtxq_shift.sdc
+   3ef553181b591ff2ca597b58f775bb233a885a143d8042d68c48469268d949f4  rtxq_slow.lib
+   ca23302ba63baaf99c5e76d8999d664947f6e496313a9de2c8dfbad75d1e18a2  rtxq_slow.spef
+   83b79407b24d1005b46bfa18373266ba64d2ab755ed90f0eeaf113a0f42d8bad  rtxq_typ.lib
+   98d104c144c25065ae0e2e7bd2d62bdd879a041f99622480fe7c2e574bf48e3c  rtxq_typ.spef
+
+``rtxq_eco``:
+
+.. code-block:: text
+
+   47c0bd0c93d0a77ee73482316c211b69e3d745120bad906164ae2253df345c17  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   7a2d48ede41f1c433e100fe6f15e2c95b14690c81b23a39aad2b3ae26c1b2404  rtxq.v
+   555cd456a2fbf147133a39fe6e5a88102b268f7440740df32ff2d2ed3a03d28c  rtxq_fast.lib
+   a4beb4514ef23fbae13a9ac64ace4eafd80ade432d011f10bd7c840bf931703b  rtxq_fast.spef
+   320a58e707b6975b05b1fe884399edd58cae1da965ec912e8e895e5723f959dc  rtxq_func.sdc
+   4147c6e8a527aa631651320355e8c56339cbebdadba37b1b267b50882e63ce90  rtxq_shift.sdc
+   6f65c98b9f184387c2fd8aff3a53512c92891be1c95fa7a0ca392c9004d2e6bb  rtxq_slow.lib
+   962b63be2245f17068fda63ec0f55cf0fe908fbed0574b5c5c2176c347da046c  rtxq_slow.spef
+   f08ba4c9b27af795ba7bea6c105a7a05d71d6ce4726891c50b235708834935bb  rtxq_typ.lib
+   33d6609a544e2689e06d3a6838ca53f504c21c1b53c21915c850dd0e004209ed  rtxq_typ.spef
+
+``rtxq48`` (not released):
+
+.. code-block:: text
+
+   885d57ef650d090ab374ad62581e284349e44265fdede7564f25f2083eae2d4f  rtxq48.gds
+   5532a00e9c902cbf0e9a8d0722ac1c39cb3fbb3d6f3dabfeca27568ccb210ee1  rtxq48.lef
+   689ffa3edbcdc31ed5fbea29a28ca6eca83ccc96f767b9c921b33eab83ed2e13  rtxq48.v
+   3d6457c3e87e2687b22bc1657ac2d6b571314148f4e655991366492ef2662292  rtxq48_fast.lib
+   8f559d3786a50f920201b701cc092b1a0188934117f75dbfd915b67bac876feb  rtxq48_fast.spef
+   022817fd2000812728111f4257be0f2876b13d51c8c094712ffba7687dc3d033  rtxq48_func.sdc
+   378d27437d8aef6333fc415c5f440a14d60f74220dd2bd72908cf2f184816517  rtxq48_shift.sdc
+   71b9f964e7233d170042cc5e9b5a0e84d7011a05811524cc3882a928d80db583  rtxq48_slow.lib
+   a6f4d940b4bae3fdf0abb5eb29c3ec1625aad48507fac7ee7d8d6f59188760a5  rtxq48_slow.spef
+   f03b259a1065782a86bfdcca7786d3ca5018608128025e40e77703bd6a635c0f  rtxq48_typ.lib
+   232d3b7225f18d26a2fc5fd271063a9ab11c30a63ad81283e866af99d27f9d4d  rtxq48_typ.spef
+
 Release 1.3
 -----------
 
@@ -88,6 +204,77 @@ What each run decided:
   reroute; the ECO repair now strengthens the revision's nets from 85% of
   the limit, as the routed repair of ``rtxq`` does (rel-8: 16 nets, 184
   cells in all).
+
+Changes in 1.3
+~~~~~~~~~~~~~~
+
+Release 1.3 mends four defects at the ports, each shown by a testbench case
+that fails on the RTL of release 1.2, in the RTL of all three cells (commit
+``a0e3928``, runs/port_defects.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Mend
+     - Check
+   * - A DTU whose buffer reads were pending when the configuration was
+       taken again was released a second time after resynchronization,
+       since the reserved read retired nothing and ``HEAD`` stayed on it
+     - The load that meets a read retires its DTU, so ``HEAD`` passes it at
+       once
+     - bench case in the ``sync`` run
+   * - With ``BOUND.DELAY`` near 0xFFFF and a small ``TICK.DIV``, a missing
+       head was never skipped on the 32-slot cell, since the
+       one-slot-a-cycle check could miss the short time in which the
+       modular age was at or above the bound
+     - Each slot keeps the top bit of its age from its last check, and an
+       age that has wrapped since counts as aged
+     - bench case in the ``quiet`` run
+   * - ``STATUS`` read ACTIVE 1 with CORE_RESET 1 after ``rst_n`` fell
+     - The APB domain sees the core reset through one flip-flop
+       (``reset_view``), ACTIVE is held at 0 while it does, and a STATUS
+       read that ends in that time shows 0b10
+     - bench case in the ``resets`` run
+   * - The core reset reached APB registers as data in several flip-flops
+       at one edge (the reset indicator's second stage, and the counter
+       snapshot)
+     - Only the reset view's first stage is cleared by ``rst_n``, and the
+       snapshot has no reset
+     - ``make reset-data`` (tests/reset_data), seen to fail on release
+       1.2's RTL
+
+*Receive queue interface* states the mended rules, with ten sentences made
+exact where tests had to guess. The reference model has the mended expiry
+rule. CI runs coverage on both cells and lock and mutants on ``rtxq48`` too.
+
+The flow changed from placement on:
+
+- The global route of the placed design offers Metal2 at 0.6 and Metal3 at
+  0.4 (16 overflows at the codeword crossing on run dev-c with 0.65 and
+  0.5), and the hold repair after the tree runs over a congested estimate.
+- An early port register takes the delay element that fits, and the routed
+  repairs of ``rtxq`` and of the revision strengthen nets from 85% of the
+  slew limit, since the reroute and its antenna diodes load them further.
+- The spare bank is centred on head control's retire and skip registers,
+  which the late change gates. Centred on all of head control it put the
+  wait register 450 um from the skip gates: the revision built on run dev-d
+  reached 1,703 um along loop 2 (limit 1,700 um), and rel-7's, with the new
+  bank, 1,456 um.
+- The first routed repair delays the earliest gated branches of the
+  register tree when the free registers' mean comes more than 0.08 ns after
+  the gated ones' (step 11 of the tree in *Receive queue plan*). rel-7 read
+  0.125 ns at slow on its final database; rel-8 reads 0.050 ns, with delay
+  elements on 11 counter gates and 9 slot gates.
+
+Figures of ``rtxq`` that moved from release 1.2 (rel-5) to 1.3 (rel-8):
+worst setup +0.135 to +0.028 ns (now a path inside the decoder's key
+equation), worst hold +0.032 to +0.039 ns, power 38.80 to 39.78 mW (clock
+tree 14.39 to 15.02 mW), clk skew 0.462 and 0.182 ns to 0.447 and 0.226 ns,
+gated against free mean 0.072 and 0.003 ns to 0.050 and -0.008 ns, hold
+delay cells 38 to 31, loop 2 +2.709 to +2.181 ns (clock cost 0.091 to
+0.012 ns), placed cells 39,404 to 39,620, IR drop 0.099% to 0.088%. No ECO
+script or patch became unneeded with that layout.
 
 Manifests of 1.3
 ~~~~~~~~~~~~~~~~

@@ -111,3 +111,5 @@ g7b,2026-12-26,"first form of the gated-branch step (element chosen by the port 
 g7,2026-12-26,"7263bb1 gated-branch step alone (route_repair.tcl procedures) on rel-7's 5_2_route with its parasitics, timed in place",5_2_route (no routing),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"free less gated register mean 0.121 to 0.052 ns at slow, 0.021 to -0.008 ns at fast; 11 counter gates took sg13g2_dlygate4sd1_1, 9 slot gates sg13g2_buf_2; 17 s"
 rel-8,2026-12-26,"7263bb1 then 1eca604, make signoff on rel-7's rtxq and rtxq48 folders copied to a new build folder (content stamps redid from 5_3_repair on)",6_final (signoff rtxq; rtxq_eco),0.028,0.0,0.039,0,0,653237,39620,"gated-branch step: 11 counter gates sg13g2_dlygate4sd1_1, 9 slot gates sg13g2_buf_2, free less gated 0.050/-0.008 ns, clk skew 0.447/0.226 ns; rtxq own targets 0 of 48 fail, SIGNOFF OPEN (record only), 39.78 mW of which clock 15.02, IR 0.088%; revision: 184 cells added (16 nets strengthened from 85% of the slew limit), loop 2 +1.789 ns reach 1,456 um, own targets 0 of 48 fail, SIGNOFF OPEN (record only), 39.83 mW; both recorded (f681954, dc5e0b6), release 1.3"
 rel-8-48,2026-12-26,"7263bb1, make signoff (rtxq48 beside rtxq, from its 5_3_repair on)",6_final (signoff rtxq48),0.107,0.0,0.048,0,0,797432,47622,"same setup, hold, power and placed cells as rel-7-48: own targets 2 of 58 fail (loop 1 clock cost 0.161 ns, loop 2 reach 1,734 um); SIGNOFF OPEN rtxq48 on electrical (9 pins, worst 1.292 ns on net22320) and record; 48.37 mW, IR 0.081%"
+rel-9,2026-12-27,"8f00bc4 (testbench of 48ac733 pulled before any bench ran), clean clone, empty build folder, make signoff",6_final (signoff rtxq; rtxq_eco),0.278,0.0,0.040,0,0,654648,39674,"rtxq RTL to GDS 80 min; gated-branch step did not act (free less gated 0.050 ns after routing); clk skew 0.432/0.138 ns, gap 0.047/0.020 ns, 14 hold delay cells; own targets 1 of 48 fail (loop 1 reach 1,796 um); SIGNOFF FAIL on record alone, 38.41 mW of which clock 13.60, IR 0.088%; revision: 179 cells added, loop 2 +2.047 ns reach 1,305 um, own targets 1 of 48 fail (same loop 1 path), SIGNOFF FAIL on record alone, 38.45 mW; both recorded, release 1.4; make signoff 3 h 0 min"
+rel-9-48,2026-12-27,"8f00bc4, make signoff (rtxq48 beside rtxq)",6_final (signoff rtxq48),0.038,0.0,0.051,0,0,809326,48422,"own targets 1 of 58 fail (loop 1 clock cost 0.150 ns); loop 2 reach 1,407 um met; SIGNOFF FAIL on electrical only because its pending row found nothing failing (0 pins over), record open; 49.76 mW, IR 0.080%"
