@@ -45,8 +45,9 @@ revision's patched sources were made after the pull.
      - Every view of both revisions and of ``rtxq48`` read back cleanly
        (11 sessions each); SIGNOFF PASS with ``--release`` for ``rtxq`` (30
        checks) and ``rtxq_eco`` (31 checks), 68 min from the start of the
-       command to the second verdict. ``rtxq48``'s release bars were still
-       running when this record was written
+       command to the second verdict. ``rtxq48``'s release bars: SIGNOFF
+       FAIL on its open record alone (29 passed), so the command ended with
+       an error. 1 h 41 min in all
 
 What the run decided:
 

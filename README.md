@@ -153,9 +153,9 @@ signoff` in a clean clone with an empty build folder gave SIGNOFF FAIL for
 row for it; every other check of both passed. Both were recorded from that
 build, and `make release` on the same build read every view back cleanly
 and gave SIGNOFF PASS with `--release` for `rtxq` (30 checks) and
-`rtxq_eco` (31 checks). The views of `rtxq48` read back cleanly too. Its
-record is open, which `--release` counts as failed; its release bars were
-still running when this was written.
+`rtxq_eco` (31 checks). The views of `rtxq48` read back cleanly too, and
+its release bars gave SIGNOFF FAIL on its open record alone (29 passed), so
+`make release` ended with an error.
 
 It mends two defects of the APB reset, in the RTL of all three cells
 (commit `8f00bc4`, runs/apb_reset.rst):
