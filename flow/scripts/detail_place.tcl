@@ -118,6 +118,87 @@ if {[dict size $chained]} {
     puts [format "after the chains: WNS %.3f ns, TNS %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 }
 
+# Legalization and repair can push a pin-edge cell a few sites past the end
+# of its channel, where the floorplan check fails it (rel-9: an o21ai_1 of
+# g_macro[2]/[3] 2.4 um west of its channel, shifted 4.8 um by the
+# legalizer). Put each such cell on the free sites of its channel nearest to
+# where it stands, after the last legalization of the stage.
+proc free_spot {rows occupied width x y x0 x1} {
+    set best ""
+    foreach row $rows {
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set row_y [lindex [$row getOrigin] 1]
+        set box [$row getBBox]
+        set start [expr {max([$box xMin], $x0)}]
+        set end [expr {min([$box xMax], $x1)}]
+        set taken [lsort -integer -index 0 [dict get $occupied $row_y]]
+        lappend taken [list $end $end]
+        foreach interval $taken {
+            lassign $interval taken_x0 taken_x1
+            set low [expr {$origin + int(ceil(double($start - $origin) / $site)) * $site}]
+            set high [expr {$origin + int(floor(double(min($taken_x0, $end) - $width - $origin) / $site)) * $site}]
+            if {$high >= $low} {
+                set spot [expr {$origin + int(round(double(min(max($x, $low), $high) - $origin) / $site)) * $site}]
+                set spot [expr {min(max($spot, $low), $high)}]
+                set cost [expr {abs($spot - $x) + abs($row_y - $y)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $row $spot]
+                }
+            }
+            set start [expr {max($start, $taken_x1)}]
+        }
+    }
+    return $best
+}
+set returned 0
+foreach channel [pair_channels] {
+    lassign $channel lower upper x0 y0 x1 y1
+    set outside {}
+    foreach entry [pin_edge_cells [list $lower $upper]] {
+        set inst [lindex $entry 0]
+        lassign [$inst getLocation] x y
+        if {[microns $x] < $x0 || [microns $x] > $x1 || [microns $y] < $y0 || [microns $y] > $y1} {
+            lappend outside $inst
+        }
+    }
+    if {![llength $outside]} {
+        continue
+    }
+    set rows [rows_between $y0 $y1]
+    set occupied [dict create]
+    foreach row $rows {
+        dict set occupied [lindex [$row getOrigin] 1] {}
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1] || [$box yMax] <= [dbu $y0] || [$box yMin] >= [dbu $y1]} {
+            continue
+        }
+        foreach row_y [dict keys $occupied] {
+            if {[$box yMin] <= $row_y && [$box yMax] > $row_y} {
+                dict lappend occupied $row_y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    foreach inst $outside {
+        lassign [$inst getLocation] x y
+        set best [free_spot $rows $occupied [[$inst getMaster] getWidth] $x $y [dbu $x0] [dbu $x1]]
+        if {$best eq ""} {
+            error "no free site in the channel of [$lower getName] and [$upper getName] for [$inst getName]"
+        }
+        lassign $best cost row spot
+        set row_y [lindex [$row getOrigin] 1]
+        puts [format "%s returned to its channel from (%.2f %.2f) to (%.2f %.2f) um" [$inst getName] \
+            [microns $x] [microns $y] [microns $spot] [microns $row_y]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $spot $row_y
+        dict lappend occupied $row_y [list $spot [expr {$spot + [[$inst getMaster] getWidth]}]]
+        incr returned
+    }
+}
+puts "$returned pin-edge cells returned to their channels"
+
 # Finish the placement
 global_connect
 optimize_mirroring
