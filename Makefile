@@ -167,13 +167,22 @@ $(HANDOFF)/logs/%/read_back.txt: $(HANDOFF)/%/manifest.txt $(STAMPS)/read_back.s
 	@echo "== read-back of $* clean"
 
 # Release bars of both revisions and the derivative, on the hand-off files of
-# one run. Each is judged, and the target fails at the end if any one failed.
+# one run, side by side, each with its log in build/release. Each is judged,
+# and the target fails at the end if any one failed.
+RELEASE_CORES ?= 5
+release_bars.rtxq = $(SIGNOFF) run $(CONFIG) --release -D build=$(RTXQ_BUILD)
+release_bars.rtxq_eco = $(SIGNOFF) run $(ECO_CONFIG) --release -D build=$(RTXQ_ECO_BUILD) -D base=$(RTXQ_BUILD)
+release_bars.rtxq48 = $(SIGNOFF) run signoff/rtxq48.toml --release -D build=$(RTXQ48_BUILD)
+
 release: handoff
-	@status=0; \
-	echo "== release bars of rtxq"; $(SIGNOFF) run $(CONFIG) --release -D build=$(RTXQ_BUILD) || status=1; \
-	echo "== release bars of rtxq_eco"; $(SIGNOFF) run $(ECO_CONFIG) --release -D build=$(RTXQ_ECO_BUILD) -D base=$(RTXQ_BUILD) || status=1; \
-	echo "== release bars of rtxq48"; $(SIGNOFF) run signoff/rtxq48.toml --release -D build=$(RTXQ48_BUILD) || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j3 release-bars-rtxq release-bars-rtxq_eco release-bars-rtxq48 || \
+	{ echo "== release bars of rtxq, rtxq_eco or rtxq48 failed"; exit 1; }
+
+release-bars-%:
+	@mkdir -p build/release
+	@echo "== release bars of $*, log in build/release/$*.log"
+	@$(release_bars.$*) -j $(RELEASE_CORES) > build/release/$*.log 2>&1; status=$$?; \
+	echo "== release bars of $*"; tail -n 40 build/release/$*.log; exit $$status
 
 help:
 	@echo "make ci        function checks and flows through placement of both cells"
