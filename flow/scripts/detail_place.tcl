@@ -119,10 +119,9 @@ if {[dict size $chained]} {
 }
 
 # Legalization and repair can push a pin-edge cell a few sites past the end
-# of its channel, where the floorplan check fails it (rel-9: an o21ai_1 of
-# g_macro[2]/[3] 2.4 um west of its channel, shifted 4.8 um by the
-# legalizer). Put each such cell on the free sites of its channel nearest to
-# where it stands, after the last legalization of the stage.
+# of its channel, where the floorplan check fails it. Put each such cell on
+# the free sites of its channel nearest to where it stands, after the last
+# legalization of the stage.
 proc free_spot {rows occupied width x y x0 x1} {
     set best ""
     foreach row $rows {
