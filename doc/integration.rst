@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The receive queue ``rtxq`` is delivered as a hard block for the chip. In run
-rel-9 it contains 11 SRAM macros (32 slots) and 39,674 placed standard cells,
+rel-10 it contains 11 SRAM macros (32 slots) and 39,739 placed standard cells,
 fill cells aside, on a die of 1946.88 by 1296.54 um, the outline fixed at RTL
 freeze. Signals are routed on Metal1 to Metal5 and the power grid reaches
 TopMetal1. TopMetal2 is free over the whole block. The ports, registers and
@@ -20,7 +20,7 @@ Pins
 Each interface has its own edge, facing the unit that it connects to. Every
 signal pin is a 0.2 by 1.0 um rectangle at the die edge, on Metal4 at the
 north and south edges and on Metal3 at the west and east edges. The table
-gives the positions of run rel-9, read from its final database (x along
+gives the positions of run rel-10, read from its final database (x along
 the north and south edges, y along the west and east edges, in um from the
 lower left corner of the die).
 
@@ -161,7 +161,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
 vertical TopMetal1 stripes of its grid, 2.2 um wide, running the full height
-of the die. In the final database of run rel-9 each supply has 38 stripes at a
+of the die. In the final database of run rel-10 each supply has 38 stripes at a
 pitch of 50.4 um, and the two alternate 25.2 um apart: ``VSS`` from x = 21.58
 um to 1886.38 um and ``VDD`` from x = 46.78 um to 1911.58 um (left edges).
 Connect them from the chip's TopMetal2 grid through TopVia2 wherever it
@@ -172,8 +172,8 @@ inside the block.
 
 The static IR drop inside the block is held to 3% on each rail, from the
 TopMetal1 pins to the cells, at the power of the workload run. Sign-off of run
-rel-9 read 0.075% (0.90 mV) on ``VDD`` and 0.088% (1.05 mV) on ``VSS`` at
-38.41 mW (typical corner), with ideal supplies on the TopMetal1 pins. The
+rel-10 read 0.076% (0.91 mV) on ``VDD`` and 0.089% (1.07 mV) on ``VSS`` at
+38.54 mW (typical corner), with ideal supplies on the TopMetal1 pins. The
 chip's own grid drop adds to this, so the chip's budget for its grid is its
 total limit less these 3%.
 
@@ -231,7 +231,7 @@ each corner, followed by ``check_setup``. Any warning, error or name that
 matches nothing fails the target. The logs are in
 ``build/handoff/logs/rtxq`` and ``build/handoff/logs/rtxq_eco``. The SPEF
 files have no parasitics for the drivers without a load, which the read-back
-lists but does not count as faults. In run rel-9 these are 45 in ``rtxq``
+lists but does not count as faults. In run rel-10 these are 45 in ``rtxq``
 (13 unread APB input bits and 32 spare-cell outputs) and 31 in
 ``rtxq_eco``, whose ECO uses some of the spare cells (the same 13
 input bits and 18 spare-cell outputs).
@@ -241,14 +241,14 @@ The SDC files are written by OpenSTA from the constraints in
 project. Each port delay refers to the clock pin of the register of its
 clock whose arrival is nearest the mean (``-reference_pin``), so the files
 serve for flat timing with the netlist and the parasitics. Values are in ns
-and pF, the units of the kit's Liberty. For run rel-9 they equal the
+and pF, the units of the kit's Liberty. For run rel-10 they equal the
 constraints that sign-off timed at the slow corner, apart from the unit of
 ``set_load``. This holds for both revisions, each against its own sign-off.
 
 Note that the reference registers are those chosen at the slow corner.
 Sign-off chooses them again at each corner, and at fast it takes another
 register for each clock. The table compares the worst hold slack at fast
-of sign-off with that of the hand-off files of run rel-9, timed with the
+of sign-off with that of the hand-off files of run rel-10, timed with the
 netlist, the fast SPEF and the SDC of each mode in OpenROAD.
 
 .. list-table::
@@ -259,36 +259,35 @@ netlist, the fast SPEF and the SDC of each mode in OpenROAD.
      - ``rtxq``
      - ``rtxq_eco``
    * - Port path, sign-off
-     - +0.040 ns
-     - +0.039 ns
+     - +0.046 ns
+     - +0.046 ns
    * - Port path, hand-off files
-     - +0.039 ns
-     - +0.048 ns
-   * - Block, sign-off
      - +0.040 ns
-     - +0.039 ns
+     - +0.037 ns
+   * - Block, sign-off
+     - +0.034 ns
+     - +0.034 ns
    * - Block, hand-off files
-     - +0.039 ns
-     - +0.041 ns
+     - +0.035 ns
+     - +0.035 ns
 
 Every port-path figure lies on the path from ``scan_in[2]`` to the scan
 input of the first register on chain 2 (``u_slot_table.slot_old[17]``), in
-both modes, and at sign-off this is also the worst hold path of the block,
-as it is with the files for ``rtxq``. With the files the worst hold of
-``rtxq_eco`` lies between two registers of the reorder buffer, from
+both modes. At sign-off and with the files, the worst hold of both revisions
+lies between two registers of the reorder buffer, from
 ``u_rob_bank.g_pair[1].data_in[0]`` to the scan input of
-``u_rob_bank.g_pair[1].g_facing.upper_selected`` (mode ``shift``). The files
-as they are can therefore read a port path at fast up to 0.009 ns more
-optimistically than sign-off. If you time the block at fast, move the
-reference pins to the registers nearest the mean arrival at fast, or allow
-for that difference.
+``u_rob_bank.g_pair[1].g_facing.upper_selected`` (mode ``shift``). With the
+files as they are, both revisions read the port path lower than sign-off
+does. If you time the block at fast, use these files as they are, which is
+the more pessimistic reading of the port paths, or move the reference pins
+to the registers nearest the mean arrival at fast.
 
 The timing models give the ports' setup, hold and clock-to-output times
 with the clock insertion delay included, and leave out the input drivers,
 because your own drivers take their place. The clock check of the sign-off
-of run rel-9 measured a mean clock arrival over the registers of 2.318 ns
-(``clk``) and 0.645 ns (``pclk``) at slow, 1.444 ns and 0.407 ns at typical,
-and 0.950 ns and 0.268 ns at fast, the same in both modes.
+of run rel-10 measured a mean clock arrival over the registers of 2.321 ns
+(``clk``) and 0.658 ns (``pclk``) at slow, 1.446 ns and 0.415 ns at typical,
+and 0.952 ns and 0.272 ns at fast, the same in both modes.
 
 Figures that rest on the SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,19 +296,19 @@ The SRAMs are timed and powered only through the kit's Liberty models of
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
 ``RM_IHPSG13_1P_256x16_c2_bm_bist`` (slow, typical and fast, revision
 1.0.4). DRC and LVS treat them as black boxes. The following figures of run
-rel-9 therefore rest on those models and are estimates to that extent:
+rel-10 therefore rest on those models and are estimates to that extent:
 
 - the read paths from ``A_DOUT`` to the capture registers, with a worst
-  setup slack of +2.161 ns at slow,
-- the hold of the macro inputs (worst +0.411 ns at slow and +0.136 ns at
-  fast) and the macro clock offset (lowest 1.010 ns at slow, at the pair
-  ``g_macro[6]`` and ``g_macro[7]``, and 0.398 ns at fast, at ``g_macro[6]``),
-- the macros' 3.39 mW of the 38.41 mW workload power.
+  setup slack of +2.155 ns at slow,
+- the hold of the macro inputs (worst +0.404 ns at slow and +0.134 ns at
+  fast) and the macro clock offset (lowest 0.999 ns at slow, at
+  ``g_macro[6]``, and 0.395 ns at fast, at ``g_macro[6]``),
+- the macros' 3.39 mW of the 38.54 mW workload power.
 
-The worst setup slack of the block in run rel-9, +0.278 ns at slow, lies on
-the path from ``rel_ready`` to the register that flags a released DTU for
-the statistics counters (``u_rob_read.event_released``). No macro is on that
-path, so it does not rest on the SRAM models.
+The worst setup slack of the block in run rel-10, +0.406 ns at slow, lies on
+the path from ``rel_ready`` to a data bit of the skid buffer of the release
+port (``u_rob_read.skid_data[30]``). No macro is on that path, so it does
+not rest on the SRAM models.
 
 No port of the block reaches a macro without a register in between, so the
 timing models of the block's ports do not depend on the SRAM models.
@@ -322,15 +321,16 @@ The kit ships the SRAM models at 1.08 V and 125 °C, 1.20 V and 25 °C, and
 1.32 V and -40 °C, so at that corner the macros are timed with their -55 °C
 model. Cold transistors are faster, so the macros' clock-to-output and hold
 times at -55 °C may be somewhat shorter than at -40 °C. The figures of run
-rel-9 that depend on it are the hold slack of the macro inputs at fast
-(worst +0.136 ns), the macro clock offset at fast (lowest 0.398 ns) and the
-hold of the read paths from ``A_DOUT`` at fast (worst +1.167 ns). The worst
-hold slack of the block at fast (+0.040 ns, from ``scan_in[2]`` to the scan
-input of the first register on chain 2, the age flag of a slot) has no macro
-on its path. The timing model ``rtxq_fast.lib`` does not depend on it, since
-no port reaches a macro without a register in between. If your fast corner
-is -40 °C, allow for the difference on these figures, or time the block with
-a -40 °C model of the macros where you have one.
+rel-10 that depend on it are the hold slack of the macro inputs at fast
+(worst +0.134 ns), the macro clock offset at fast (lowest 0.395 ns) and the
+hold of the read paths from ``A_DOUT`` at fast (worst +1.165 ns). The worst
+hold slack of the block at fast (+0.034 ns, between two registers of the
+reorder buffer, from ``u_rob_bank.g_pair[1].data_in[0]`` to the scan input
+of ``u_rob_bank.g_pair[1].g_facing.upper_selected``) has no macro on its
+path. The timing model ``rtxq_fast.lib`` does not depend on it, since no
+port reaches a macro without a register in between. If your fast corner is
+-40 °C, allow for the difference on these figures, or time the block with a
+-40 °C model of the macros where you have one.
 
 Revisions
 ---------
@@ -352,7 +352,7 @@ changed rule is stated in *Receive queue interface* (Revision rtxq_eco).
        a retransmitted copy of the head DTU is arriving at that point, the
        head waits for the copy's verdict instead of being skipped.
 
-The figures in these notes are those of run rel-9, the release run of 1.4:
+The figures in these notes are those of run rel-10, the release run of 1.5:
 ``make signoff`` from an empty build folder in a clean clone, and ``make
 release`` on the same build, which wrote the hand-off views. The views of
 ``rtxq_eco`` come from its own build folder, in which the ECO was applied
@@ -363,8 +363,8 @@ targets table.
 
 Both revisions are signed off (SIGNOFF PASS with ``--release``). The own
 targets of both miss one row, the reach of loop 1 along its worst path,
-which is 1,795.7 um against 1,700 um, while the loop keeps +1.068 ns of
-setup slack in ``rtxq`` and +0.928 ns in ``rtxq_eco``. That target is not a
+which is 1,795.7 um against 1,700 um, while the loop keeps +0.982 ns of
+setup slack in ``rtxq`` and +0.835 ns in ``rtxq_eco``. That target is not a
 sign-off check.
 
 .. list-table::
@@ -372,42 +372,43 @@ sign-off check.
    :widths: 46 27 27
 
    * - Figure
-     - ``rtxq``, run rel-9
-     - ``rtxq_eco``, run rel-9
+     - ``rtxq``, run rel-10
+     - ``rtxq_eco``, run rel-10
    * - Worst setup slack at slow
-     - +0.278 ns
-     - +0.277 ns
+     - +0.406 ns
+     - +0.404 ns
    * - Worst hold slack (fast)
-     - +0.040 ns
-     - +0.039 ns
+     - +0.034 ns
+     - +0.034 ns
    * - Workload power (typical)
-     - 38.41 mW
-     - 38.45 mW
+     - 38.54 mW
+     - 38.57 mW
    * - Static IR drop, ``VDD`` and ``VSS``
-     - 0.075%, 0.088%
-     - 0.075%, 0.088%
+     - 0.076%, 0.089%
+     - 0.076%, 0.089%
    * - Macros' share of the workload power
      - 3.39 mW
      - 3.39 mW
    * - Mean ``clk`` arrival over the registers at slow, typical and fast
-     - 2.318 ns, 1.444 ns, 0.950 ns
-     - 2.319 ns, 1.444 ns, 0.950 ns
+     - 2.321 ns, 1.446 ns, 0.952 ns
+     - 2.322 ns, 1.447 ns, 0.953 ns
    * - Lowest macro clock offset at slow and fast
-     - 1.010 ns, 0.398 ns
-     - 1.010 ns, 0.398 ns
+     - 0.999 ns, 0.395 ns
+     - 0.999 ns, 0.395 ns
    * - Mean ``clk`` insertion delay at slow and fast, all 4462 sinks
-     - 2.318 ns, 0.928 ns
-     - 2.319 ns, 0.928 ns
+     - 2.321 ns, 0.930 ns
+     - 2.322 ns, 0.930 ns
    * - Mean ``pclk`` insertion delay at slow and fast, all 149 sinks
-     - 0.645 ns, 0.260 ns
-     - 0.645 ns, 0.260 ns
+     - 0.658 ns, 0.264 ns
+     - 0.658 ns, 0.264 ns
 
 The clock tree of ``rtxq_eco`` is that of ``rtxq``, with the two spare
 flip-flops that the ECO takes, each on its existing leaf. Its insertion
 delays by part of the tree, measured with the same clock-parts script on the
-final database of each revision in run rel-9, are within 0.004 ns of those
-of ``rtxq`` for each part's mean and for its earliest and latest sinks. It
-has the same 14 hold delay cells and the same 1,525 clock cells.
+final database of each revision in run rel-10, are within 0.005 ns of those
+of ``rtxq`` for each part's mean, and within 0.008 ns for its earliest and
+latest sinks. It has the same 27 hold delay cells and the same 1,558 clock
+cells.
 
 The ECO changes at most 250 cells around ``head_ctrl`` and leaves the
 outline, the pins, the macros, the clock tree and the power grid as they are,
@@ -425,7 +426,7 @@ three 256x16 codeword buffers. It carries the frozen function of ``rtxq``.
 The late change of ``rtxq_eco`` is not taken on it, and a missing head is
 skipped as in ``rtxq``. Its clocks, resets, port budgets, pin shapes and
 layers, supply, obstructions and free TopMetal2 are as described above for
-``rtxq``. The eight scan chains keep their ports and clocks. In run rel-9
+``rtxq``. The eight scan chains keep their ports and clocks. In run rel-10
 chains 0 to 6 hold 780 or 781 flip-flops, against 637 or 638 in ``rtxq``,
 and chain 7 holds 149, as in ``rtxq``.
 
@@ -436,11 +437,14 @@ pins instead of 66. The field SLOTS of the register ``ID`` (0x014) reads 48
 The window of 48 identifiers and the other figures that follow from the slot
 count are given in *Receive queue interface*.
 
-The figures of ``rtxq48`` come from run rel-9, which built it from the same
+The figures of ``rtxq48`` come from run rel-10, which built it from the same
 commit and in the same build as ``rtxq`` (``make signoff-rtxq48`` within
 ``make signoff``). ``make release`` then copied its views into the hand-off
-folder. The cell is not signed off. Every sign-off check passes but the record,
-which stays open because the figures of ``rtxq48`` are not recorded yet.
+folder. The cell is not signed off. Every sign-off check passes but two, the
+electrical check and the record. One net, from ``wire22718`` to
+``place19899``, is over the slew limit at slow (1.129 ns where 0.75 ns is
+allowed), and the record stays open because the figures of ``rtxq48`` are
+not recorded yet.
 One of the block's own clock targets also misses (see Clocks of rtxq48).
 
 .. list-table::
@@ -448,8 +452,8 @@ One of the block's own clock targets also misses (see Clocks of rtxq48).
    :widths: 40 30 30
 
    * - Figure
-     - ``rtxq``, run rel-9
-     - ``rtxq48``, run rel-9
+     - ``rtxq``, run rel-10
+     - ``rtxq48``, run rel-10
    * - Slots, SRAM macros
      - 32, 11
      - 48, 15
@@ -460,31 +464,31 @@ One of the block's own clock targets also misses (see Clocks of rtxq48).
      - (10.08, 11.34) and (1936.80, 1285.20) um
      - (10.08, 11.34) and (2248.80, 1493.10) um
    * - Placed standard cells, fill cells aside
-     - 39,674
-     - 48,422
+     - 39,739
+     - 48,463
    * - Worst setup slack at slow
-     - +0.278 ns
-     - +0.038 ns
+     - +0.406 ns
+     - +0.025 ns
    * - Worst hold slack (fast)
-     - +0.040 ns
-     - +0.051 ns
+     - +0.034 ns
+     - +0.057 ns
    * - Workload power (typical), of which the clock tree and the macros
-     - 38.41 mW, 13.60 mW, 3.39 mW
-     - 49.76 mW, 20.81 mW, 3.56 mW
+     - 38.54 mW, 13.71 mW, 3.39 mW
+     - 49.79 mW, 20.83 mW, 3.56 mW
    * - Static IR drop, ``VDD`` and ``VSS``
-     - 0.075% (0.90 mV), 0.088% (1.05 mV)
-     - 0.071% (0.86 mV), 0.080% (0.96 mV)
+     - 0.076% (0.91 mV), 0.089% (1.07 mV)
+     - 0.066% (0.79 mV), 0.081% (0.97 mV)
    * - Mean ``clk`` arrival over the registers at slow, typical and fast
-     - 2.318 ns, 1.444 ns, 0.950 ns
-     - 2.580 ns, 1.604 ns, 1.056 ns
+     - 2.321 ns, 1.446 ns, 0.952 ns
+     - 2.591 ns, 1.611 ns, 1.061 ns
    * - Mean ``pclk`` arrival over the registers at slow, typical and fast
-     - 0.645 ns, 0.407 ns, 0.268 ns
-     - 0.713 ns, 0.452 ns, 0.303 ns
+     - 0.658 ns, 0.415 ns, 0.272 ns
+     - 0.710 ns, 0.450 ns, 0.302 ns
 
 The outline of ``rtxq48`` keeps the ratio of 3:2, and its derivation is
 given in *Receive queue plan* (Derivative rtxq48, Size and outline). The
 starting utilization of its final database is 53.31%. The slack, power and
-IR figures come from the sign-off of run rel-9, and the mean arrivals from
+IR figures come from the sign-off of run rel-10, and the mean arrivals from
 its clock check, the same in both modes.
 
 Pins of rtxq48
@@ -492,7 +496,7 @@ Pins of rtxq48
 
 The pins keep the edges, layers, shapes and order of those of ``rtxq`` and
 stand at other positions. The table gives them as read from the abstract of
-run rel-9, which agrees with its final database, as pin centres in um from
+run rel-10, which agrees with its final database, as pin centres in um from
 the lower left corner of the die. Along each edge the pins follow in the
 order listed, from the lower left, and pin k of an edge (k from 0) lies at
 the start of its span plus k times the pitch.
@@ -548,7 +552,7 @@ Macro placement of rtxq48
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the lower left corner and the orientation of every macro
-in the final database of run rel-9. ``g_macro[k]`` stands for
+in the final database of run rel-10. ``g_macro[k]`` stands for
 ``u_rtxq_queue.u_rob_bank.g_macro[k].u_sram.macro``
 (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 by 118.78 um) and
 ``buffer[k]`` for ``u_rs_decoder.buffers.buffer[k].memory.macro``
@@ -651,23 +655,23 @@ Power grid of rtxq48
 ~~~~~~~~~~~~~~~~~~~~
 
 The grid is laid by the script of ``rtxq`` on the larger die. In the final
-database of run rel-9 ``VSS`` has 45 TopMetal1 stripes from x = 21.58 um to
+database of run rel-10 ``VSS`` has 45 TopMetal1 stripes from x = 21.58 um to
 2239.18 um and ``VDD`` has 44 from x = 46.78 um to 2213.98 um (left edges).
 They are 2.2 um wide, 50.4 um apart for each supply and run the full height
 of the die, and you connect them from TopMetal2 as for ``rtxq``. Sign-off
 computed the IR drop in the table above with ideal supplies on these
-stripes, at the 49.76 mW of the workload run. As for ``rtxq``, the chip's
+stripes, at the 49.79 mW of the workload run. As for ``rtxq``, the chip's
 budget for its grid is its total limit less the block's 3%.
 
 Clocks of rtxq48
 ~~~~~~~~~~~~~~~~
 
 The tree of ``rtxq48`` is built by the clock stage of ``rtxq``. The table
-gives its insertion delays by part in run rel-9, in ns from the clock pin.
+gives its insertion delays by part in run rel-10, in ns from the clock pin.
 They come from the report of the tree by part (``make clock-parts``) that
 ``make signoff-rtxq48`` writes after the sign-off, on the extracted
-parasitics of the final database. The clock tree takes 20.81 mW of the
-49.76 mW of the workload run.
+parasitics of the final database. The clock tree takes 20.83 mW of the
+49.79 mW of the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -681,68 +685,68 @@ parasitics of the final database. The clock tree takes 20.81 mW of the
      - Skew
    * - Register tree
      - 4,574
-     - 2.468/2.583/2.718
-     - 0.250
-     - 0.984/1.038/1.090
-     - 0.106
+     - 2.489/2.596/2.727
+     - 0.237
+     - 0.987/1.043/1.094
+     - 0.107
    * - Register tree, free registers
      - 2,766
-     - 2.468/2.568/2.684
-     - 0.215
-     - 0.984/1.030/1.065
-     - 0.080
+     - 2.489/2.589/2.692
+     - 0.203
+     - 0.987/1.038/1.070
+     - 0.083
    * - Register tree, gated registers
      - 1,808
-     - 2.511/2.605/2.718
-     - 0.207
-     - 1.010/1.049/1.090
-     - 0.080
+     - 2.503/2.607/2.727
+     - 0.223
+     - 1.007/1.050/1.094
+     - 0.087
    * - Channel trees (six)
      - 890
-     - 2.505/2.567/2.651
-     - 0.146
-     - 0.990/1.014/1.054
-     - 0.063
+     - 2.437/2.563/2.671
+     - 0.234
+     - 0.960/1.014/1.061
+     - 0.101
    * - Port registers
      - 183
-     - 2.517/2.574/2.644
-     - 0.127
-     - 1.005/1.039/1.053
-     - 0.048
+     - 2.498/2.611/2.683
+     - 0.185
+     - 0.982/1.051/1.070
+     - 0.088
    * - Macro branch (``A_CLK``)
      - 15
-     - 0.981/1.213/1.390
-     - 0.409
-     - 0.391/0.468/0.538
-     - 0.147
+     - 0.967/1.205/1.405
+     - 0.438
+     - 0.387/0.466/0.541
+     - 0.154
    * - ``clk``, register and channel trees
      - 5,464
-     - 2.468/2.580/2.718
-     - 0.250
-     - 0.984/1.034/1.090
-     - 0.106
+     - 2.437/2.591/2.727
+     - 0.290
+     - 0.960/1.038/1.094
+     - 0.134
    * - ``pclk`` tree
      - 149
-     - 0.698/0.713/0.735
-     - 0.037
-     - 0.284/0.295/0.307
+     - 0.695/0.710/0.730
+     - 0.035
+     - 0.283/0.294/0.306
      - 0.023
 
-Loop 1 misses its clock target in run rel-9. Its clock cost is 0.150 ns at
+Loop 1 misses its clock target in run rel-10. Its clock cost is 0.138 ns at
 slow, where 0.120 ns is allowed, because on its worst path the start
-register in the DTU checker (``hdr_sid[1]``) is clocked 0.338 ns later than
+register in the DTU checker (``hdr_sid[1]``) is clocked 0.329 ns later than
 the end register in the slot table (``valid_bit[43]``), and the
-reconvergence credit takes back only 0.188 ns of that. The loop still keeps
-+1.384 ns of setup slack. The target is not a sign-off check, and
+reconvergence credit takes back only 0.190 ns of that. The loop still keeps
++1.302 ns of setup slack. The target is not a sign-off check, and
 sign-off timing passes at every corner. The other clock targets are met.
-The skew of ``clk`` over its 5,464 register sinks is 0.250 ns at slow and
-0.106 ns at fast, against 0.50 and 0.25 ns, and the clock cost of loop 2 is
--0.018 ns.
+The skew of ``clk`` over its 5,464 register sinks is 0.290 ns at slow and
+0.134 ns at fast, against 0.50 and 0.25 ns, and the clock cost of loop 2 is
+-0.003 ns.
 
 Each macro is clocked earlier than the registers that drive its inputs, by
 the offset that its hold time needs (*Receive queue plan*, Macro clock
 offset). The offset is the mean clock arrival at those registers less the
-arrival at ``A_CLK``. The table gives it for run rel-9 from the block's own
+arrival at ``A_CLK``. The table gives it for run rel-10 from the block's own
 target check. The two macros of a pair lie within 0.001 ns of each other,
 and the table gives the earlier arrival and the lower offset of the two.
 The check judges the offsets without the 5% OCV derate, which sign-off
@@ -759,40 +763,40 @@ the SRAM models.
      - Offset at slow, fast (ns)
      - Needed at slow, fast (ns)
    * - ``buffer[0]``
-     - 0.981, 0.391
-     - 1.613, 0.641
+     - 0.967, 0.387
+     - 1.616, 0.643
      - 0.638, 0.321
    * - ``buffer[1]``
-     - 1.152, 0.457
-     - 1.442, 0.574
+     - 1.147, 0.455
+     - 1.438, 0.574
      - 0.638, 0.321
    * - ``buffer[2]``
-     - 1.297, 0.519
-     - 1.305, 0.516
+     - 1.284, 0.511
+     - 1.306, 0.521
      - 0.638, 0.321
    * - ``g_macro[0]``, ``g_macro[1]``
-     - 1.040, 0.391
-     - 1.532, 0.618
+     - 1.083, 0.423
+     - 1.545, 0.624
      - 0.758, 0.321
    * - ``g_macro[2]``, ``g_macro[3]``
-     - 1.253, 0.476
+     - 1.193, 0.456
      - 1.308, 0.529
      - 0.758, 0.321
    * - ``g_macro[4]``, ``g_macro[5]``
-     - 1.369, 0.520
-     - 1.171, 0.480
+     - 1.383, 0.522
+     - 1.168, 0.479
      - 0.758, 0.321
    * - ``g_macro[6]``, ``g_macro[7]``
-     - 1.066, 0.413
-     - 1.570, 0.633
+     - 1.082, 0.420
+     - 1.574, 0.633
      - 0.758, 0.321
    * - ``g_macro[8]``, ``g_macro[9]``
-     - 1.261, 0.485
-     - 1.257, 0.514
+     - 1.190, 0.454
+     - 1.262, 0.515
      - 0.758, 0.321
    * - ``g_macro[10]``, ``g_macro[11]``
-     - 1.389, 0.538
-     - 1.185, 0.485
+     - 1.404, 0.541
+     - 1.184, 0.485
      - 0.758, 0.321
 
 Hand-off views of rtxq48
@@ -834,41 +838,44 @@ kit's standard cells, the SRAM macros with their subcells, and via cells of
 the flow. Compared shape by shape in KLayout, each of them is the same in
 all three files, and the layouts can be merged without renaming a cell.
 
-The read-back of run rel-9 was clean in all 11 sessions. The SPEF files have
-no parasitics for 45 drivers without a load, the 13 unread APB input bits
-and 32 spare-cell outputs, which the read-back lists but does not count as
-faults. Apart from the reference pins and the 16 added bits of ``req_map``,
-the SDC files carry the same constraints as those of ``rtxq``.
+The read-back of run rel-10 was clean in all 11 sessions. The SPEF files
+have no parasitics for 45 drivers without a load, the 13 unread APB input
+bits and 32 spare-cell outputs, which the read-back lists but does not count
+as faults. Apart from the reference pins and the 16 added bits of
+``req_map``, the SDC files carry the same constraints as those of ``rtxq``.
 
 The reference registers of the port delays are chosen at slow, as for
-``rtxq``. Timed at fast with the hand-off files of run rel-9 (the netlist,
+``rtxq``. Timed at fast with the hand-off files of run rel-10 (the netlist,
 the fast SPEF and the SDC of each mode in OpenROAD), the worst hold of a
-port path is ``scan_in[3]`` to the scan input of the first register on chain
-3 (``u_slot_table.g_slot[36].arrival[9]``), at +0.076 ns in both modes,
-where sign-off reads +0.070 ns on the same path. The worst hold slack of the
-block with these files is +0.050 ns, against +0.051 ns at sign-off. The
-advice given in Hand-off views for timing the block at fast applies to
-``rtxq48`` too.
+port path is ``scan_in[1]`` to the scan input of the first register on chain
+1 (``u_slot_table.g_slot[44].sid[8]``), at +0.053 ns in both modes, where
+sign-off reads +0.069 ns from ``scan_in[3]`` to the scan input of the first
+register on chain 3 (``u_slot_table.g_slot[36].arrival[9]``). With these
+files that port path is also the worst hold path of the block. At sign-off
+the worst hold slack of the block is +0.057 ns on another path (see Figures
+of rtxq48 that rest on the SRAM models). The advice given in Hand-off views
+for timing the block at fast applies to ``rtxq48`` too.
 
 Figures of rtxq48 that rest on the SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The same SRAM models time and power the macros of ``rtxq48``, and DRC and
-LVS treat them as black boxes. The following figures of run rel-9 therefore
+LVS treat them as black boxes. The following figures of run rel-10 therefore
 rest on those models and are estimates to that extent:
 
 - the read paths from ``A_DOUT`` to the capture registers, with a worst
-  setup slack of +2.308 ns at slow (``g_macro[5]``),
-- the hold of the macro inputs at sign-off, worst +0.572 ns at slow and
-  +0.226 ns at fast (``g_macro[4]``), and the macro clock offsets above,
-- the macros' 3.56 mW of the 49.76 mW workload power.
+  setup slack of +2.306 ns at slow (``g_macro[5]``),
+- the hold of the macro inputs at sign-off, worst +0.581 ns at slow and
+  +0.228 ns at fast (``g_macro[4]``), and the macro clock offsets above,
+- the macros' 3.56 mW of the 49.79 mW workload power.
 
 At fast the macros are timed with the kit's -55 °C model, as described in
 Fast corner of the SRAMs, so the hold at fast and the offsets at fast above
-carry the same caveat. The worst setup slack of the block in run rel-9,
-+0.038 ns at slow, lies on the path from the decoder's first-byte flag
+carry the same caveat. The worst setup slack of the block in run rel-10,
++0.025 ns at slow, lies on the path from the decoder's first-byte flag
 (``dec_dtu_first``) to the verdict register of the DTU checker
-(``vrd_good``). Its worst hold slack, +0.051 ns at fast, lies between two
-registers of the slot table, from ``slot_at_after[41]`` to the scan input
-of ``g_slot[43].sid[9]``. No macro is on either path, and no port reaches a
-macro without a register in between.
+(``vrd_good``). Its worst hold slack, +0.057 ns at fast, lies on the path
+from a bit of the status bitmap in the request generator
+(``u_req_gen.map_lagging[26]``) to the scan input of
+``g_slot[14].arrival[1]`` in the slot table. No macro is on either path, and
+no port reaches a macro without a register in between.

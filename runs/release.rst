@@ -1,6 +1,133 @@
 Hand-off and releases
 =====================
 
+Release 1.5
+-----------
+
+Release 1.5 comes from run rel-10, a clean clone of commit ``2100259`` with
+an empty build folder (a link to a new folder under ``/var/cache``) and
+default thread counts (8 through placement, 4 after). It has the RTL of
+release 1.4. Its flow returns each pin-edge cell that legalization pushed
+out of its channel to the nearest free sites in it, after the last
+legalization of the placement stage. At ``d82c2f0`` (release 1.4), CI's
+floorplan check after placement failed on both cells for one such gate,
+and rel-9's placement had the same miss, because ``make signoff`` does not
+run that check. In rel-10 the step moved ``_46478_`` (``rtxq``) from
+(1,079.52, 1,103.76) to (1,081.92, 1,096.20) um and ``_61023_``
+(``rtxq48``) from (356.16, 982.80) to (359.04, 975.24) um, the same moves
+as when it was applied to rel-9's placement alone, and the floorplan check
+passed on both cells in CI at ``2100259``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Command
+     - Result
+   * - rel-10: build and sign-off of both revisions and of ``rtxq48``
+     - ``2100259``
+     - ``make signoff``
+     - ``rtxq`` from the RTL to GDS in 83 min. SIGNOFF PASS for ``rtxq``
+       (30 checks) and ``rtxq_eco`` (31 checks), their records of rel-9
+       still within 2%; own targets 1 of 48 failing on each (loop 1 reach
+       1,796 um). The revision added 179 cells. ``rtxq48``: SIGNOFF FAIL
+       on electrical (2 pins over the slew limit at slow), record open; own
+       targets 1 of 58 failing (loop 1 clock cost 0.138 ns). 3 h 17 min in
+       all, beside a CI run and a bench run of other seeds
+   * - Record of ``rtxq``
+     - ``2100259``, beside the flows of ``rtxq_eco`` and ``rtxq48``
+     - ``signoff run signoff/rtxq.toml --record --only
+       bench,size,placement,routing,power,slack,constrained,exceptions``
+       (every check with a recorded figure)
+     - SIGNOFF PARTIAL, 8 passed, figures written. 19 min
+   * - Record of ``rtxq_eco``
+     - ``2100259``, in a second clone on the same build folder, beside
+       the sign-off of ``rtxq48`` (figures of both committed in ``908047f``)
+     - ``signoff run signoff/rtxq_eco.toml --record --only ...`` (the same
+       checks)
+     - SIGNOFF PARTIAL, 8 passed, figures written. 15 min
+   * - Hand-off, read-back and release bars
+     - ``908047f``
+     - ``make release``
+     - Every view of both revisions and of ``rtxq48`` read back cleanly
+       (11 sessions each); the three release bars side by side: SIGNOFF
+       PASS with ``--release`` for ``rtxq`` (30 checks, 54 min after the
+       command started) and ``rtxq_eco`` (31 checks, 67 min). ``rtxq48``'s
+       release bars: SIGNOFF FAIL on electrical and its open record (28
+       passed), so the command ended with an error. 67 min in all
+
+What the run decided:
+
+- The placement of rel-10 equals rel-9's but for the one gate of each
+  cell, and the layout after it differs in detail only. Loop 1's worst path
+  of ``rtxq`` is the same path with the same reach (1,796 um), and slack
+  moved from +1.068 to +0.982 ns.
+- ``rtxq48`` met the slew limit in rel-9 and misses it in rel-10 on one
+  net. The ``sg13g2_buf_1`` ``wire22718``, which design repair put after
+  ``capture[341]``, drives ``place19899`` 296 um east and 287 um south of
+  it, at 1.124 ns at its output against 0.75 ns. The routed repairs left
+  it, and the cause was not traced.
+- The resets run at seeds 3, 4 and 12, which failed before on the APB
+  reset in mid-traffic, was run again on this RTL with the testbench of
+  release 1.4 (``+keep_going``). All three still fail there, the first
+  check each time being a request-map bit set for a DTU with no good
+  verdict in the testbench's record (seed 3: DTU 3081 at cycle 9,385).
+
+Manifests of 1.5
+~~~~~~~~~~~~~~~~
+
+The ``manifest.txt`` files that ``make handoff`` wrote (``sha256sum``) in
+rel-10's build, copied here unchanged.
+
+``rtxq``:
+
+.. code-block:: text
+
+   488fb6024a203ed5afe2db9fda5f94cb91ee649e88452dbb79acae787bbcc110  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   e52619bfbbbd7247ab36851f286f20cbc3fb4a23a33b4b24818749aba9293853  rtxq.v
+   8b666d4837b7d4c0e0f8c9fd84cbb7f84ea1706e382dc2e518538c9c5ffbcd99  rtxq_fast.lib
+   2c98e9d1b97484fde7859a5cdfd45dc3a42bc871fe7f747ef59307bfcfd76972  rtxq_fast.spef
+   0cceb9fa1f27e82447198a26f096ac1ce6f2e3af8f2bdcbd262ed331eac5539e  rtxq_func.sdc
+   82f731260118b55e80ac7d7016ce1e8791427c445c76c83eed8a74804f7d231f  rtxq_shift.sdc
+   cfd23e3b2b992c3d4048ab070283ff319284b499d6dc41a2d726e08e7243ef22  rtxq_slow.lib
+   83f7cde815dda3f9705d0432b8d40633e547f408125d8bfa4c4afb6bd5b5b764  rtxq_slow.spef
+   5d9f21ca8deebd3b04065ab5d7ddf60c8afa8bb3c91e853e4d31d13e75ae29b3  rtxq_typ.lib
+   e2789c830825b565428db4c97c50abdc9c0e7e986d74a41e9ade1598bdf1679e  rtxq_typ.spef
+
+``rtxq_eco``:
+
+.. code-block:: text
+
+   c7ffb18873456d61864a6f62cfe1f6c883ffb599dddd4760f01f4f1607a27dcd  rtxq.gds
+   981aceb220bb0ea83592547b7f25d56eb49c33e06c6d1f4a62d43d2f01d6cfd4  rtxq.lef
+   8f36319c934243ed85110e271c8598974db666af003d600261e1bb6050b76c79  rtxq.v
+   1c182c38f366e422226845f26f907ce04da2136de9ae1220bf104d94c3c37cfa  rtxq_fast.lib
+   6f1a7566e29babba95c0936111355729fe3ece1ee4d3120786c140646940da7a  rtxq_fast.spef
+   78ebb7903b7b69a66396fba1200ff9e40a88d202b71ee329be71cfb42d7d1d59  rtxq_func.sdc
+   292eec4b2dcbb919d3381e906d43f78a04423853aaa2ced9590aab1c87efee83  rtxq_shift.sdc
+   a4c504ba992e166ddddf72c2c2678e8b70dc7c015daa9e1916c12b364008ecdb  rtxq_slow.lib
+   2f78b21f8b3e305fef51dd4a7b800d8d7899ddad223989944e213f3a30b20d4a  rtxq_slow.spef
+   0d43d0096f0424ffc365d6c70d89f1f24c4f789db21b7219adbe4c9073aec8c1  rtxq_typ.lib
+   96a7522f073aec8c02c97d973ada24246030a9557efc592b1f7cbcfb348c03e6  rtxq_typ.spef
+
+``rtxq48`` (not released):
+
+.. code-block:: text
+
+   22626c49a6e87a99a8ae2db1ce476dc9f5f888108cb128337dbbdff12907d1ec  rtxq48.gds
+   5532a00e9c902cbf0e9a8d0722ac1c39cb3fbb3d6f3dabfeca27568ccb210ee1  rtxq48.lef
+   0dd07c0cf93e954182ba8cfb82e4a359d80cf8e7cc2909f5be85d9ad40c0db4c  rtxq48.v
+   e03b31c2581af7e1cf4cd20ee503a1e55cb6c6eaea7216f500ef190a22f70b13  rtxq48_fast.lib
+   234a3e897584c3e8f04d2d42bacbe7c57ef8a0d3782dad3feb13ec45ecee1be7  rtxq48_fast.spef
+   bff5c0394145b5477cef1ed70b0db5659754dc8eabb9a98d1fc05269c7b257ee  rtxq48_func.sdc
+   13b33a9100c7aa885815cb891d324b764c6cef9dcef2f2859fb578541a7ef595  rtxq48_shift.sdc
+   90cde68e2e4676d19a3bfe68319e5425125ac48505dcea3116c1f71595b07a8e  rtxq48_slow.lib
+   76675b224d62e3cc838375a842ee86feb58f7bb9027a9175f4261f77ef573362  rtxq48_slow.spef
+   3f678587d1ccd9d73973f1c81fdd12062237a3fa28578511aebdaa8b2c359351  rtxq48_typ.lib
+   270b507b1a5ab118b3a9b5a7152b466aaaa5d911a027fbf08c4ebb49f80d91ab  rtxq48_typ.spef
+
 Release 1.4
 -----------
 
@@ -63,6 +190,10 @@ What the run decided:
   database reads 0.047 ns.
 - ``rtxq48`` met loop 2's reach (1,407 um) and the slew limit on this
   placement; loop 1's clock cost still misses.
+- CI at ``d82c2f0`` failed the floorplan check after placement on both
+  cells: one gate that drives a macro input of a pair stood 2.4 um west of
+  its channel (``_46478_`` of ``g_macro[2]`` and ``g_macro[3]`` in
+  ``rtxq``). Release 1.5 mends the flow and replaces 1.4.
 
 Manifests of 1.4
 ~~~~~~~~~~~~~~~~

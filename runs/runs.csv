@@ -113,3 +113,5 @@ rel-8,2026-12-26,"7263bb1 then 1eca604, make signoff on rel-7's rtxq and rtxq48 
 rel-8-48,2026-12-26,"7263bb1, make signoff (rtxq48 beside rtxq, from its 5_3_repair on)",6_final (signoff rtxq48),0.107,0.0,0.048,0,0,797432,47622,"same setup, hold, power and placed cells as rel-7-48: own targets 2 of 58 fail (loop 1 clock cost 0.161 ns, loop 2 reach 1,734 um); SIGNOFF OPEN rtxq48 on electrical (9 pins, worst 1.292 ns on net22320) and record; 48.37 mW, IR 0.081%"
 rel-9,2026-12-27,"8f00bc4 (testbench of 48ac733 pulled before any bench ran), clean clone, empty build folder, make signoff",6_final (signoff rtxq; rtxq_eco),0.278,0.0,0.040,0,0,654648,39674,"rtxq RTL to GDS 80 min; gated-branch step did not act (free less gated 0.050 ns after routing); clk skew 0.432/0.138 ns, gap 0.047/0.020 ns, 14 hold delay cells; own targets 1 of 48 fail (loop 1 reach 1,796 um); SIGNOFF FAIL on record alone, 38.41 mW of which clock 13.60, IR 0.088%; revision: 179 cells added, loop 2 +2.047 ns reach 1,305 um, own targets 1 of 48 fail (same loop 1 path), SIGNOFF FAIL on record alone, 38.45 mW; both recorded, release 1.4; make signoff 3 h 0 min"
 rel-9-48,2026-12-27,"8f00bc4, make signoff (rtxq48 beside rtxq)",6_final (signoff rtxq48),0.038,0.0,0.051,0,0,809326,48422,"own targets 1 of 58 fail (loop 1 clock cost 0.150 ns); loop 2 reach 1,407 um met; SIGNOFF FAIL on electrical only because its pending row found nothing failing (0 pins over), record open; 49.76 mW, IR 0.080%"
+rel-10,2026-12-27,"2100259, clean clone, empty build folder, make signoff",6_final (signoff rtxq; rtxq_eco),0.406,0.0,0.034,0,0,654937,39739,"placement returns pin-edge cells pushed out of their channel (one gate moved); rtxq RTL to GDS 83 min; clk skew 0.415/0.226 ns, gap 0.015/0.005 ns, 27 hold delay cells; own targets 1 of 48 fail (loop 1 reach 1,796 um, slack +0.982 ns); SIGNOFF PASS (record of rel-9 within 2%), 38.54 mW of which clock 13.71, IR 0.089%; revision: 179 cells added, loop 2 +2.080 ns reach 1,512 um, own targets 1 of 48 fail (same loop 1 path), SIGNOFF PASS, 38.57 mW; both recorded, release 1.5; make signoff 3 h 17 min beside other runs"
+rel-10-48,2026-12-27,"2100259, make signoff (rtxq48 beside rtxq)",6_final (signoff rtxq48),0.025,0.0,0.057,0,0,809808,48463,"own targets 1 of 58 fail (loop 1 clock cost 0.138 ns); SIGNOFF FAIL on electrical (2 pins over the slew limit at slow on wire22718's net, 1.124/1.129 ns), record open; 49.79 mW, IR 0.081%"
