@@ -59,15 +59,19 @@ passed on both cells in CI at ``2100259``.
 
 What the run decided:
 
-- The placement of rel-10 equals rel-9's but for the one gate of each
-  cell, and the layout after it differs in detail only. Loop 1's worst path
-  of ``rtxq`` is the same path with the same reach (1,796 um), and slack
-  moved from +1.068 to +0.982 ns.
+- ``flow/compare_db.tcl`` on the two ``3_place`` databases (run
+  compare-10) finds one instance of ``rtxq`` changed, the returned gate,
+  and three of ``rtxq48``, the returned gate and two gates that the
+  mirroring step after it flipped. The stages after placement then differ
+  in detail. Loop 1's worst path of ``rtxq`` is the same path with the
+  same reach (1,796 um), and slack moved from +1.068 to +0.982 ns.
 - ``rtxq48`` met the slew limit in rel-9 and misses it in rel-10 on one
-  net. The ``sg13g2_buf_1`` ``wire22718``, which design repair put after
-  ``capture[341]``, drives ``place19899`` 296 um east and 287 um south of
-  it, at 1.124 ns at its output against 0.75 ns. The routed repairs left
-  it, and the cause was not traced.
+  net. The ``sg13g2_buf_1`` ``wire22718``, which the second routed repair
+  put after ``capture[341]``, drives ``place19899`` 296 um east and 287 um
+  south of it, at 1.124 ns at its output against 0.75 ns. In rel-9 the
+  first routed repair buffered this net with an ``sg13g2_buf_8`` beside the
+  register; in rel-10 it left the net unbuffered. At ``3_place`` the net
+  has the same loads within 2 um in both runs. The cause was not traced.
 - The resets run at seeds 3, 4 and 12, which failed before on the APB
   reset in mid-traffic, was run again on this RTL with the testbench of
   release 1.4 (``+keep_going``). All three still fail there, the first

@@ -115,3 +115,4 @@ rel-9,2026-12-27,"8f00bc4 (testbench of 48ac733 pulled before any bench ran), cl
 rel-9-48,2026-12-27,"8f00bc4, make signoff (rtxq48 beside rtxq)",6_final (signoff rtxq48),0.038,0.0,0.051,0,0,809326,48422,"own targets 1 of 58 fail (loop 1 clock cost 0.150 ns); loop 2 reach 1,407 um met; SIGNOFF FAIL on electrical only because its pending row found nothing failing (0 pins over), record open; 49.76 mW, IR 0.080%"
 rel-10,2026-12-27,"2100259, clean clone, empty build folder, make signoff",6_final (signoff rtxq; rtxq_eco),0.406,0.0,0.034,0,0,654937,39739,"placement returns pin-edge cells pushed out of their channel (one gate moved); rtxq RTL to GDS 83 min; clk skew 0.415/0.226 ns, gap 0.015/0.005 ns, 27 hold delay cells; own targets 1 of 48 fail (loop 1 reach 1,796 um, slack +0.982 ns); SIGNOFF PASS (record of rel-9 within 2%), 38.54 mW of which clock 13.71, IR 0.089%; revision: 179 cells added, loop 2 +2.080 ns reach 1,512 um, own targets 1 of 48 fail (same loop 1 path), SIGNOFF PASS, 38.57 mW; both recorded, release 1.5; make signoff 3 h 17 min beside other runs"
 rel-10-48,2026-12-27,"2100259, make signoff (rtxq48 beside rtxq)",6_final (signoff rtxq48),0.025,0.0,0.057,0,0,809808,48463,"own targets 1 of 58 fail (loop 1 clock cost 0.138 ns); SIGNOFF FAIL on electrical (2 pins over the slew limit at slow on wire22718's net, 1.124/1.129 ns), record open; 49.79 mW, IR 0.081%"
+compare-10,2026-12-27,"flow/compare_db.tcl on rel-9 and rel-10 3_place databases of rtxq and rtxq48",3_place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"rtxq: 1 instance differs (_46478_, returned to its channel); rtxq48: 3 differ (_61023_ returned, _61059_ and _61077_ mirrored); instance and net counts equal"

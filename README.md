@@ -202,9 +202,9 @@ test.
 
 Release 1.5 (commit `908047f`, run rel-10) is the signed-off design, and the
 figures of `rtxq` and `rtxq_eco` in the tables above are its own. The
-commits after it change only documents and one comment of
+commits after it change only documents, one comment of
 `flow/scripts/detail_place.tcl`, which does not change what the script
-does.
+does, and the wording of the pending row `rtxq48:electrical`.
 
 Closed:
 
@@ -234,10 +234,11 @@ Open:
   read 1,649 um on another path. No ECO of the routed database was tried
   (`signoff/pending`).
 - `rtxq48` is routed in rel-10 but not signed off. Sign-off fails it on
-  electrical: the `sg13g2_buf_1` `wire22718`, which design repair put after
-  `capture[341]`, drives `place19899` 296 um east and 287 um south of it,
-  at 1.124 ns against the 0.75 ns slew limit at slow (2 pins over). The
-  routed repairs left it, and the cause was not traced. Its record stays
+  electrical: the `sg13g2_buf_1` `wire22718`, which the second routed repair
+  put after `capture[341]`, drives `place19899` 296 um east and 287 um
+  south of it, at 1.124 ns against the 0.75 ns slew limit at slow (2 pins
+  over). The first routed repair, which buffered this net in rel-9, left
+  it unbuffered, and the cause was not traced. Its record stays
   open, and its own targets miss loop 1's clock cost (0.138 ns against
   0.120 ns: launch 2.708 ns, capture 2.379 ns, credit 0.190 ns), so `make
   signoff` ends with an error, and its release bars fail, so `make release`
