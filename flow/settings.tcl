@@ -137,6 +137,10 @@ set setup_repair_passes 200
 set route_setup_margin 0.02
 set strong_buffer sg13g2_buf_8
 
+# Hold loop 1's start registers at the slot comparators during global
+# placement (flow/scripts/global_place.tcl)
+set place_loop_starts 1
+
 # Loop reports: start and end registers by name. Loop 1 runs from the
 # searched identifier to the search and table registers, loop 2 from the head
 # and the table's view of it to the head, the retire and skip registers, the

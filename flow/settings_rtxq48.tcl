@@ -61,3 +61,7 @@ set loop_tree_patterns {
     *u_rob_read.read_macro* *u_rob_read.read_base* spare_sdfrbpq_1_*
     *u_dtu_checker.hdr_sid* *u_slot_table.found* *u_slot_table.dtu_target* *u_slot_table.search_*
 }
+
+# Leave loop 1's start registers to the placer. rtxq48's loop 1 meets its
+# reach without the hold, and its layout is kept.
+set place_loop_starts 0

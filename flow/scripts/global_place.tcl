@@ -177,6 +177,93 @@ dict for {name inst} $member {
     $group addInst $inst
 }
 
+# Hold loop 1's start registers at the slot comparators while the placer
+# runs. Loop 1 has slack at placement, so timing-driven placement gives its
+# nets no weight and can leave each hdr_sid register far from the
+# comparators that its buffer tree feeds. A quick placement shows where the
+# comparators fall.
+
+# Tell a buffer by its one input and its master
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+        return 0
+    }
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        }
+    }
+    return [expr {$inputs == 1 && [string match *buf* [$master getName]]}]
+}
+
+# Find the gates and registers behind a net, through its buffers
+proc first_gates {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend gates {*}[first_gates [$output getNet]]
+                }
+            }
+        } else {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+if {$place_loop_starts} {
+    global_placement -density $place_density
+
+    # Hold each register at the middle of the gates that its bit reaches
+    set loop_starts [lindex [dict get $loop_paths "loop 1"] 0]
+    set held 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        set matched 0
+        foreach pattern $loop_starts {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        set gates [first_gates [[$inst findITerm Q] getNet]]
+        if {![llength $gates]} {
+            error "loop 1 start register $name drives no gate"
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach gate $gates {
+            lassign [$gate getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set x [expr {int($sx / [llength $gates])}]
+        set y [expr {int($sy / [llength $gates])}]
+        lassign [$inst getLocation] old_x old_y
+        puts [format "%s: %d gates, held at (%.1f %.1f) um, quick placement (%.1f %.1f) um" $name [llength $gates] \
+            [microns $x] [microns $y] [microns $old_x] [microns $old_y]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr held
+    }
+    if {!$held} {
+        error "no loop 1 start register matches [join $loop_starts]"
+    }
+}
+
 # Place timing-driven, keeping the buffers that the placer's repair inserts
 global_placement -density $place_density -routability_driven -timing_driven
 
@@ -186,7 +273,7 @@ odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
 # Give the channels their rows back, and let legalization and repair move
-# the fixed cells again
+# the fixed cells, loop 1's start registers among them, again
 foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
