@@ -324,6 +324,146 @@ proc gated_balance {} {
     return [list $lines $touched]
 }
 
+# Channel trees against the register tree. The channel trees hang from the
+# macro branch, whose trunk crosses the gap between the macro columns. When
+# the gap is full, the global route can take a trunk net round the block, and
+# the channels then end later than the tree's balancing saw. A channel whose
+# latest sink comes after the register tree's latest at either corner gets
+# smaller elements in its balancing chain, from the largest element on, as
+# long as each macro of its pair keeps the planned clock offset.
+proc channel_trees {} {
+    set block [ord::get_db_block]
+    set masters [lmap {master delay} $::port_clock_delays {set master}]
+    set trees [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_channel_*_root [$inst getName]]} {
+            continue
+        }
+        set chain {}
+        set net [[$inst findITerm A] getNet]
+        while {[set driver [$net getFirstOutput]] ne "NULL"} {
+            set element [$driver getInst]
+            if {[[$element getMaster] getName] ni $masters} {
+                break
+            }
+            set chain [linsert $chain 0 $element]
+            set net [[$element findITerm A] getNet]
+        }
+        set macros {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] in $::sram_masters} {
+                lappend macros [$iterm getInst]
+            }
+        }
+        dict set trees [$inst getName] [list $chain $macros {}]
+    }
+    foreach pin [sta::all_registers -clock_pins] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach inst [clock_path $net] {
+            if {[dict exists $trees [$inst getName]]} {
+                set entry [dict get $trees [$inst getName]]
+                lset entry 2 [concat [lindex $entry 2] [list $pin]]
+                dict set trees [$inst getName] $entry
+                break
+            }
+        }
+    }
+    return $trees
+}
+
+# Latest arrival of a channel's sinks at each corner, less the register
+# tree's, and the lowest clock offset of its macros at each corner
+proc channel_state {pins macros tree_latest} {
+    sta::worst_slack_cmd max
+    set state {}
+    foreach corner {slow fast} {
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get [clock_arrivals $pin] clk $corner}]]
+        dict set state late $corner [expr {$latest - [dict get $tree_latest $corner]}]
+        set lowest ""
+        foreach macro $macros {
+            set macro_cell [get_cells [$macro getName]]
+            set clock [dict get [clock_arrivals [get_pins -of_objects $macro_cell -filter "lib_pin_name == A_CLK"]] clk $corner]
+            set first [tcl::mathfunc::min {*}[lmap pin [macro_registers $macro_cell] {dict get [clock_arrivals $pin] clk $corner}]]
+            set offset [expr {$first - $clock}]
+            set lowest [expr {$lowest eq "" ? $offset : min($lowest, $offset)}]
+        }
+        dict set state offset $corner $lowest
+    }
+    return $state
+}
+
+proc channel_late {state} {
+    return [expr {max([dict get $state late slow], [dict get $state late fast])}]
+}
+
+proc channel_offset_kept {state} {
+    return [expr {[dict get $state offset slow] >= $::macro_clock_offset &&
+        [dict get $state offset fast] >= $::macro_clock_offset_fast}]
+}
+
+proc channel_lateness {} {
+    lassign [register_tree_gates] free gates tree_latest
+    set worst -1.0
+    dict for {name tree} [channel_trees] {
+        lassign $tree chain macros pins
+        set worst [expr {max($worst, [channel_late [channel_state $pins $macros $tree_latest]])}]
+    }
+    return $worst
+}
+
+proc channel_balance {} {
+    lassign [register_tree_gates] free gates tree_latest
+    set masters [lmap {master delay} $::port_clock_delays {set master}]
+    set lines {}
+    set touched {}
+    dict for {name tree} [channel_trees] {
+        lassign $tree chain macros pins
+        set state [channel_state $pins $macros $tree_latest]
+        lappend lines [format "channel %s: %d sinks, latest %+.3f ns at slow and %+.3f ns at fast against the register tree, macro offset %.3f and %.3f ns" \
+            $name [llength $pins] [dict get $state late slow] [dict get $state late fast] \
+            [dict get $state offset slow] [dict get $state offset fast]]
+        set order [lsort -integer -index 1 [lmap element $chain {list $element [lsearch $masters [[$element getMaster] getName]]}]]
+        foreach entry $order {
+            if {[channel_late $state] <= 0.0} {
+                break
+            }
+            lassign $entry element index
+            set original [[$element getMaster] getName]
+            set best ""
+            foreach master [lrange $masters [expr {$index + 1}] end] {
+                replace_cell [get_cells [$element getName]] $master
+                set trial [channel_state $pins $macros $tree_latest]
+                if {![channel_offset_kept $trial]} {
+                    break
+                }
+                set best $master
+                set state $trial
+                if {[channel_late $state] <= 0.0} {
+                    break
+                }
+            }
+            if {$best eq ""} {
+                replace_cell [get_cells [$element getName]] $original
+                lappend lines "  [$element getName] stays $original, since the macro offset would not hold"
+                break
+            }
+            replace_cell [get_cells [$element getName]] $best
+            foreach iterm [$element getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    lappend touched [[$iterm getNet] getName]
+                }
+            }
+            lappend lines [format "  %s from %s to %s: latest %+.3f ns at slow and %+.3f ns at fast, macro offset %.3f and %.3f ns" \
+                [$element getName] $original $best [dict get $state late slow] [dict get $state late fast] \
+                [dict get $state offset slow] [dict get $state offset fast]]
+        }
+    }
+    return [list $lines $touched]
+}
+
 # Open the routed stage with its extracted parasitics. They come from a
 # session of their own, since extraction changes the wires that the router
 # reads again.
@@ -363,10 +503,15 @@ puts $report [format "port registers of clk: mean arrival %.3f ns at slow, %d ou
 lassign [register_tree_gates] free_sinks gate_sinks
 set gated_gap [gated_gaps $free_sinks $gate_sinks]
 
+# Measure the channel trees against the register tree
+set channel_late [channel_lateness]
+puts $report [format "channel trees: latest sink %+.3f ns against the register tree's latest" $channel_late]
+
 # Repair only what the extracted wires miss, and keep every cell that repair
 # does not touch where it is
 if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0 || $slew_misses > 0 || $capacitance_misses > 0 ||
-    [llength $clock_misses] || [dict get $gated_gap slow] > $gated_gap_start || [dict get $gated_gap fast] > $gated_gap_start} {
+    [llength $clock_misses] || [dict get $gated_gap slow] > $gated_gap_start || [dict get $gated_gap fast] > $gated_gap_start ||
+    $channel_late > 0.0} {
     # Note every cell's place and master, then start the incremental route
     set placed [note_placement]
     remove_fillers
@@ -385,6 +530,13 @@ if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0 || $slew_m
         puts $report $line
     }
     lappend clock_nets {*}$gated_nets
+
+    # Shorten the balancing chains of late channel trees
+    lassign [channel_balance] lines channel_nets
+    foreach line $lines {
+        puts $report $line
+    }
+    lappend clock_nets {*}$channel_nets
 
     set still_late {}
     foreach entry $late_trunk_misses {
