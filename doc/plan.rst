@@ -617,6 +617,19 @@ away while the placer runs, so no other cell goes there, and given back for
 legalization, repair and the clock tree. Registers of other units that
 legalization still puts in a channel are moved to its nearer end.
 
+Loop 1 runs from each bit of the searched identifier (``hdr_sid``) through a
+buffer tree to the comparator of every slot, and from every slot's hit back
+to each slot's valid and found registers. Its worst path therefore spans
+the distance from the identifier's registers to the farthest comparator and
+back, and the comparators stand beside their slots' identifier registers,
+spread over about 500 um of the band. Loop 1 has slack at placement, so
+timing-driven placement gives its nets no weight. In ``rtxq`` a quick
+placement without timing or routability first shows where the comparators
+fall, and each ``hdr_sid`` register is then held at the middle of the gates
+and registers that its bit reaches past its buffers while the timing-driven
+placement runs. The hold ends before legalization. ``rtxq48`` meets loop
+1's reach without it and keeps the placer's own positions.
+
 Regions
 ~~~~~~~
 
@@ -797,6 +810,18 @@ placement's estimate comes out unbalanced once routed.
        the gated mean apart at one corner: release run rel-7 read 0.125 ns
        at slow and 0.022 ns at fast on its final database, the counters'
        gates 0.17 to 0.20 ns early.
+   * - 12
+     - After detailed routing, with extracted parasitics: a channel tree
+       whose latest register comes after the register tree's latest at
+       either corner gets smaller elements in its balancing chain, the
+       largest element first, each timed in place, while every macro of
+       its pair keeps the planned offset of 0.85 ns at slow and 0.40 ns at
+       fast.
+     - slow, fast
+     - The macro branch's trunk crosses the 40 um gap between the macro
+       columns. Where the global route finds the gap full, it takes a
+       trunk net round the block, which the clock stage's own route did
+       not see, and the macros and channels then come late together.
 
 The tree must reach the figures below, measured by ``make clock-parts`` and
 the own target check on the final database with extracted parasitics. The

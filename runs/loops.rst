@@ -290,3 +290,129 @@ extracted wires (eco-5a): those inputs arrive at about 7.0 ns at slow in
 ``rtxq``. Copying their logic from the registers gave +0.152 ns there before
 the repair on extracted wires.
 
+
+Loop 1's reach (rel-11, rel-12)
+-------------------------------
+
+Release 1.5 (run rel-10) missed loop 1's reach on ``rtxq`` and ``rtxq_eco``:
+
+.. code-block:: text
+
+   worst path u_dtu_checker.hdr_sid[1]$_DFFE_PN0P_/Q to u_rtxq_queue.u_slot_table.valid_bit[16]$_DFFE_PN0P_/D
+   loop 1 worst setup slack at slow                     0.982 ns                   >= 0.250         PASS
+   loop 1 reach along the worst path                    1795.685 um                <= 1700.000      FAIL
+
+Each bit of ``hdr_sid`` reaches the comparator of every slot through a
+buffer tree, and the hit of every slot returns to each slot's valid and
+found registers, so the loop's wire runs from the register out to the
+farthest comparator and back. The comparators stand beside their slots'
+identifier registers, which rel-10 spread over x = 1,410 to 1,919 um of the
+band, while the 12 ``hdr_sid`` registers stood beside the DTU checker at
+about x = 1,156 um. Loop 1 has slack at placement, so timing-driven
+placement gave its nets no weight. Of the 109 loop 1 endpoints, 17 had a
+worst path over 1,700 um at 3_place (placement estimate), so the target was
+missed by the layout as a whole, not by one path.
+
+Global placement now runs a quick placement first (no timing, no
+routability), holds each ``hdr_sid`` register at the middle of the 33 to 39
+gates and registers that its bit reaches past its buffers, and runs the
+timing-driven placement from there. The hold ends before legalization.
+``rtxq48`` meets its reach without it and keeps its layout.
+
+.. list-table:: Trials from rel-10's 2_4_pdn, worst paths of the loop 1 endpoints at 3_place
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Longest (um)
+     - Over 1,700 um
+     - WNS at placement (ns)
+   * - rel-10
+     - none
+     - 2,058
+     - 17 of 109
+     - 0.168
+   * - loop1-a
+     - ``odb`` net weights 4 and 12 on the 1,060 loop nets
+     - 2,058
+     - 17 of 109
+     - 0.168
+   * - loop1-b
+     - placement-time max delay of 4.0 ns on loop 1
+     - 1,633
+     - 0 of 113
+     - 0.007
+   * - loop1-e1
+     - registers moved after placement, no new placement
+     - not measured
+     - not measured
+     - 0.168
+   * - loop1-e2
+     - quick placement, then the registers held (taken)
+     - 1,115
+     - 0 of 112
+     - 0.141
+
+The net weights left the placement unchanged, so the placer does not read
+them. Incremental global placement skips a fully placed design
+(GPL-0156), so in loop1-e1 the buffer trees stayed where they were. The
+max delay of loop1-b took weight from the design's other critical nets.
+
+The new layout showed a weakness of the clock tree. In rel-11 (a clean
+``make signoff`` of the placement change alone) loop 1 passed, but clk skew
+failed at 0.734 ns at slow and 0.310 ns at fast, with every channel register
+0.3 to 0.5 ns after the register tree. The trunk net of the macro branch
+into the lower row, 325 um between its pins, was routed 1,983 um round the
+west end of the block, because the gap between the macro columns was full
+(74 Metal4 nets against 65 in rel-10). The clock stage balanced on its own
+global route, with the placement's layer adjustments, where the trunk went
+straight. The global route of rel-11's 4_cts with the global-route stage's
+adjustments reproduced the detour, and with the clock stage's adjustments
+it did not. The routed repair now shortens the balancing chains of channel
+trees that end after the register tree (*Receive queue plan*, clock step
+12). Run chan-1 redid the repair and final stages on rel-11's 5_2_route:
+
+.. code-block:: text
+
+   channel clkbuf_channel_0_root: 150 sinks, latest +0.350 ns at slow and +0.152 ns at fast against the register tree, macro offset 1.432 and 0.590 ns
+     clkdly_balance_286 from sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd1_1: latest -0.021 ns at slow and -0.013 ns at fast, macro offset 1.061 and 0.425 ns
+
+and the own targets passed, 0 of 48 failing (clk skew 0.413 and 0.163 ns).
+
+On the routed design, with the sign-off extraction:
+
+.. list-table:: Loop 1 and the clock tree, rel-10 against rel-12
+   :header-rows: 1
+
+   * - Figure
+     - rel-10
+     - rel-12
+   * - ``rtxq`` loop 1 slack (at least 0.25 ns)
+     - +0.982 ns
+     - +1.726 ns
+   * - ``rtxq`` loop 1 reach (at most 1,700 um)
+     - 1,796 um
+     - 966 um
+   * - ``rtxq`` loop 1 clock cost (at most 0.120 ns)
+     - 0.119 ns
+     - -0.128 ns
+   * - ``rtxq`` loop 2 slack, clock cost, reach
+     - +2.522 ns, 0.120 ns, 674 um
+     - +2.574 ns, 0.086 ns, 933 um
+   * - ``rtxq_eco`` loop 1 slack, reach
+     - +0.835 ns, 1,796 um
+     - +1.709 ns, 915 um
+   * - ``rtxq_eco`` loop 2 slack, clock cost, reach
+     - +2.080 ns, 0.009 ns, 1,512 um
+     - +2.088 ns, 0.085 ns, 965 um
+   * - clk skew at slow and fast (``rtxq``)
+     - 0.415 and 0.226 ns
+     - 0.413 and 0.163 ns
+   * - Own targets failing (``rtxq``, ``rtxq_eco``)
+     - 1 of 48, 1 of 48
+     - 0 of 48, 0 of 48
+
+Not checked: the hold of loop 1's start registers was tried on the one
+netlist and floorplan of ``rtxq``, and the channel step on rel-11's routed
+database and in rel-12, not on other layouts. ``rtxq48``'s loop 1 reach (1,456 um) meets its target with
+the placer's own positions, and the hold was not tried there.

@@ -1,6 +1,68 @@
 Hand-off and releases
 =====================
 
+After release 1.5
+-----------------
+
+Release 1.5 missed loop 1's reach on both revisions. Run rel-11 tried the
+placement change alone (commit ``86f6dca``) and was stopped after the
+sign-off of ``rtxq``, which failed clk skew. Run rel-12 is a clean clone of
+commit ``0de4fac``, which adds the routed repair's channel step, with an
+empty build folder and default thread counts (8 through placement, 4
+after). Loop 1's record is in runs/loops.rst (Loop 1's reach).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Command
+     - Result
+   * - rel-11: build and sign-off of ``rtxq``
+     - ``86f6dca``
+     - ``make signoff``, stopped after the sign-off of ``rtxq``
+     - Own targets 2 of 48 failing (clk skew 0.734 and 0.310 ns); loop 1
+       +1.726 ns, reach 966 um. SIGNOFF FAIL on the record alone (29
+       passed). ``rtxq48`` compared SAME with rel-10 through 5_2_route
+   * - rel-12: build and sign-off of both revisions and of ``rtxq48``
+     - ``0de4fac``
+     - ``make signoff``
+     - ``rtxq`` from the RTL to GDS in 73 min. Own targets 0 of 48
+       failing on ``rtxq`` and on ``rtxq_eco``. SIGNOFF FAIL for ``rtxq``
+       (29 passed) and ``rtxq_eco`` (30 passed) on their records
+       alone. The revision added 195 cells and moved 2 (197 against 250).
+       ``rtxq48``: SIGNOFF OPEN (28 passed; electrical and record open in
+       ``signoff/pending``), own targets 1 of 58 failing (loop 1 clock cost
+       0.138 ns). 2 h 44 min in all, with a CI run beside it for its first 17 min
+   * - Record of ``rtxq``
+     - ``0de4fac``, beside the ECO and ``rtxq48``'s sign-off
+     - ``signoff run signoff/rtxq.toml --record --only
+       bench,size,placement,routing,power,slack,constrained,exceptions``
+     - SIGNOFF PARTIAL, 8 passed, figures written. 10 min
+   * - Record of ``rtxq_eco``
+     - ``0de4fac``, in a second clone on the same build folder, beside the
+       sign-offs of ``rtxq_eco`` and ``rtxq48`` (figures of both committed in
+       ``d4adbb0``)
+     - ``signoff run signoff/rtxq_eco.toml --record --only ...`` (the same
+       checks)
+     - SIGNOFF PARTIAL, 8 passed, figures written. 12 min
+   * - Hand-off, read-back and release bars
+     - not run
+     - ``make release``
+     - not run yet
+
+What the run decided:
+
+- ``flow/compare_db.tcl``: ``rtxq``'s 5_2_route in rel-12 is SAME as in
+  rel-11, and its 6_final SAME as that of run chan-1 (rel-11's 5_2_route
+  with the channel step). ``rtxq48``'s databases from 3_place to 6_final
+  are SAME as rel-10's, and its own target table is identical.
+- The figures of ``rtxq`` that moved from rel-10 to rel-12 are listed in
+  the README (Since release 1.5). Power rose by 1.36 mW, the same in
+  rel-11, so the channel step is not its cause.
+- ``rtxq48``'s verdict reads OPEN where rel-10's read FAIL, because its
+  electrical miss has stood in ``signoff/pending`` since ``908047f``.
+
 Release 1.5
 -----------
 

@@ -116,3 +116,11 @@ rel-9-48,2026-12-27,"8f00bc4, make signoff (rtxq48 beside rtxq)",6_final (signof
 rel-10,2026-12-27,"2100259, clean clone, empty build folder, make signoff",6_final (signoff rtxq; rtxq_eco),0.406,0.0,0.034,0,0,654937,39739,"placement returns pin-edge cells pushed out of their channel (one gate moved); rtxq RTL to GDS 83 min; clk skew 0.415/0.226 ns, gap 0.015/0.005 ns, 27 hold delay cells; own targets 1 of 48 fail (loop 1 reach 1,796 um, slack +0.982 ns); SIGNOFF PASS (record of rel-9 within 2%), 38.54 mW of which clock 13.71, IR 0.089%; revision: 179 cells added, loop 2 +2.080 ns reach 1,512 um, own targets 1 of 48 fail (same loop 1 path), SIGNOFF PASS, 38.57 mW; both recorded, release 1.5; make signoff 3 h 17 min beside other runs"
 rel-10-48,2026-12-27,"2100259, make signoff (rtxq48 beside rtxq)",6_final (signoff rtxq48),0.025,0.0,0.057,0,0,809808,48463,"own targets 1 of 58 fail (loop 1 clock cost 0.138 ns); SIGNOFF FAIL on electrical (2 pins over the slew limit at slow on wire22718's net, 1.124/1.129 ns), record open; 49.79 mW, IR 0.081%"
 compare-10,2026-12-27,"flow/compare_db.tcl on rel-9 and rel-10 3_place databases of rtxq and rtxq48",3_place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"rtxq: 1 instance differs (_46478_, returned to its channel); rtxq48: 3 differ (_61023_ returned, _61059_ and _61077_ mirrored); instance and net counts equal"
+loop1-a,2026-12-27,"142f439 with odb net weights 4 and 12 on loop 1's 1,060 nets, from rel-10's 2_4_pdn",3_place,0.168,0.000,n/a,not routed,n/a,n/a,37888,"placement identical to rel-10's, so the placer does not read odb net weights; worst paths of the 109 loop 1 endpoints on the placement estimate: longest 2,058 um, 17 over 1,700 um"
+loop1-b,2026-12-27,"142f439 with set_max_delay 4.0 ns on loop 1 during global placement, from rel-10's 2_4_pdn",3_place,0.007,0.000,n/a,not routed,n/a,n/a,37861,"loop 1 endpoints' worst paths: longest 1,633 um, none over 1,700 um; hdr_sid registers at x 1,199 to 1,353 um; WNS at placement fell from 0.168 to 0.007 ns; not taken"
+loop1-e1,2026-12-27,"142f439 with the hdr_sid registers moved to their comparators after global placement, from rel-10's 2_4_pdn",3_place,0.168,0.000,n/a,not routed,n/a,n/a,37949,"incremental global placement skips a fully placed design (GPL-0156), so the buffer trees stayed; loop 1 +1.696 ns at placement; not taken"
+loop1-e2,2026-12-27,"86f6dca's placement (quick placement, then hdr_sid held at its comparators), from rel-10's 2_4_pdn",5_1_grt,-0.082,-0.1,-0.027,0,n/a,652743,39702,"3_place: loop 1 endpoints' worst paths longest 1,115 um, none over 1,700 um, WNS 0.141 ns; 4_cts on the estimate: loop 1 +2.105 ns, clock cost -0.001 ns, reach 857 um, loop 2 clock cost 0.152 ns (rel-10 0.072 ns on the same estimate); 5_1_grt after repair: counter_snapshot[31] -0.043 ns left by setup repair, hold -0.022 ns at the scan input of data_in[0] in pair 0 (rel-10 0.000 and +0.053 ns)"
+rel-11,2026-12-27,"86f6dca, clean clone, empty build folder, make signoff (stopped after rtxq's sign-off)",6_final (signoff rtxq),0.213,0.0,0.025,0,0,660670,39892,"loop 1 +1.726 ns, reach 966 um, clock cost -0.128 ns; own targets 2 of 48 fail: clk skew 0.734 ns at slow and 0.310 ns at fast, every channel register 0.3 to 0.5 ns after the register tree, since the global route took the macro branch's trunk net into the lower row 1,983 um round the block (325 um between its pins); SIGNOFF FAIL on the record alone (29 passed), 39.90 mW; rtxq48 reproduced rel-10 through 5_2_route; stopped for the routed repair's channel step"
+chan-1,2026-12-27,"0de4fac's routed repair on rel-11's 5_2_route (repair and final stages redone)",6_final,n/a,n/a,n/a,0,n/a,n/a,n/a,"channel chains shortened: clkdly_balance_286 and 288 sd3 to sd1, 287 and 289 sd2 to sd1; own targets 0 of 48 fail: clk skew 0.413 / 0.163 ns, macro offset lowest 1.030 / 0.404 ns, loop 1 reach 966 um, loop 2 clock cost 0.086 ns; its 6_final compares SAME with rel-12's"
+rel-12,2026-12-27,"0de4fac, clean clone, empty build folder, make signoff",6_final (signoff rtxq; rtxq_eco),0.254,0.0,0.025,0,0,660578,39883,"loop 1 +1.726 ns, reach 966 um, clock cost -0.128 ns; loop 2 +2.574 ns, clock cost 0.086 ns; clk skew 0.413/0.163 ns, gap 0.037/-0.015 ns, 69 hold delay cells; own targets 0 of 48 fail; SIGNOFF FAIL on the record alone (29 passed), 39.90 mW of which clock 14.79, IR 0.107%; revision: 197 cells added or moved, loop 1 reach 915 um, loop 2 +2.088 ns reach 965 um, own targets 0 of 48 fail, SIGNOFF FAIL on the record alone (30 passed), 39.95 mW; both recorded (d4adbb0); make signoff 2 h 44 min; make release not run"
+rel-12-48,2026-12-27,"0de4fac, make signoff (rtxq48 beside rtxq)",6_final (signoff rtxq48),0.025,0.0,0.057,0,0,809808,48463,"every database from 3_place to 6_final SAME as rel-10's, own target table identical: 1 of 58 fail (loop 1 clock cost 0.138 ns); SIGNOFF OPEN (28 passed; electrical and record open in signoff/pending)"

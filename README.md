@@ -8,18 +8,22 @@ Ethernet bridge, and tells the transmit framer once per upstream symbol which
 recent DTUs it holds. An APB slave on its own clock holds the configuration and
 the event counters. A second revision, `rtxq_eco`, is the same block after
 one functional ECO on its routed database. Release 1.5 (commit `908047f`,
-run rel-10) carries the two mends of the APB reset of release 1.4 and a
-placement step that keeps the pin-edge cells in their channels, and is
-built from a clean checkout with an empty build folder. Sign-off passes for
-both revisions, and one own target of each misses (loop 1's reach). A
-derivative, `rtxq48`, builds the same RTL at 48 slots with 15 macros on
-its own outline (see Derivative rtxq48). It is routed, and every sign-off
-check passes but electrical (one net over the slew limit) and its record,
-which stay open.
+run rel-10) is the last release. Its `rtxq` and `rtxq_eco` pass `signoff`,
+but one own target of each misses (loop 1's reach, 1,796 um against
+1,700 um), so neither is signed off. The current flow holds loop 1's start
+registers at the slot comparators during placement and shortens late channel
+trees after routing. Built from a clean checkout with an empty build folder
+(run rel-12), `rtxq` and `rtxq_eco` pass `signoff` apart from their record,
+which was then taken again, and every own script of both passes. The
+hand-off and release bars of that build (`make release`) have not been run
+yet, so release 1.6 is not made. A derivative, `rtxq48`, builds the same RTL
+at 48 slots with 15 macros on its own outline (see Derivative rtxq48). It is
+routed, and every sign-off check passes but electrical (one net over the
+slew limit) and its record, which stay open.
 
 ![Routed rtxq](doc/images/rtxq_routed.png)
 
-The picture is the routed design of release 1.5 (run rel-10): eight
+The picture is the routed design of run rel-12: eight
 reorder-buffer macros in two columns of two facing pairs against the north
 edge and the release strip, with each pair's pin-edge registers in the
 middle rows of its 100 um channel, the three codeword buffers at the west
@@ -29,37 +33,36 @@ which `flow/scripts/final.tcl` writes.
 
 ## Targets and results
 
-Figures come from run rel-10, the release run of 1.5 (runs/release.rst): a
-clean clone of commit `2100259` with an empty build folder, where `make
-signoff` built and judged all three cells. Both revisions were recorded
-from that build, and `make release` followed on it at `908047f`. The
-checks are both modes at slow (1.08 V, 125 C), typical and fast, extracted
-parasitics and 5% OCV. The signed-off figures of releases 1.0 to 1.4 are in
+Figures come from run rel-12 (runs/release.rst): a clean clone of commit
+`0de4fac` with an empty build folder, where `make signoff` built and judged
+all three cells. Both revisions were recorded from that build. The checks
+are both modes at slow (1.08 V, 125 C), typical and fast, extracted
+parasitics and 5% OCV. The figures of releases 1.0 to 1.5 are in
 runs/release.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | met, worst +0.406 ns at slow (`rel_ready` to `skid_data[30]`), +1.159 ns at typical | rel-10, sign-off |
-| Hold | met at fast and slow, 50 ps uncertainty | +0.034 ns worst (fast, `data_in[0]` to the scan input of `upper_selected` in pair 1), +0.222 ns at slow, both modes | rel-10, sign-off |
-| Loop 1 (search to allocation) | single cycle, 0.25 ns kept for the late change | +0.982 ns, clock cost 0.119 ns | rel-10, own targets |
-| Loop 1 reach | 1,700 um along the worst path | **1,796 um, missed** (`hdr_sid[1]` to `valid_bit[16]`, start and end 437 um apart) | rel-10, own targets |
-| Loop 2 (head retire) | 10% of the period (0.741 ns); reach 1,700 um | +2.522 ns, reach 674 um | rel-10, own targets |
-| Loop 2 clock cost | 0.120 ns (plan's loop budget) | 0.120 ns | rel-10, own targets |
-| Macro clock offset | 0.638 ns slow, 0.321 ns fast (A_ADDR of the 256x16), 0.758 ns slow (A_DIN of the 256x64) | met at every macro, lowest 0.999 ns slow and 0.395 ns fast | rel-10, own targets |
-| Port skew | 0.5 ns (func) | 0.104 ns at slow in func, 0 of 167 port registers over | rel-10, sign-off |
-| Clock tree skew over the 4,462 register sinks of `clk` | 0.50 ns slow, 0.25 ns fast | 0.415 ns slow, 0.226 ns fast (`clk` 2.142 to 2.557 ns at slow); `pclk` 0.113 ns; by part from `make clock-parts` | rel-10, own targets |
-| Gated against free register mean | within 0.10 ns at slow and fast | 0.015 ns slow, 0.005 ns fast | rel-10, own targets |
-| Hold delay cells | at most 290 | 27 (53 more delay cells on clock nets) | rel-10, own targets |
-| Slew, capacitance, fanout, port buffers | SDC 0.75 ns, Liberty | met (worst slew 0.493 ns, 0 pins over; clock pins 65.7 ps at typical) | rel-10, sign-off |
-| Sustained rate | `bench_bytes_per_kcycle` >= 1000 | 1000 | rel-10, bench run workload |
-| Verdict to the request port | at most 5 cycles after the last decoded byte | 3 cycles by design, checked on every DTU | rel-10, bench runs |
-| Size | planned about 38,700 placed cells at 32 slots (the specification's 31,000 is not reachable in the slot range) | 38,890 synthesized (30,781 logic cells), 39,739 placed | rel-10, sign-off |
-| Outline | die area at most 2,525,000 um2, 3:2, 53% at the start | 1946.88 x 1296.54 um (2,524,208 um2), 53.31% at the floorplan | rel-10, floorplan check and own targets |
-| Static IR drop | 3% a rail | 0.089% at 38.54 mW (workload, typical), of which the clock tree 13.71 mW | rel-10, sign-off |
-| DRC, LVS, antennas, routing | clean | clean (the SRAMs are black boxes) | rel-10, sign-off |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lines 100%, branches 100% (one exclusion); mutants 93.3% (28 of 30), 100% (20 of 20), survivors 8 and 28 equivalent (doc/models.rst) | rel-10, sign-off |
-| Scan shift, four-state check, resets as data across the clocks | every chain shifts; no control output unknown; no register takes the other domain's reset as data | PASS (8 chains, 4,611 flip-flops); PASS (3,618 core cycles); PASS (148 `pclk` bits against `rst_n`, 4,456 `clk` bits against `presetn`) | rel-10, own scripts |
-| Own targets | 48 rows, 40 of them judged | **1 of 48 fails** (loop 1 reach) | rel-10, own targets |
+| Core clock | 135 MHz (7.407 ns), setup uncertainty 220 ps | met, worst +0.254 ns at slow (`rel_ready` to `rel_keep[3]`), +1.071 ns at typical | rel-12, sign-off |
+| Hold | met at fast and slow, 50 ps uncertainty | +0.025 ns worst (fast, `arrival[10]` of slot 2 to the scan input of `arrival[9]` of slot 28), +0.171 ns at slow, both modes | rel-12, sign-off |
+| Loop 1 (search to allocation) | single cycle, 0.25 ns kept for the late change | +1.726 ns, clock cost -0.128 ns | rel-12, own targets |
+| Loop 1 reach | 1,700 um along the worst path | 966 um (`hdr_sid[0]` to `valid_bit[17]`, start and end 457 um apart) | rel-12, own targets |
+| Loop 2 (head retire) | 10% of the period (0.741 ns); reach 1,700 um | +2.574 ns, reach 933 um | rel-12, own targets |
+| Loop 2 clock cost | 0.120 ns (plan's loop budget) | 0.086 ns | rel-12, own targets |
+| Macro clock offset | 0.638 ns slow, 0.321 ns fast (A_ADDR of the 256x16), 0.758 ns slow (A_DIN of the 256x64) | met at every macro, lowest 1.030 ns slow and 0.404 ns fast | rel-12, own targets |
+| Port skew | 0.5 ns (func) | 0.129 ns at slow in func, 0 of 167 port registers over | rel-12, sign-off |
+| Clock tree skew over the 4,462 register sinks of `clk` | 0.50 ns slow, 0.25 ns fast | 0.413 ns slow, 0.163 ns fast (`clk` 2.248 to 2.661 ns at slow); `pclk` 0.018 ns; by part from `make clock-parts` | rel-12, own targets |
+| Gated against free register mean | within 0.10 ns at slow and fast | 0.037 ns slow, -0.015 ns fast | rel-12, own targets |
+| Hold delay cells | at most 290 | 69 (55 more delay cells on clock nets) | rel-12, own targets |
+| Slew, capacitance, fanout, port buffers | SDC 0.75 ns, Liberty | met (worst slew 0.559 ns, 0 pins over; clock pins 51.1 ps at typical) | rel-12, sign-off |
+| Sustained rate | `bench_bytes_per_kcycle` >= 1000 | 1000 | rel-12, bench run workload |
+| Verdict to the request port | at most 5 cycles after the last decoded byte | 3 cycles by design, checked on every DTU | rel-12, bench runs |
+| Size | planned about 38,700 placed cells at 32 slots (the specification's 31,000 is not reachable in the slot range) | 38,890 synthesized (30,781 logic cells), 39,883 placed | rel-12, sign-off |
+| Outline | die area at most 2,525,000 um2, 3:2, 53% at the start | 1946.88 x 1296.54 um (2,524,208 um2), 53.31% at the floorplan | rel-12, floorplan check and own targets |
+| Static IR drop | 3% a rail | 0.107% at 39.90 mW (workload, typical), of which the clock tree 14.79 mW | rel-12, sign-off |
+| DRC, LVS, antennas, routing | clean | clean (the SRAMs are black boxes) | rel-12, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | lines 100%, branches 100% (one exclusion); mutants 93.3% (28 of 30), 100% (20 of 20), survivors 8 and 28 equivalent (doc/models.rst) | rel-12, sign-off |
+| Scan shift, four-state check, resets as data across the clocks | every chain shifts; no control output unknown; no register takes the other domain's reset as data | PASS (8 chains, 4,611 flip-flops); PASS (3,618 core cycles); PASS (148 `pclk` bits against `rst_n`, 4,456 `clk` bits against `presetn`) | rel-12, own scripts |
+| Own targets | 48 rows, 40 of them judged | 0 of 48 fail | rel-12, own targets |
 
 The design is flat, so the flat-timing script that a hierarchy needs does not
 apply. The SDC sets no clock-path slew limit, so no clock-tree slew script is
@@ -71,20 +74,20 @@ are listed in *Receive queue integration notes* (Fast corner of the SRAMs).
 ### Revision rtxq_eco
 
 The revision is the same block after one functional ECO on its routed
-database (eco/README.rst). Its figures come from release run rel-10.
+database (eco/README.rst). Its figures come from run rel-12.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added or moved | 250 | 179 added, one spare tie removed, supply shapes unchanged | rel-10, own count |
-| Frozen | ports, pins, outline, placement, clock tree, top metals unchanged | 0 changes | rel-10, sign-off |
-| Core clock | 135 MHz | met, worst +0.404 ns at slow | rel-10, sign-off |
-| Hold | met at fast and slow | +0.034 ns worst (fast) | rel-10, sign-off |
-| Loop 1 | 0.25 ns kept | +0.835 ns, clock cost 0.117 ns | rel-10, own targets |
-| Loop 1 reach | 1,700 um | **1,796 um, missed** (the path of `rtxq`, which the ECO leaves alone) | rel-10, own targets |
-| Loop 2 | 0.741 ns, clock cost 0.120 ns, reach 1,700 um | +2.080 ns, clock cost 0.009 ns, reach 1,512 um (`retire` to the taken spare flip-flop) | rel-10, own targets |
-| Slew | SDC 0.75 ns | 0 pins over | rel-10, sign-off |
-| Static IR drop | 3% a rail | 0.089% at 38.57 mW (workload, typical), of which the clock tree 13.72 mW | rel-10, sign-off |
-| Own targets | 48 rows | **1 of 48 fails** (loop 1 reach; clk skew 0.420 and 0.228 ns, gated against free 0.013 and 0.005 ns) | rel-10, own targets |
+| Cells added or moved | 250 | 197 (195 added, 2 moved, 2 more resized in place), supply shapes unchanged | rel-12, own count |
+| Frozen | ports, pins, outline, placement, clock tree, top metals unchanged | 0 changes | rel-12, sign-off |
+| Core clock | 135 MHz | met, worst +0.254 ns at slow | rel-12, sign-off |
+| Hold | met at fast and slow | +0.025 ns worst (fast) | rel-12, sign-off |
+| Loop 1 | 0.25 ns kept | +1.709 ns, clock cost -0.031 ns | rel-12, own targets |
+| Loop 1 reach | 1,700 um | 915 um (`hdr_sid[6]` to `valid_bit[18]`) | rel-12, own targets |
+| Loop 2 | 0.741 ns, clock cost 0.120 ns, reach 1,700 um | +2.088 ns, clock cost 0.085 ns, reach 965 um (the taken spare flip-flop `head_wait` to `valid_bit[15]`) | rel-12, own targets |
+| Slew | SDC 0.75 ns | 0 pins over | rel-12, sign-off |
+| Static IR drop | 3% a rail | 0.107% at 39.95 mW (workload, typical), of which the clock tree 14.80 mW | rel-12, sign-off |
+| Own targets | 48 rows | 0 of 48 fail (clk skew 0.409 and 0.163 ns) | rel-12, own targets |
 
 The ECO stage has run on these layouts of `rtxq`:
 
@@ -96,6 +99,7 @@ The ECO stage has run on these layouts of `rtxq`:
 | rel-8 | rel-8's `rtxq` | 184 | +1.789 ns, 1,456 um | own targets pass; SIGNOFF OPEN on the record alone, then recorded and released (1.3) |
 | rel-9 | rel-9's `rtxq` | 179 | +2.047 ns, 1,305 um | SIGNOFF FAIL on the record alone, then recorded and released (1.4); own targets fail on loop 1's reach, the path of `rtxq` |
 | rel-10 | rel-10's `rtxq` | 179 | +2.080 ns, 1,512 um | SIGNOFF PASS (its record of rel-9 held), then recorded and released (1.5); own targets fail on loop 1's reach, the path of `rtxq` |
+| rel-12 | rel-12's `rtxq`, loop 1's start registers held at the comparators | 197 | +2.088 ns, 965 um | own targets pass; SIGNOFF FAIL on the record alone (30 passed), then recorded |
 
 ## Derivative rtxq48
 
@@ -106,8 +110,11 @@ own name. It ships the frozen function only: the late change of `rtxq_eco`
 is not taken on it. Its plan is the last section of *Receive queue plan*,
 its review rows R5-1 to R5-9 of *Receive queue design review*, and its
 floorplan and clock runs are in runs/rtxq48_floorplan.rst and
-runs/rtxq48_clock.rst. The figures below come from release run rel-10,
-which built it beside `rtxq`. It is not released: sign-off fails it on one
+runs/rtxq48_clock.rst. The figures below come from run rel-12, which built
+it beside `rtxq`. Its database equals that of release run rel-10 at every
+stage from placement to the final one (`flow/compare_db.tcl`), since the
+new placement step is off for it and the new routed repair step found no
+late channel. It is not released: sign-off fails it on one
 net over the slew limit and reads its record open, which is not taken
 while an own target misses, and loop 1's clock cost misses (What is closed
 and what is open).
@@ -116,35 +123,63 @@ and what is open).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 135 MHz, setup uncertainty 220 ps | met, +0.025 ns at slow (`dec_dtu_first` to `vrd_good`) | rel-10, sign-off |
-| Hold | met at fast and slow | +0.057 ns at fast, +0.199 ns at slow | rel-10, sign-off |
-| Loop 1 | 0.25 ns kept, reach 1,700 um | +1.302 ns, reach 1,456 um | rel-10, own targets |
-| Loop 1 clock cost | 0.120 ns | **0.138 ns, missed** | rel-10, own targets |
-| Loop 2 | 0.741 ns, clock cost 0.120 ns, reach 1,700 um | +1.683 ns, clock cost -0.003 ns, reach 1,407 um | rel-10, own targets |
-| Clock skew of `clk` | 0.50 ns slow, 0.25 ns fast | 0.290 and 0.134 ns | rel-10, own targets |
-| Gated against free mean | within 0.10 ns | -0.018 ns slow, -0.012 ns fast | rel-10, own targets |
-| Hold delay cells | at most 290 | 38 | rel-10, own targets |
-| Macro clock offset | as for `rtxq`, at all 15 macros | met, lowest 1.168 ns slow and 0.479 ns fast | rel-10, own targets |
-| Port skew | 0.5 ns (func) | 0.093 ns at slow in func, 0 of 183 port registers over | rel-10, sign-off |
-| Slew | SDC 0.75 ns | **2 pins over at slow, missed** (`wire22718/X` 1.124 ns, `place19899/A` 1.129 ns) | rel-10, sign-off |
-| Outline | 3:2 at 53%, die at most 3,470,000 um2 | 2258.88 x 1504.44 um (3,398,349 um2), 53.31% at the floorplan | rel-10, own targets |
-| Static IR drop | 3% a rail | 0.081% at 49.79 mW (workload, typical), clock tree 20.83 mW | rel-10, sign-off |
-| DRC, LVS, antennas, routing | clean | clean (the SRAMs are black boxes) | rel-10, sign-off |
-| Sustained rate | 1000 bytes a kilocycle | 1000 | rel-10, bench run workload |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100% lines and branches; 27 of 30 (survivor 27 open), 20 of 20 | rel-10, sign-off |
-| Scan shift, four-state check, resets as data across the clocks | every chain shifts | PASS (8 chains, 5,613 flip-flops, longest 781); PASS; PASS | rel-10, own scripts |
+| Core clock | 135 MHz, setup uncertainty 220 ps | met, +0.025 ns at slow (`dec_dtu_first` to `vrd_good`) | rel-12, sign-off |
+| Hold | met at fast and slow | +0.057 ns at fast, +0.199 ns at slow | rel-12, sign-off |
+| Loop 1 | 0.25 ns kept, reach 1,700 um | +1.302 ns, reach 1,456 um | rel-12, own targets |
+| Loop 1 clock cost | 0.120 ns | **0.138 ns, missed** | rel-12, own targets |
+| Loop 2 | 0.741 ns, clock cost 0.120 ns, reach 1,700 um | +1.683 ns, clock cost -0.003 ns, reach 1,407 um | rel-12, own targets |
+| Clock skew of `clk` | 0.50 ns slow, 0.25 ns fast | 0.290 and 0.134 ns | rel-12, own targets |
+| Gated against free mean | within 0.10 ns | -0.018 ns slow, -0.012 ns fast | rel-12, own targets |
+| Hold delay cells | at most 290 | 38 | rel-12, own targets |
+| Macro clock offset | as for `rtxq`, at all 15 macros | met, lowest 1.168 ns slow and 0.479 ns fast | rel-12, own targets |
+| Port skew | 0.5 ns (func) | 0.093 ns at slow in func, 0 of 183 port registers over | rel-12, sign-off |
+| Slew | SDC 0.75 ns | **2 pins over at slow, missed** (`wire22718/X` 1.124 ns, `place19899/A` 1.129 ns) | rel-12, sign-off |
+| Outline | 3:2 at 53%, die at most 3,470,000 um2 | 2258.88 x 1504.44 um (3,398,349 um2), 53.31% at the floorplan | rel-12, own targets |
+| Static IR drop | 3% a rail | 0.081% at 49.79 mW (workload, typical), clock tree 20.83 mW | rel-12, sign-off |
+| DRC, LVS, antennas, routing | clean | clean (the SRAMs are black boxes) | rel-12, sign-off |
+| Sustained rate | 1000 bytes a kilocycle | 1000 | rel-12, bench run workload |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100% lines and branches; 27 of 30 (survivor 27 open), 20 of 20 | rel-12, sign-off |
+| Scan shift, four-state check, resets as data across the clocks | every chain shifts | PASS (8 chains, 5,613 flip-flops, longest 781); PASS; PASS | rel-12, own scripts |
 
-The two sizes compare as follows (both from rel-10):
+The two sizes compare as follows (both from rel-12):
 
 | Figure | `rtxq` | `rtxq48` |
 |---|---|---|
 | Slots, macros | 32, 11 | 48, 15 |
-| Synthesized cells, placed cells | 38,890, 39,739 | 45,264, 48,463 |
+| Synthesized cells, placed cells | 38,890, 39,883 | 45,264, 48,463 |
 | Die, core | 2,524,208 um2, 2,454,372 um2 | 3,398,349 um2, 3,317,246 um2 |
 | Utilisation at the floorplan | 53.31% | 53.31% |
-| Power at the workload (typical) | 38.54 mW, clock 13.71 mW | 49.79 mW, clock 20.83 mW |
-| Worst setup, worst hold | +0.406 ns, +0.034 ns | +0.025 ns, +0.057 ns |
-| Static IR drop | 0.089% | 0.081% |
+| Power at the workload (typical) | 39.90 mW, clock 14.79 mW | 49.79 mW, clock 20.83 mW |
+| Worst setup, worst hold | +0.254 ns, +0.025 ns | +0.025 ns, +0.057 ns |
+| Static IR drop | 0.107% | 0.081% |
+
+## Since release 1.5
+
+Release 1.5 missed loop 1's reach on both revisions (1,796 um against
+1,700 um, *Receive queue plan*, Loop budget). Each bit of `hdr_sid` reaches
+the comparator of every slot through a buffer tree, and every slot's hit
+returns to each slot's valid and found registers. Timing-driven placement
+gave the loop's nets no weight, since the loop has slack, and left the
+`hdr_sid` registers beside the DTU checker, up to about 0.75 mm west of the
+comparators at the core's east edge. Two flow changes followed, each with
+its run record in runs/loops.rst (Loop 1's reach):
+
+| Change | Commit | Effect in run rel-12 |
+|---|---|---|
+| Global placement first runs a quick placement, holds each `hdr_sid` register at the middle of the comparators that its bit drives, and runs the timing-driven placement from there (`rtxq` only) | `86f6dca` | loop 1 reach 1,796 to 966 um, slack +0.982 to +1.726 ns, clock cost 0.119 to -0.128 ns; `rtxq_eco` reach 915 um |
+| The routed repair gives a channel tree whose registers come after the register tree's latest smaller delay elements in its balancing chain, while the macros of its pair keep their planned clock offset | `0de4fac` | clk skew 0.734 and 0.310 ns (run rel-11, placement change alone) to 0.413 and 0.163 ns |
+
+The second change was needed because the new placement filled the gap
+between the macro columns, and the global route took the macro branch's
+trunk net into the lower row 1,983 um round the block for 325 um between
+its pins. The clock stage had balanced on its own route, where the trunk
+went straight.
+
+Other figures of `rtxq` that moved from rel-10 to rel-12: worst setup +0.406
+to +0.254 ns (`rel_ready` into the release block in both), worst hold +0.034
+to +0.025 ns, power 38.54 to 39.90 mW (clock tree 13.71 to 14.79 mW), IR
+drop 0.089% to 0.107%, hold delay cells 27 to 69, loop 2 clock cost 0.120 to
+0.086 ns, placed cells 39,739 to 39,883. `rtxq48`'s database is unchanged.
 
 ## Release 1.5
 
@@ -155,7 +190,9 @@ that build, and `make release` on the same build read every view back
 cleanly and gave SIGNOFF PASS with `--release` for `rtxq` (30 checks) and
 `rtxq_eco` (31 checks). The views of `rtxq48` read back cleanly
 too, and its release bars gave SIGNOFF FAIL on electrical and its open
-record, so `make release` ended with an error.
+record, so `make release` ended with an error. The own targets of both
+revisions missed loop 1's reach in that run, so release 1.5 is not signed
+off.
 
 It carries the two mends of the APB reset of release 1.4, in the RTL of all
 three cells (commit `8f00bc4`, runs/apb_reset.rst):
@@ -200,11 +237,11 @@ test.
 
 ## What is closed and what is open
 
-Release 1.5 (commit `908047f`, run rel-10) is the signed-off design, and the
-figures of `rtxq` and `rtxq_eco` in the tables above are its own. The
-commits after it change only documents, one comment of
-`flow/scripts/detail_place.tcl`, which does not change what the script
-does, and the wording of the pending row `rtxq48:electrical`.
+Release 1.5 (commit `908047f`, run rel-10) is the last release. It is not
+signed off, because one own target of each revision misses (loop 1's
+reach). The tables above come from run rel-12 at `0de4fac`, whose records of
+`rtxq` and `rtxq_eco` are committed in `d4adbb0`. The commits after it
+change only documents and run records.
 
 Closed:
 
@@ -218,22 +255,23 @@ Closed:
   reset.
 - CI: lock, design, bench, coverage and mutants of both cells through
   `signoff`, the reset data check of both, and the flow of both through
-  placement with the floorplan check (they pass on clean clones of `2100259`
-  and `93bc881`).
-- Release 1.5: a `make signoff` from a clean checkout and an empty build
-  folder, then the record, hand-off and release bars of `rtxq` and
-  `rtxq_eco` from that build (run rel-10).
+  placement with the floorplan check (they pass on a clean clone of
+  `0de4fac`).
+- Loop 1's reach on `rtxq` and `rtxq_eco`: 966 and 915 um against
+  1,700 um in run rel-12, with every own target of both revisions passing
+  (0 of 48 failing on each).
+- Run rel-12: a `make signoff` from a clean checkout and an empty build
+  folder, with SIGNOFF FAIL for `rtxq` (29 passed) and `rtxq_eco` (30
+  passed) on their records alone, and the records of both then taken from
+  that build.
 
 Open:
 
-- Loop 1's reach misses on `rtxq` (1,796 um against 1,700 um, slack
-  +0.982 ns) and on `rtxq_eco`, which inherits the path. The worst path runs
-  from `hdr_sid[1]` through its buffer tree to the comparator of a slot at
-  the east edge (x = 1,897 um) and back to the allocation logic at 1,448 to
-  1,583 um, and its start and end are 437 um apart. Release 1.3's layout
-  read 1,649 um on another path. No ECO of the routed database was tried
-  (`signoff/pending`).
-- `rtxq48` is routed in rel-10 but not signed off. Sign-off fails it on
+- Release 1.6 is not made. `make release` (hand-off, read-back and the
+  release bars with `--release`) has not run on rel-12's build, so
+  `rtxq` and `rtxq_eco` have no SIGNOFF PASS on their current layout yet
+  and are not signed off.
+- `rtxq48` is routed in rel-12 (the database of rel-10) but not signed off. Sign-off fails it on
   electrical: the `sg13g2_buf_1` `wire22718`, which the second routed repair
   put after `capture[341]`, drives `place19899` 296 um east and 287 um
   south of it, at 1.124 ns against the 0.75 ns slew limit at slow (2 pins
@@ -280,14 +318,25 @@ Noticed:
 - In CI the four jobs keep up to about 39 threads running for two to three
   minutes while both sign-off runs simulate mutants.
 - The clock stage's balancing moves by up to 0.2 ns when placement changes
-  a little, and the routed repair corrects the release port's registers
-  and the gated branches after routing, not at the cause (the tree's
-  balancing weighs the sum of both corners). In rel-10 the gated-branch step
-  did not act (free less gated 0.013 ns at slow after routing, under its
-  0.08 ns start).
+  a little, and the routed repair corrects the release port's registers,
+  the gated branches and the channel trees after routing, not at the cause
+  (the tree's balancing weighs the sum of both corners). In rel-12 the
+  gated-branch step delayed 22 gates (free less gated 0.117 ns at slow
+  before it, 0.052 ns after).
+- The clock stage balances on a global route with the placement's layer
+  adjustments (Metal2 0.65, Metal3 0.5), while the global-route stage uses
+  0.6 and 0.4. On rel-11's clock tree the two routes differ in the macro
+  branch's trunk (straight against 1,983 um round the block). The channel
+  step of the routed repair corrects the result. The trunk's detour itself
+  stays, and channel 1 of `rtxq` still ends 0.055 ns after the register
+  tree at slow, held there by the 0.40 ns offset floor of its macros at
+  fast. Because a channel still ends late, the second routed repair round
+  runs in full although it changes no chain.
+- Power of `rtxq` rose from 38.54 mW (rel-10) to 39.90 mW (rel-12), 1.08 mW
+  of it in the clock tree. The cause was not traced.
 - The SDC views keep the port budgets' reference registers chosen at slow,
   so a port path timed at fast with the hand-off files reads differently
-  from sign-off (in rel-10 lower, by up to 0.009 ns; *Receive queue
+  from sign-off (in rel-10 lower, by up to 0.009 ns, not read again on rel-12; *Receive queue
   integration notes*, Hand-off views).
 - The SRAMs' fast model is the kit's -55 C one, while the cells' fast corner
   is -40 C. The kit has no -40 C model of the SRAMs.
@@ -310,7 +359,7 @@ Python 3. Only SIGNOFF PASS from `signoff` signs the design off.
 | `make place` | Synthesis, floorplan, pins, scan replacement, power grid and placement into `build/rtxq` |
 | `make cts`, `make groute`, `make route`, `make final` | Clock trees, global and detailed routing, repair, final database and GDS |
 | `make views` | Timing models at slow, typical and fast, the LEF abstract and the SDC of each mode, from the final database |
-| `make signoff` | For `rtxq`: scan shift simulation, four-state check, own targets, clock tree by part and the whole sign-off; then `make signoff-eco` for `rtxq_eco`, with `make signoff-rtxq48` beside the two. Every check runs, and the target fails at the end if any failed (at release 1.5 it fails on the own targets of all three cells and on `rtxq48`'s electrical check) |
+| `make signoff` | For `rtxq`: scan shift simulation, four-state check, own targets, clock tree by part and the whole sign-off; then `make signoff-eco` for `rtxq_eco`, with `make signoff-rtxq48` beside the two. Every check runs, and the target fails at the end if any failed (in run rel-12 it fails on `rtxq48`'s own targets and electrical check, and on the records of `rtxq` and `rtxq_eco`, which were taken after it) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions in `build/handoff/rtxq` and `build/handoff/rtxq_eco`, and of `rtxq48` in `build/handoff/rtxq48` under its own cell name, each view then read back in a fresh OpenROAD session (logs in `build/handoff/logs`) |
 | `make release` | The hand-off, then `signoff run --release` on the three configurations side by side, each with its log in `build/release`; each is judged, and the target fails at the end if any failed (at release 1.5 it fails on `rtxq48`) |
 | `make xcheck` | Four-state simulation of the control outputs after reset |
